@@ -69,9 +69,18 @@ Each bucket write writes all four slots and increments the bucket version
 write of the previous one, since they are in different subtables. It
 remembers the bucket and version of its last write to each subtable, and
 before a write checks that its image of the bucket carries that version if
-the bucket is the same; on a mismatch it reads the bucket again. The
-version protects the engine's own images against a walk that returns to a
-bucket; lookups ignore it.
+the bucket is the same; on a mismatch it reads the bucket again.
+
+Reads and writes of a walk alternate between the subtables, so a walk
+always reads a bucket after its own last write to it. The version matters
+for the placement of a parked entry after a delete, whose image of the
+bucket was read before the delete's write. Lookups ignore it.
+
+A modify or delete of a stash entry is a stash write alone and may happen
+in any cycle, a lookup's read cycle included. A delete from the stash frees
+no slot, so it starts no parked placement and no retry. A retry walk keeps
+the parked key in its own stash entry. The held result is not loaded when a
+write falls in its lookup's read or compare cycle.
 
 Modify and delete
 -----------------

@@ -154,10 +154,19 @@ opcode 3). The sender spends one credit per cycle with ``evt_valid`` high.
 An event that arrives while ``evt_link_up`` is low or when the block holds
 four events is discarded and counted in ``EVT_DROPPED``.
 
-Resync. A sender that restarts pulses ``evt_resync`` for one cycle.
-``evt_link_up`` is low from the second edge after the pulse. The block
-completes every event that it holds, returns no credit meanwhile, and then
-raises ``evt_link_up`` with a full return of four credits.
+Resync. A sender that restarts pulses ``evt_resync`` for one cycle, unless
+it sees ``evt_link_up`` low, in which case it sends no pulse and waits for
+the rise. ``evt_link_up`` is low from the second edge after the pulse. The
+block completes every event that it holds, returns no credit meanwhile, and
+then raises ``evt_link_up`` with a full return of four credits. It keeps
+``evt_link_up`` low for at least 16 cycles after the pulse, longer than the
+sender's round trip, and ignores a pulse that arrives while ``evt_link_up``
+is low. After its pulse the sender ignores ``evt_credit`` and sends nothing
+until it has seen ``evt_link_up`` low, and counts its credits from the next
+rise. Without these two rules a restarted sender can spend a credit pulse
+that was sent before the block saw the resync, or a second pulse can start
+a second resync, and in both cases an event is discarded without the sender
+knowing.
 
 Events and lookups. Operations of one event complete in no fixed order
 against each other. Operations on one key take effect in the order of their

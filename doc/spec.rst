@@ -1,0 +1,464 @@
+Specification
+=============
+
+Tamandua-UPP is the user-plane session lookup block of the 5G core probe
+chip. It takes two streams of parsed GTP-U headers, looks up the key of each
+header in a sharded two-choice cuckoo table, and returns one result per
+header in the order of its stream. The control-plane processor creates,
+modifies and deletes sessions over a credit-based event link. The block runs
+at 1.0 GHz in ASAP7 at the SS corner (0.63 V, 100 C) and sustains two
+lookups per cycle while it absorbs one event every 16 cycles, which is 2.0 G
+lookups/s. The chip carries two of these blocks.
+
+The block is the top level ``upp_top`` with eight copies of one hardened
+partition, ``upp_shard`` (``u_shard0`` to ``u_shard7``), and one hard macro,
+the thermal and voltage sensor ``pvt_sensor`` (``u_sensor``). It holds about
+208,000 cells and 64 SRAMs. What is seen at the ports and registers is
+specified in ``interface.rst``, the shard's ports, hash and slot word in
+``partition.rst``, and the rules of the shard's lookup pipeline and insert
+engine in ``engine.rst``. This document does not repeat them.
+
+Data flow
+---------
+
+A header enters through ``upp_ingress`` and is hashed by ``upp_hash``. Bits
+``[2:0]`` of the hash select the shard. ``upp_dispatch`` allocates an entry
+in the stream's 32-entry reorder buffer and sends the lookup on the dispatch
+bus against a credit of that shard. The bus is 160 bits wide (two 80-bit
+lanes, one for each stream) and is broadcast along the spine with a valid
+bit for each shard and stream. The shard hashes the key again for its two
+bucket indexes, because the lane has no room for them (type, key and
+reorder index take 71 of its 80 bits). It queues the lookup, reads both
+candidate buckets in one cycle, compares the eight slots and every stash
+entry, and sends the result on its return port. ``upp_merge`` writes the
+result into the reorder buffer entry and releases results in order.
+
+An event enters the event FIFO of ``upp_event`` (``EVENT_CREDITS`` = 4
+entries). The splitter turns each event into two operations, one on the
+TEID key and one on the UE key, and sends each to the operation queue of
+the shard that its key hashes to, against an operation credit of that shard.
+The event's credit goes back to the sender once both operations have been
+sent. The shard's insert engine carries out the operations in order and
+reports each outcome on its return port, from which ``upp_counters`` counts
+it.
+
+Units
+-----
+
+Top units, about 16,000 cells in all:
+
+==================== ==========================================================
+unit                 function
+==================== ==========================================================
+``upp_ingress``      input registers of both header streams with skid buffers
+``upp_hash``         three H3 hash copies: two streams and the event keys
+``upp_dispatch``     lookup credits (one counter per shard), reorder entry
+                     allocation, dispatch bus and its stations
+``upp_merge``        one 32-entry reorder buffer per stream, output registers
+``upp_event``        event FIFO, splitter, operation bus, operation credits,
+                     link-up and resync control
+``upp_counters``     lookup counters (64-bit), event and outcome counters
+``upp_regport``      ref_clk side of the register port and its crossing
+``upp_sensor_if``    sensor interface on ref_clk
+``clock_gate``,      wrappers of the kit's clock gate and of the
+``sync_bit``,        synchronizers
+``reset_sync``
+==================== ==========================================================
+
+Shard units, about 24,000 cells per shard:
+
+==================== ==========================================================
+unit                 function
+==================== ==========================================================
+``shard_ingress``    hash of each arriving lookup, and one queue of
+                     ``SHARD_QUEUE_DEPTH`` = 16 entries for both lanes
+                     (two writes and one read a cycle, bypassed when empty)
+``shard_lookup``     SRAM arbiter, slot compare, stash compare, held result,
+                     result select
+``shard_engine``     operation queue (``OP_QUEUE_DEPTH`` = 4), per-key state
+                     machine, second hash copy for displaced keys, bucket
+                     images and version guard, operation outcome
+``shard_stash``      ``STASH_DEPTH`` = 8 entries in flops
+``sram_256x128``     eight wrappers of ``fakeram_256x128``
+==================== ==========================================================
+
+Unique logic is about 40,000 cells. All cell counts are estimates until the
+first synthesis.
+
+Pipeline and latency
+--------------------
+
+The latency of a lookup to the farthest shard is counted in ``core_clk``
+edges after the edge at which the header is accepted.
+
+==== ================================================================
+edge stage
+==== ================================================================
+1    hash and shard select, reorder entry allocated
+2    dispatch register at the west end of the spine
+3    dispatch station (one for columns 0 and 1, one for columns 2 and 3)
+4    shard input register
+5    SRAM address captured (queue bypassed)
+6    slot and stash compare registered
+7    result register at the shard
+8    return station of the shard
+9    reorder buffer written
+10   output register, ``res*_valid`` high
+==== ================================================================
+
+Every shard passes one dispatch station and one return station, so every
+shard takes 10 edges. The limit is 13 edges,
+which leaves room for one more station each way. A second lookup for the
+same shard in one cycle waits in the shard queue, so shard conflicts add
+cycles that the 13-edge figure does not bound.
+
+The dispatch credits of one shard cover its 16 queue entries. The credit
+round trip to the far columns is about 7 cycles, and both streams may spend
+credits of one shard in the same cycle, so the queue is at least twice the
+round trip deep. A random workload on both streams then sees almost no
+dispatch stall. The workload run prints the stall count.
+
+A shard that receives a lookup in every cycle gives its engine no SRAM
+cycle. Two mechanisms keep the engine supplied. One queue entry serves two
+queued lookups with the same type and key, and a lookup whose type and key
+equal the shard's held result takes no SRAM read. One heavy flow on both
+streams therefore leaves at least every other cycle to the engine. Only when
+the distinct keys of one shard carry a whole stream do the engine's
+operations wait, and then the event link waits as described in
+``interface.rst``.
+
+Table and capacity
+------------------
+
+Each shard holds two subtables of 256 buckets. A bucket has four slots, one
+in each of four SRAMs at the bucket's address, so a shard has 2,048 slots
+and the block 8 x 2 x 256 x 4 = 16,384 slots. The stash adds
+``STASH_DEPTH`` entries per shard (64 in the block), of which parked keys
+use some. A bucket write writes all four slots and increments the bucket's
+4-bit version.
+
+The capacity is stated as 16,384 slots plus 64 stash entries. Random keys
+do not fill every slot. Keys per shard follow a binomial distribution, so
+the fullest of eight shards receives about two standard deviations (some 90
+keys) more than the mean, and a two-choice, four-slot table with a 32-move
+bound rejects its first insert below full load. The fill run loads the table
+with random keys and prints the number of keys at the first rejected insert
+(``FIGURE keys_at_first_reject``). That figure, not the slot count, is the
+number to set against the required 16,384 keys.
+
+The work of the engine for one operation is bounded, at most 36 SRAM
+accesses for a create and 40 for a delete (see ``engine.rst``). Near full
+load the churn run prints the sustained event interval.
+
+Clocks, resets and modes
+------------------------
+
+=========== ========= ============= ==========================================
+clock       period    uncertainty   domain
+=========== ========= ============= ==========================================
+core_clk    1.0 ns    30 ps setup,  lookups, events, table, counters
+                      8 ps hold
+ref_clk     10.0 ns   300 ps setup, register port, sensor interface, sensor
+                      8 ps hold
+=========== ========= ============= ==========================================
+
+The two clocks are asynchronous. Every crossing between them goes through
+``sync_bit`` (request, acknowledge and the core reset flag) with data held
+stable in a register while the synchronized control bit settles. The
+64-bit counters cross as a low word and a high word captured at one instant,
+as ``interface.rst`` specifies.
+
+Each domain has its own reset, ``core_rst_n`` and ``ref_rst_n``. A reset is
+asserted and released asynchronously at the pin and passes through
+``reset_sync``, which is a chain of plain flops, so every design flop resets
+synchronously. The ASAP7 scan flops have no asynchronous reset. The core
+reset reaches each shard through a pipeline register of the top for each
+column and one of the shard, so a shard enters and leaves reset a few cycles
+after the top. The minimum length of each
+reset, the first cycle after release at which a transfer is accepted, and
+the effect of each reset alone are given in ``interface.rst``. After every
+core reset each shard writes zero to all 256 addresses of its eight SRAMs,
+and ``hdr*_ready`` and ``evt_link_up`` stay low until every shard reports
+``clear_done``.
+
+=========== ============================== ================================
+mode        clocks                         settings
+=========== ============================== ================================
+func        core_clk 1.0 ns, ref_clk 10 ns ``scan_en`` = 0
+shift       both clocks 10 ns              ``scan_en`` = 1
+=========== ============================== ================================
+
+Scan
+----
+
+Every flop is a scan flop, and every register array is clock gated through
+``clock_gate``, whose test enable is ``scan_en``. Each shard has two chains
+on core_clk. The top has sixteen core_clk chains, each made of one shard
+chain and a share of the top's core_clk flops, and one ref_clk chain, which
+gives the 17 scan ports of ``interface.rst``. No chain ends on the first
+stage of a synchronizer. A chain that passes from one clock tree to another
+does so through a lockup latch. A scan shift simulation passes a pattern
+through every chain.
+
+Floorplan
+---------
+
+The main sizes follow from the SRAMs, the 56% shard utilization fixed for
+die cost, and the 2:1 outline of the top. The figures below are the first
+estimate and are resized from the first synthesis.
+
+========================== ==================== ======================================
+item                       size                 origin
+========================== ==================== ======================================
+SRAM ``fakeram_256x128``   16.72 x 84.0 um      platform macro, pins on M4 on one
+                                                long edge
+SRAM pair and channel      49.14 um pitch       two SRAMs facing a 15.7 um channel
+shard                      196.56 x 133.92 um   SRAM row width, 56% utilization
+channel between shards     9.0 um               at most 10 um
+spine                      120.42 um            2:1 outline, tracks past the sensor
+top                        815.40 x 390.42 um   two rows of four shards and the
+                                                spine (2.09:1)
+sensor                     30 x 30 um           analog macro at the spine center
+sensor keep-out            5 um all round       placement blockage, 40 x 40 um
+========================== ==================== ======================================
+
+Shard
+^^^^^
+
+The eight SRAMs stand in one row along the shard's outer edge, in four
+pairs. The first SRAM of a pair is mirrored (FN) and the second is not (N),
+so the pins of both face a shared channel, which holds the slot compare
+logic of those SRAMs and the hold buffers that their pins need at every
+corner. A channel narrower than about 14 um leaves no room for the tap cells
+beside the pins, so a pair takes 2 x 16.72 + 15 um, and four pairs 194 um.
+The shard is 196.56 um wide, a pair pitch of 49.14 um with 15.7 um channels.
+
+The height follows from the utilization. The core is 196.56 x 131.76 um
+(25,899 um²). At 56% it holds 14,503 um² of cells, taps and macros, of which
+the SRAMs take 8 x 1,404.5 um² = 11,236 um². That leaves 3,267 um² for the
+logic, about 0.14 um² for each of the 24,000 estimated cells, in the 47.8 um
+logic band between the SRAM row and the spine edge. The band holds the
+queue, stash, engine and result logic. Every signal pin is on the spine edge
+on M5: the dispatch, operation and return ports in its west half, the clock
+pin at the middle and the scan pins at the east end. The shard routes M2 to
+M6, with M1 and M2 followpins and M5 and M6 straps, and its power pins on M6.
+
+Top
+^^^
+
+Four shards and three channels take 4 x 196.56 + 3 x 9.0 = 813.24 um,
+and with the core margin the top is 815.40 um wide. An exact 2:1 outline
+would give a 140 um spine. The spine is 120.42 um, which makes the outline
+2.09:1, because the buses need much less. At the sensor the keep-out takes
+40 um of the spine's height and leaves 40.2 um on either side. The
+horizontal layers M2, M4 and M6 (pitches 36, 48 and 64 nm) give about 2,900
+tracks on M4 and M6 alone in that height, against some 700 signals that pass
+the sensor: the dispatch bus (160 bits and 16 valid bits), the return ports
+of the four east shards (4 x 96 bits), the operation bus and the credits.
+The top's own cells fill only a few percent of the spine.
+
+The south row is mirrored about the x axis, so every shard's pin edge faces
+the spine. Rows exist only in the spine, and the channels hold no cells.
+Header and result pins are on the west edge within the spine's mouth. The
+event link comes in on the north edge above the channel between columns 0
+and 1, and the register port, clocks and resets above the center channel.
+Those wires come down the channels or cross the shards on M7. The dispatch,
+merge and event logic sit at the west end of the spine, and the counters
+and register port near the center. The top routes M2 to M7, and M8 and M9
+carry power.
+
+The sensor stands at the spine center with a 5 um hard placement blockage
+around it. Its LEF blocks M1 to M6 over the whole macro and puts its signal
+pins on M7 at its north edge, so no signal shape below M7 lies over it.
+
+Power
+^^^^^
+
+VDD and VSS bumps each stand on a 40 um grid, offset by half a pitch, with
+M9 and M8 straps under them and M7 stubs down to the shards' M6 pins and to
+the spine grid. The sensor has its own rail ``VDD_SNS`` at core voltage from
+two dedicated bumps above it, with ground on the common ``VSS``. For IR
+each SRAM counts 5 mW and the sensor 1 mW, and power density is about
+2 W/mm², so the grid is sized from the first power figure. Sign-off IR is
+fed at the bump points only.
+
+The static IR limit of 2% per rail is shared between the levels, because
+their drops add.
+
+=============================== ========= ======================
+part                            share     at 0.63 V
+=============================== ========= ======================
+inside a shard, VDD and VSS     0.5%      3.2 mV
+top, VDD and VSS                1.5%      9.5 mV
+top, ``VDD_SNS``                1.5%      9.5 mV
+=============================== ========= ======================
+
+Port budgets
+^^^^^^^^^^^^
+
+Port budgets count from the mean clock arrival at the block's registers, so
+the clock tree's insertion delay is not in them. What remains inside is the
+clock-to-output or setup of the port register and the wire to the pin, and
+port registers sit next to their pins.
+
+=============== ========= ========== ==================================================
+ports           outside   inside     inside path
+=============== ========= ========== ==================================================
+``hdr*``,       450 ps    520 ps     west pins to the ingress and output registers at
+``res*``                             the west end of the spine
+``evt*``        550 ps    420 ps     about 135 um down a channel to the event registers,
+                                     with about 95 ps clock-to-output and 75 ps of wire
+``reg*``        4.5 ns    5.2 ns     north pins to the register port near the center
+all, shift      4.0 ns    5.7 ns     40% of the 10 ns shift period outside, and 5.97 ns
+                                     on core_clk ports, whose uncertainty is 30 ps
+=============== ========= ========== ==================================================
+
+The inside figure is the period less the outside budget and the setup
+uncertainty. The shard's own budgets are 350 ps each way on every port in
+func mode (4.0 ns in shift mode), from the mean arrival of core_clk. A
+shard input leaves a register of the top one spine segment away, that is a
+clock-to-output and up to about 150 um of buffered wire, and a shard output
+is captured by a top register as far away. That leaves the shard 620 ps
+between a pin and its first or last register. The top delivers core_clk to
+each shard's clock pin earlier than to its own flops by the shard's
+insertion delay, as the shard's timing view gives it. One set of shard
+budgets serves all eight placements, and the flat timing run checks it
+against each.
+
+Model checking
+--------------
+
+The credit loops and the move protocol were model-checked in Murphi with
+Rumur before the shard RTL was written. ``make model`` runs three models in
+``model/`` with four threads, and fails on any violation or on a run that
+gives no verdict within 300 s. ``make -f model/model.mk
+model-counterexamples`` shows that the variants listed below are rejected.
+In every model a message or input that the receiving state does not expect
+is an error, idle fields are undefined, and a liveness property requires
+that every reachable state can return to idle. The times below are from one
+run on a shared machine and vary with its load.
+
+=============================== =============================================== =========== ====== =======
+model                           size                                            states      time   verdict
+=============================== =============================================== =========== ====== =======
+``event_link.m``                2 event credits, 2 shards, operation queues     1,675,256   32 s   pass
+                                of 2
+``dispatch.m``                  2 streams, 2 shards, queues of 2, reorder       2,921,323   90 s   pass
+                                buffers of 2, 2 keys
+``shard_cycle.m``               2 buckets per subtable, 1 slot, stash of 2,     122,942     5 s    pass
+                                3 keys, 2 moves
+``shard_cycle.m``, 4 keys       as above with 4 keys                            2,238,441   140 s  pass
+=============================== =============================================== =========== ====== =======
+
+Event link and operation credits
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``event_link.m`` models the sender, the two wires as ordered channels (all
+event link signals have the same delay each way), the event FIFO, the
+splitter, the operation bus, the operation queues and their credits, a core
+reset alone and any number of sender restarts. The shards enter reset after
+the top, and the top drops the operation credits that they return meanwhile.
+It checks that credits in the sender's hands, on the wire and in the FIFO
+never exceed the FIFO, that operation credits always equal the free queue
+entries, that events and operations arrive in order, and that no event that
+a sender sent against a credit is discarded.
+
+As first written, the resync rule lost events. A restarted sender received
+credit pulses that the block had sent before it saw the pulse, counted them,
+and sent events that arrived during the resync and were discarded. A second
+restart within one round trip lost events in the same way, because the
+block could finish the first resync before the second pulse arrived. Both
+traces are kept in ``tests/cases/model_event_link.txt``. The model passes
+with these rules:
+
+- After pulsing ``evt_resync`` the sender ignores ``evt_credit`` and sends
+  nothing until it has seen ``evt_link_up`` low, and counts credits from the
+  next rise. A sender that sees ``evt_link_up`` low when it restarts sends no
+  pulse and waits for the rise.
+- The block ignores a pulse that arrives while ``evt_link_up`` is low (in
+  reset, during the clear or during a resync). After a resync it holds
+  ``evt_link_up`` low for at least the sender's round trip, so that every
+  pulse sent before the sender saw the fall arrives while the link is low.
+
+Dispatch credits
+^^^^^^^^^^^^^^^^
+
+``dispatch.m`` models both streams with their reorder buffers and dispatch
+registers, the per-shard lookup credits, the dispatch bus, the shard queue
+with same-key pairing (one read and two credits), the credit wire and the
+return bus, ``res*_ready`` low for any time, and a core reset that reaches
+the shards after the top, which drops what the shards return meanwhile. It
+checks that credits always equal the free queue entries, that every waiting
+reorder entry has exactly one lookup in flight, that a result lands only in
+the entry that waits for it, and that results leave in order. It found no
+violation.
+
+Lookup pipeline and insert engine
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``shard_cycle.m`` fires one rule per clock cycle, in which any key or none
+reaches the head of the lookup queue. It models the SRAM read in cycle r and
+the compare in r+1 with the stash of r+1, the held result and its clearing,
+the engine's search, free-slot write, walk with the victim moved into the
+stash at the same edge, parking at the move bound, the parked placement and
+the retry walk after a delete, modify and delete in a slot or in the stash,
+the overlapped read of one subtable with the write of the other, and the
+version guard. Two hash stand-ins are explored in one run. In the first all
+keys share one bucket pair, so walks return to the bucket they started in
+and end parked. In the second one key has its own bucket in subtable 1. The
+checks are that a key that is present and not under an operation is always
+found, that a key under an operation is seen before or after it and never
+before once after was seen, that no key is stored twice, that every key not
+under an operation is in exactly one place, that keys sit only in their own
+buckets, and that a valid held result always equals the table. Three keys
+never produce two parked entries, so the retry walk of a second parked entry
+is checked in the run with four keys.
+
+The model proved this move order. The engine reads and writes the SRAMs only
+in a cycle without a lookup read. A victim is written into its stash entry
+at the same edge at which its slot is overwritten, and a stash entry is
+freed at the same edge at which its key is written into a slot. A lookup
+therefore reads either before that edge, and finds the key in the SRAM, or
+after it, and finds it in the stash or the slot one cycle later. A lookup
+needs only the one-cycle stash compare and never the bucket version.
+
+The version guard is needed by the engine alone, and only in one place.
+Within a walk every bucket is read after the engine's last write to it,
+because reads and writes alternate between the subtables, so no walk step
+ever re-reads. After a delete, the parked entry placed in the freed bucket
+would be written from the image read before the delete, and there the
+guard forces the re-read. ``tests/cases/model_shard_cycle.txt`` keeps the
+traces of three designs that the model rejects: a stash entry freed one edge
+before the slot write (a present key is missed), an engine without the
+version guard (the parked placement works from the pre-delete image), and a
+held result loaded at the edge of a table write (a stale miss).
+
+What the models leave out
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``event_link.m`` uses 2 credits, 2 shards and queues of 2 instead of 4, 8
+and 4, and numbers events modulo 2, which finds a lost, repeated or swapped
+event but not a longer reordering. It has no time. The table clear is taken
+to outlast every message on the wires, and the resync's minimum low time is
+modelled as "every pulse sent before the sender saw the fall has arrived".
+At most two pulses are on the wire at once. The engine may wait any number
+of cycles, outcomes are not modelled, and ``ref_rst_n`` and the register
+port are left out because they do not touch the link.
+
+``dispatch.m`` uses queues of 2 instead of 16 and reorder buffers of 2
+instead of 32, and its channels have any delay, so it checks credits and
+order but not throughput or latency. The held result and the table
+contents are left to the cycle model.
+
+``shard_cycle.m`` uses one slot per bucket, because three keys on two-slot
+buckets never walk. A run with two slots (213,340 states) and one with a
+bound of 3 moves (124,046 states) also pass. Operations reach the engine one
+at a time, so the operation queue is not modelled, and the lookup queue is
+replaced by a free choice of key in every cycle. A paired entry is one read
+with two answers, which the model counts as one lookup. The H3 hash is
+replaced by the two stand-ins above. Bucket versions are not stored as 4-bit
+numbers. The guard is modelled as "the image is older than the last write
+of its subtable to that bucket", which is a version compare without wrap.
+Reset, the table clear and the outcome codes are not modelled. The engine's
+SRAM read returns in the next cycle, and any longer engine pipeline is
+covered because the engine may wait any number of cycles between steps.
