@@ -4,8 +4,9 @@ Design review
 Tamandua-UPP was reviewed from its requirements and plan before design
 work began, and again after the changes that the design work made to the
 architecture. Each finding below was shown with a failing case. The fixes
-are part of ``spec.rst``, ``interface.rst``, ``partition.rst`` and
-``engine.rst``. Test names are runs of the testbench (``+test=NAME``).
+are part of the chapters Specification, Interface, Partition and Shard
+pipeline and insert engine. Test names are runs of the testbench
+(``+test=NAME``).
 
 Plan review
 -----------
@@ -30,8 +31,8 @@ O1, and L5 (capacity and event rate at full load) into O3 and O4.
      - high
      - Lookups keep strict priority. One queue entry serves two queued
        lookups with the same type and key. The remaining case, distinct keys
-       of one shard carrying a whole stream, is stated in ``interface.rst``
-       with the link's behaviour.
+       of one shard carrying a whole stream, is stated in the chapter
+       Interface (Throughput) with the link's behaviour.
      - saturation
    * - O2
      - A shard queue of about one credit round trip (7 entries) with random
@@ -144,18 +145,21 @@ Second review
        still reads the SRAMs in every cycle, so its shard's engine starves
        and the event link stops, as in O1.
      - high
-     - Held result. A lookup whose type and key equal the shard's most
-       recent SRAM result is answered from it without a read, until the next
-       table or stash write, and the cycle goes to the engine.
-     - saturation, ``model/shard_cycle.m``
+     - Held result. A lookup whose type and key equal those of the lookup
+       that arrived before it in the shard is answered from the held result
+       without a read, unless a table or stash write came after that key's
+       read, and the cycle goes to the engine.
+     - saturation (both streams with one key while events arrive),
+       ``model/shard_cycle.m``
    * - 2
      - The resets were asserted asynchronously into logic that resets
        synchronously, because the ASAP7 scan flops have no asynchronous
        reset. Assertion then reached the design flops at no defined edge.
      - high
-     - ``reset_sync`` is a chain of plain flops, so assertion and release
-       both reach the design on a clock edge, two edges after the pin.
-     - resets, four-state simulation
+     - ``reset_sync`` is a chain of two plain flops, so assertion and
+       release both reach the design on a clock edge. The outputs are
+       sampled low from the fourth edge after the pin falls.
+     - resets, clock-domain crossing check
    * - 3
      - A core reset during a register read cleared the crossing's held read
        data, so the read could return a mixture of the old value and zeros,
@@ -163,7 +167,7 @@ Second review
      - medium
      - The held read data of the crossing is not reset, and ``reg_error``
        reports an access that failed.
-     - resets (reset in each cycle of a crossing)
+     - resets (core reset in each cycle of a register crossing)
    * - 4
      - A sensor conversion started before a ref reset finished after it and
        was stored as the result of a later start.
@@ -171,11 +175,15 @@ Second review
      - After every ``ref_rst_n`` release the interface starts nothing and
        ignores done for 160 ``ref_clk`` cycles, with the conversion time taken
        as 128 cycles at most.
-     - resets, regport_sensor
+     - resets (sensor conversion outliving a ref reset)
    * - 5
      - A 64-bit counter read as two 32-bit words carried between the reads,
        so the two words belonged to different values.
      - medium
      - A read of the low word copies the high word into a holding register at
-       the same instant, and the high word's address returns that copy.
-     - control
+       the same instant, and the high word's address returns that copy. The
+       counters count in 16-bit segments with registered carries, and a read
+       waits while a carry is pending.
+     - formal proof ``tests/formal/counters.sby``
+       (``make -f tests/formal/formal.mk formal-counters``), since no
+       simulation reaches the carry

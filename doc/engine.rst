@@ -16,18 +16,36 @@ stash register holds them in cycle ``r+1``.
 The insert engine is the only writer of the SRAMs and the stash. It may
 access the SRAMs only in a cycle in which no lookup reads. It may read one
 subtable and write the other in the same cycle. A lookup read therefore
-sees every SRAM write of earlier cycles and none of later ones.
+sees every SRAM write of earlier cycles and none of later ones. An engine
+access below is one cycle in which the engine uses the SRAMs, so a read of
+one subtable and a write of the other in the same cycle count as one.
+
+Lookup queue
+------------
+
+Each arriving lookup is marked as a repeat when its type and key equal those
+of the lookup that arrived before it in the same shard. Of two lookups that
+arrive in one cycle, lane 0 counts as the earlier. The queue issues its head
+once a cycle, and takes the next entry with it when that entry is marked, so
+that one read or one use of the held result answers both. While the queue
+holds no entry or one, an arriving lane may be taken as the head or as the
+next entry in the cycle after it arrives.
 
 Held result
 -----------
 
-The shard keeps the result of the most recent SRAM lookup (type, key, hit,
-session, QoS, stash flag) as its held result. The held result is cleared by
-every SRAM write and every stash write, including writes in the cycles
-between that lookup's read and its compare. A queued lookup whose type and
-key equal the held result's is answered from it, takes no SRAM cycle, and
-leaves that cycle to the engine. A queue entry that pairs two lookups of the
-same type and key is answered by one read or one use of the held result.
+The shard keeps the result of its most recent SRAM lookup read (hit,
+session, QoS, stash flag) as its held result. The queue issues in arrival
+order, so the held result always belongs to the key issued last. A head
+marked as a repeat is answered from the held result while that is valid,
+takes no SRAM cycle, and leaves the cycle to the engine. Any other head
+reads the SRAMs.
+
+Each SRAM lookup read makes the held result valid, and every SRAM write and
+every stash write makes it invalid. A write clears it from the read cycle
+on, so a write that falls between a lookup's read and its compare leaves no
+valid held result behind. Only a stash write can fall in the read cycle
+itself.
 
 Moves
 -----
@@ -35,23 +53,25 @@ Moves
 A create first searches both buckets and the stash. A present key is
 rejected as a duplicate. If a slot of either bucket is free, the key is
 written there (subtable 0 first, lowest slot first) and the operation is
-done. Otherwise the engine reserves a free stash entry (none free: table
-full, nothing changes) and walks:
+done. Otherwise the engine reserves a free stash entry (with none free the
+outcome is table full and nothing changes) and walks:
 
 1. The new key is written over a victim slot in the bucket of subtable 0.
    In the same cycle, at the same clock edge, the victim is written into the
    reserved stash entry.
 2. The engine reads the victim's other bucket. If it has a free slot, the
-   victim is written there, and in the same cycle the stash entry is freed.
-   The operation is done.
+   victim is written into the lowest one, and in the same cycle the stash
+   entry is freed. The operation is done.
 3. Otherwise the victim is written over a slot of that bucket, and in the
    same cycle the stash entry is overwritten with the new victim. The walk
    goes on from step 2 with the new victim.
-4. After 32 bucket writes the victim stays in its stash entry as a parked
-   entry, and the outcome is parked.
+4. The 32nd bucket write ends the walk at once. Its victim stays in the
+   stash entry as a parked entry, its other bucket is not read, and the
+   outcome is parked.
 
-The victim slot is chosen in turn by a two-bit counter of the engine, so a
-walk does not return the same key at once.
+The victim slot is given by a two-bit counter of the engine. The counter
+advances at every bucket write that displaces a key and keeps its value from
+one operation to the next, so a walk does not return the same key at once.
 
 A key is thus always in exactly one of these places between edges: a slot
 of one of its two buckets, or a stash entry. The write that removes it from
@@ -59,7 +79,8 @@ one place and the write that puts it into the other happen at one clock
 edge. A lookup that reads before that edge finds the key in the SRAM; a
 lookup that reads after it compares one cycle later, when the stash already
 holds the key. A lookup needs only this one-cycle stash compare and not the
-bucket version.
+bucket version. A slot and the stash never both match one lookup, so the
+stash flag of a result is the stash hit.
 
 Bucket version
 --------------
@@ -74,35 +95,68 @@ the bucket is the same; on a mismatch it reads the bucket again.
 Reads and writes of a walk alternate between the subtables, so a walk
 always reads a bucket after its own last write to it. The version matters
 for the placement of a parked entry after a delete, whose image of the
-bucket was read before the delete's write. Lookups ignore it.
+bucket was read before the delete's write. The images are never patched
+after a write, so that placement always fails the check and reads the freed
+bucket again, at the cost of one access. Lookups ignore the version.
 
-A modify or delete of a stash entry is a stash write alone and may happen
-in any cycle, a lookup's read cycle included. A delete from the stash frees
-no slot, so it starts no parked placement and no retry. A retry walk keeps
-the parked key in its own stash entry. The held result is not loaded when a
-write falls in its lookup's read or compare cycle.
+A modify or delete of a stash entry is a stash write alone. It uses no SRAM
+cycle and may happen in any cycle, a lookup's read cycle included.
 
 Modify and delete
 -----------------
 
 Modify and delete search both buckets and the stash. A key not present has
 outcome not found. A modify rewrites the slot (one bucket write) or the
-stash entry in place. A delete clears the slot or frees the stash entry.
+stash entry in place. A delete clears the slot or frees the stash entry. A
+delete that frees only a stash entry frees no slot and starts no work on
+parked entries.
 
 After a delete that freed a slot, the engine looks at the parked entries
-once: a parked entry whose own candidate bucket is the one just freed is
+once. A parked entry whose own candidate bucket is the one just freed is
 written there at once (one write, the stash entry freed at the same edge).
 Then at most one other parked entry, taken in turn from a round-robin
-pointer, is retried with a walk of up to 32 moves, which begins by reading
-both its buckets. Its outcome is not reported; the delete's outcome is.
+pointer, is retried. The retry reads both of its buckets. If either has a
+free slot, the entry is written there (subtable 0 first) and its stash entry
+is freed. Otherwise it walks as a create does from step 1, starting in
+subtable 0 and using its own stash entry for the victims, and after 32
+writes the last victim stays parked. The delete's outcome is reported, and
+the retry has none of its own.
 
-The engine's work for one operation is therefore at most 36 SRAM accesses
-for a create and at most 40 for a delete, plus reads repeated after a
-version mismatch.
+An operation with opcode 3 never reaches a shard, because the top counts
+such events and sends no operation for them. A shard that received one
+would change nothing and report not found.
+
+Operation timing
+----------------
+
+The outcome is reported on ``ret_op_valid`` when the operation's work ends.
+For a delete that is after the parked placement and the retry walk. The
+times below hold when no lookup competes for the SRAMs, and count edges from
+the edge that samples ``op_valid`` to the edge at which ``ret_op_valid``
+rises.
+
+============================================= =========== =============
+operation                                     edges       accesses
+============================================= =========== =============
+duplicate, not found or table full            4           1
+modify or delete of a stash entry             4           1
+create into a free slot, modify of a slot     5           2
+delete of a slot with no parked entry         7           2
+create that makes ``k`` bucket writes         3k + 2      k + 1
+create parked after 32 writes                 98          33
+delete with a parked placement and a retry    109         37
+walk that ends parked
+============================================= =========== =============
+
+Each bucket write of a walk after the first adds three cycles. The engine's
+work for one operation is bounded by 36 accesses for a create and 40 for a
+delete, and the longest cases above take 33 and 37.
 
 Clear after reset
 -----------------
 
-After reset the engine writes zero to addresses 0 to 255 of all eight SRAMs,
-one address a cycle, and then raises ``clear_done``. Lookups and operations
-that arrive before that wait in their queues.
+The shard's internal reset is released one edge after its ``core_rst_n``
+port. The engine then writes zero to addresses 0 to 255 of all eight SRAMs,
+one address a cycle, and ``clear_done`` rises at the 256th edge after the
+first edge that samples ``core_rst_n`` high. Lookups and operations that
+arrive before that wait in their queues.

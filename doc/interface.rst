@@ -14,44 +14,49 @@ and data stable until the transfer. ``hdr*_ready`` and ``res*_valid`` come
 from registers and never depend combinationally on the other side's valid or
 ready.
 
+Times in this chapter are counted in edges of the named clock. An output
+that a register changes at edge ``N`` is counted at edge ``N + 1``, the
+first edge at which it is sampled with its new value. Edge 0 is the edge
+that samples the input from which the count starts.
+
 Ports
 -----
 
-=================== ===== ====== ======== =============================================
-port                dir   width  clock    function
-=================== ===== ====== ======== =============================================
-``core_clk``        in    1               lookup and table clock, 1.0 GHz
-``ref_clk``         in    1               register port and sensor clock, 100 MHz
-``core_rst_n``      in    1      async    core domain reset, active low
-``ref_rst_n``       in    1      async    ref_clk domain reset, active low
-``hdr0_valid``      in    1      core     header stream 0 valid
-``hdr0_ready``      out   1      core     header stream 0 ready
-``hdr0_data``       in    80     core     header word
-``hdr1_valid``      in    1      core     header stream 1 valid
-``hdr1_ready``      out   1      core     header stream 1 ready
-``hdr1_data``       in    80     core     header word
-``res0_valid``      out   1      core     result stream 0 valid
-``res0_ready``      in    1      core     result stream 0 ready
-``res0_data``       out   48     core     result word
-``res1_valid``      out   1      core     result stream 1 valid
-``res1_ready``      in    1      core     result stream 1 ready
-``res1_data``       out   48     core     result word
-``evt_valid``       in    1      core     event valid, one event per cycle
-``evt_data``        in    128    core     event word
-``evt_credit``      out   1      core     one credit returned per cycle high
-``evt_link_up``     out   1      core     link usable; the sender holds no credit while low
-``evt_resync``      in    1      core     sender restarted; one-cycle pulse
-``reg_req``         in    1      ref      register request
-``reg_write``       in    1      ref      1 write, 0 read
-``reg_addr``        in    8      ref      register word address
-``reg_wdata``       in    32     ref      write data
-``reg_ack``         out   1      ref      access done
-``reg_rdata``       out   32     ref      read data, valid while ``reg_ack`` is high
-``reg_error``       out   1      ref      access failed, valid while ``reg_ack`` is high
-``scan_en``         in    1               scan shift enable, 0 in functional mode
+=================== ===== ====== ========= =============================================
+port                dir   width  clock     function
+=================== ===== ====== ========= =============================================
+``core_clk``        in    1                lookup and table clock, 1.0 GHz
+``ref_clk``         in    1                register port and sensor clock, 100 MHz
+``core_rst_n``      in    1      async     core domain reset, active low
+``ref_rst_n``       in    1      async     ref_clk domain reset, active low
+``hdr0_valid``      in    1      core      header stream 0 valid
+``hdr0_ready``      out   1      core      header stream 0 ready
+``hdr0_data``       in    80     core      header word
+``hdr1_valid``      in    1      core      header stream 1 valid
+``hdr1_ready``      out   1      core      header stream 1 ready
+``hdr1_data``       in    80     core      header word
+``res0_valid``      out   1      core      result stream 0 valid
+``res0_ready``      in    1      core      result stream 0 ready
+``res0_data``       out   48     core      result word
+``res1_valid``      out   1      core      result stream 1 valid
+``res1_ready``      in    1      core      result stream 1 ready
+``res1_data``       out   48     core      result word
+``evt_valid``       in    1      core      event valid, one event per cycle
+``evt_data``        in    128    core      event word
+``evt_credit``      out   1      core      one credit returned per cycle high
+``evt_link_up``     out   1      core      link usable; the sender holds no credit while low
+``evt_resync``      in    1      core      sender restarted; one-cycle pulse
+``reg_req``         in    1      ref       register request
+``reg_write``       in    1      ref       1 write, 0 read
+``reg_addr``        in    8      ref       register word address
+``reg_wdata``       in    32     ref       write data
+``reg_ack``         out   1      ref       access done
+``reg_rdata``       out   32     ref       read data, valid while ``reg_ack`` is high
+``reg_error``       out   1      ref       access failed, valid while ``reg_ack`` is high
+``scan_en``         in    1                scan shift enable, 0 in functional mode
 ``scan_in``         in    17     per chain chains 0 to 15 on core_clk, chain 16 on ref_clk
 ``scan_out``        out   17     per chain
-=================== ===== ====== ======== =============================================
+=================== ===== ====== ========= =============================================
 
 Header word
 -----------
@@ -90,7 +95,7 @@ and are never reordered against themselves. A result is held on
 ``res*_data`` with ``res*_valid`` high until it is transferred.
 
 Latency is counted in ``core_clk`` edges from the edge at which a header is
-accepted to the first edge at which its result is presented with
+accepted to the first edge at which its result is sampled with
 ``res*_valid`` high. With ``res*_ready`` held high and no other lookup for
 the same shard in flight, it is 10 edges for every shard and never more
 than 13. Two lookups that reach one shard in one cycle are served one after
@@ -104,11 +109,12 @@ With ``res0_ready`` and ``res1_ready`` high, both streams are accepted in
 every cycle while the headers spread over the shards, and while one event
 arrives every 16 cycles. The lookups into one shard are served at one
 queue entry per cycle. One entry serves two queued lookups when they carry
-the same type and key. A lookup whose type and key equal those of the most
-recent lookup that the shard served is answered from the shard's held
-result without an SRAM read, until the shard's table or stash is next
-written. The cycles saved go to the shard's insert engine, so that one
-full-rate flow on both streams (one key) stops neither lookups nor events.
+the same type and key. A lookup whose type and key equal those of the
+lookup that reached the same shard just before it is answered from the
+shard's held result without an SRAM read, unless the shard's table or stash
+has been written since that key was last read. The cycles saved go to the
+shard's insert engine, so that one full-rate flow on both streams (one key)
+stops neither lookups nor events.
 
 A stream whose keys all map to one shard (many distinct keys) is limited
 to one lookup per cycle in that shard, and that shard's insert engine then
@@ -121,49 +127,58 @@ Backpressure
 
 ``res*_ready`` may be low for any number of cycles. Each stream has a
 reorder buffer of 32 entries. When a stream has 32 lookups in flight its
-``hdr*_ready`` is low. Results are never dropped.
+``hdr*_ready`` is low. A result transfer is counted one cycle late, so after
+a stall ``hdr*_ready`` rises one cycle later than the free entry would
+allow. Results are never dropped.
 
 Event link
 ----------
 
-======== ========= =========================================================
-bits     field     meaning
-======== ========= =========================================================
+========= ======== =========================================================
+bits      field    meaning
+========= ======== =========================================================
 [127:126] opcode   0 create, 1 modify, 2 delete, 3 ignored and counted
 [125:104] session  session index
 [103:98]  qos      QoS flow
 [97:96]   ue_type  1 IPv4 UE address, 2 IPv6 /64 prefix
 [95:64]   teid     TEID, stored as a type 0 key zero-extended to 64 bits
 [63:0]    ue_key   UE key of type ``ue_type``
-======== ========= =========================================================
+========= ======== =========================================================
 
 Every event becomes two independent per-key operations: one on the TEID key
 (type 0) and one on the UE key. Each operation goes to the shard that its
 own key hashes to. A create inserts each key with the event's session and
 QoS. A modify replaces the session and QoS of each key that is present. A
 delete removes each key. An event whose ``ue_type`` is 0 or 3 performs only
-its TEID operation and counts one ``OP_INVALID``.
+its TEID operation and counts one ``OP_INVALID``. An event with opcode 3
+performs no operation and counts only ``EVT_IGNORED``, whatever its
+``ue_type``.
 
-Credits. The block holds ``EVENT_CREDITS`` = 4 events. While
-``evt_link_up`` is low the sender holds no credit and sends nothing. Each
-time ``evt_link_up`` rises, the block returns all four credits as four
-one-cycle pulses on ``evt_credit`` in the four cycles that follow. Each
-later pulse returns the credit of one event, sent when both of its
-operations have been placed in their shards' operation queues (at once for
-opcode 3). The sender spends one credit per cycle with ``evt_valid`` high.
-An event that arrives while ``evt_link_up`` is low or when the block holds
-four events is discarded and counted in ``EVT_DROPPED``.
+Credits. The block holds ``EVENT_CREDITS`` = 4 events. While ``evt_link_up``
+is low the sender holds no credit and sends nothing. Each rise of
+``evt_link_up`` returns all four credits. The block also sends them as four
+one-cycle pulses on ``evt_credit`` in consecutive cycles, the first at the
+edge at which ``evt_link_up`` is first sampled high or at the next edge. A
+sender may take the four credits at the rise and send an event in the first
+cycle of link-up, and then it does not count these four pulses. Each later
+pulse returns the credit of one event. It is sent when the event's last
+operation goes onto the operation bus, or when an opcode 3 event is taken
+from the event FIFO. The sender spends one credit per cycle with
+``evt_valid`` high. An event that arrives while ``evt_link_up`` is low or
+when the block holds four events is discarded and counted in
+``EVT_DROPPED``.
 
 Resync. A sender that restarts pulses ``evt_resync`` for one cycle, unless
 it sees ``evt_link_up`` low, in which case it sends no pulse and waits for
-the rise. ``evt_link_up`` is low from the second edge after the pulse. The
-block completes every event that it holds, returns no credit meanwhile, and
-then raises ``evt_link_up`` with a full return of four credits. It keeps
-``evt_link_up`` low for at least 16 cycles after the pulse, longer than the
-sender's round trip, and ignores a pulse that arrives while ``evt_link_up``
-is low. After its pulse the sender ignores ``evt_credit`` and sends nothing
-until it has seen ``evt_link_up`` low, and counts its credits from the next
-rise. Without these two rules a restarted sender can spend a credit pulse
+the rise. ``evt_link_up`` is sampled low from the second edge after the
+edge that samples the pulse. The block sends on every operation of the
+events that it holds, drops the credits that it still owed, returns no
+credit meanwhile, and then raises ``evt_link_up`` with a full return of four
+credits. ``evt_link_up`` stays low until the 16th edge after the pulse,
+longer than the sender's round trip, and until the event FIFO is empty. The
+block ignores a pulse that arrives while ``evt_link_up`` is low. After its
+pulse the sender ignores ``evt_credit`` and sends nothing until it has seen
+``evt_link_up`` low, and counts its credits from the next rise. Without these two rules a restarted sender can spend a credit pulse
 that was sent before the block saw the resync, or a second pulse can start
 a second resync, and in both cases an event is discarded without the sender
 knowing.
@@ -208,16 +223,19 @@ requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
 high. A new request may be raised in the cycle after ``reg_ack`` was seen
 low.
 
-A write or read of a register in the ref_clk domain is acknowledged in the
-second ``ref_clk`` edge after ``reg_req`` is seen. An access to a register
-in the core_clk domain crosses both ways through synchronizers and takes up
-to 8 ``ref_clk`` cycles.
+Access times count ``ref_clk`` edges from the edge that first samples
+``reg_req`` high. An access to a register in the ref_clk domain is
+acknowledged at the second edge, that is the third edge after ``reg_req``
+rises. An access to a register in the core_clk domain crosses both ways
+through synchronizers and is acknowledged no later than the eighth edge.
 
 ``reg_error`` is high with ``reg_ack`` and ``reg_rdata`` is zero when the
 address is not mapped, when a read-only register is written, or when the
-register is in the core_clk domain and that domain is in reset. A failed
-access changes nothing. While ``ref_rst_n`` is low ``reg_ack`` is low and no
-request is taken.
+register is in the core_clk domain and that domain is in reset. The core
+domain counts as in reset for a further 2 to 3 ``ref_clk`` cycles after its
+synchronized reset is released, so an access in that time still fails. A
+failed access changes nothing. While ``ref_rst_n`` is low ``reg_ack`` is low
+and no request is taken.
 
 Registers
 ^^^^^^^^^
@@ -236,7 +254,8 @@ addr   name              clock access contents
                                       (reads 0)
 0x04   LOOKUP_HIT_LO     core  RO     lookups that hit, bits [31:0]
 0x05   LOOKUP_HIT_HI     core  RO     bits [63:32], as held at the last read of 0x04
-0x06   LOOKUP_MISS_LO    core  RO     lookups that missed, bits [31:0]
+0x06   LOOKUP_MISS_LO    core  RO     lookups that missed (type 3 included),
+                                      bits [31:0]
 0x07   LOOKUP_MISS_HI    core  RO     bits [63:32], as held at the last read of 0x06
 0x08   STASH_HIT_LO      core  RO     hits found in a stash, bits [31:0]
 0x09   STASH_HIT_HI      core  RO     bits [63:32], as held at the last read of 0x08
@@ -248,7 +267,8 @@ addr   name              clock access contents
 0x15   OP_NOT_FOUND      core  RO     operations with outcome not found
 0x16   OP_TABLE_FULL     core  RO     operations with outcome table full
 0x17   OP_PARKED         core  RO     operations with outcome parked
-0x18   OP_INVALID        core  RO     events with ``ue_type`` 0 or 3
+0x18   OP_INVALID        core  RO     events with ``ue_type`` 0 or 3 and an
+                                      opcode other than 3
 0x19   HDR_STALL         core  RO     cycles in which a header stream had valid
                                       high and ready low, counted once a cycle
 0x20   SENSOR_CTRL       ref   RW     write: [3:0] channel, [8] start;
@@ -259,8 +279,10 @@ addr   name              clock access contents
 The 64-bit counters are read low word first. A read of a ``*_LO`` register
 returns the low word and copies the high word of the same count, at the same
 instant, into that counter's holding register, which the ``*_HI`` address
-returns. The two words therefore belong to one value. ``*_HI`` reads zero
-until its ``*_LO`` is first read.
+returns. The two words therefore belong to one value. The holding registers
+are cleared by a core reset and not by ``CONTROL[0]``, so ``*_HI`` reads zero
+after a core reset until its ``*_LO`` is first read, and after a clear it
+keeps the word of the last ``*_LO`` read until the next one.
 
 A write to ``CONTROL`` and a count in the same cycle meet on one counter.
 The clear wins, and counts of that cycle are lost.
@@ -268,27 +290,30 @@ The clear wins, and counts of that cycle are lost.
 Sensor
 ^^^^^^
 
-A write to ``SENSOR_CTRL`` with bit 8 set starts a conversion on the given
-channel if no conversion is busy and the hold-off has ended; otherwise it is
-ignored (the access still succeeds). A start clears ``SENSOR_RESULT[31]``.
+A write to ``SENSOR_CTRL`` sets the channel, and with bit 8 set it also
+starts a conversion on that channel. A write while a conversion is busy or
+during the hold-off is ignored as a whole and leaves the channel unchanged,
+although the access succeeds. A start clears ``SENSOR_RESULT[31]``.
 When the sensor reports done, the code and the channel of that conversion
 are stored and ``SENSOR_RESULT[31]`` is set.
 
 The sensor has no reset and finishes a conversion within
 ``SENSOR_MAX_CONVERSION`` = 128 ``ref_clk`` cycles of its start, a figure
 taken as the sensor's specification. After every ``ref_rst_n`` release the
-interface holds off for ``SENSOR_HOLDOFF`` = 160 ``ref_clk`` cycles: it
-starts nothing and ignores done, so that a conversion started before the
-reset is never stored as the result of a later one.
+interface holds off for ``SENSOR_HOLDOFF`` = 160 ``ref_clk`` cycles, counted
+from the release of the synchronized reset. In that time it starts nothing
+and ignores done, so that a conversion started before the reset is never
+stored as the result of a later one.
 
 Resets
 ------
 
 Both resets are asserted and released asynchronously at the pins and
 synchronized inside the block, assertion included, so every register enters
-and leaves reset on a clock edge. A reset therefore takes effect two clock
-edges after the pin falls, and transfers accepted in those two cycles are
-lost.
+and leaves reset on a clock edge. The reset passes a two-flop synchronizer
+and then the output registers, so the outputs of the domain are sampled low
+from the fourth edge after the pin falls. Transfers accepted before that
+edge are lost with the rest of the domain's state.
 
 ============ ============== ===================================================
 reset        minimum length effect
@@ -303,9 +328,10 @@ ref_rst_n    8 ref_clk      clears the register port and the sensor interface;
 While the core domain is in reset, ``hdr*_ready``, ``res*_valid``,
 ``evt_credit`` and ``evt_link_up`` are low. After ``core_rst_n`` is released
 every shard writes zero to its 256 bucket addresses. ``hdr0_ready``,
-``hdr1_ready`` and ``evt_link_up`` rise together in one cycle, between 258
-and 270 ``core_clk`` cycles after the first edge with ``core_rst_n`` high,
-and a header or event may be sent in that cycle.
+``hdr1_ready`` and ``evt_link_up`` rise together in one cycle. Counted from
+the first edge that samples ``core_rst_n`` high, they are first sampled
+high at an edge between 258 and 270 (at edge 262 in this design), and a
+header or event may be sent in that cycle.
 
 A core reset during a register access makes the access complete with
 ``reg_error`` set and zero data, and no core register is changed by an

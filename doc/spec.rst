@@ -12,60 +12,79 @@ lookups/s. The chip carries two of these blocks.
 
 The block is the top level ``upp_top`` with eight copies of one hardened
 partition, ``upp_shard`` (``u_shard0`` to ``u_shard7``), and one hard macro,
-the thermal and voltage sensor ``pvt_sensor`` (``u_sensor``). It holds about
-208,000 cells and 64 SRAMs. What is seen at the ports and registers is
-specified in ``interface.rst``, the shard's ports, hash and slot word in
-``partition.rst``, and the rules of the shard's lookup pipeline and insert
-engine in ``engine.rst``. This document does not repeat them.
+the thermal and voltage sensor ``pvt_sensor`` (``u_sensor``). At first
+synthesis it holds about 192,000 cells, against the 208,000 planned, and 64
+SRAMs. What is seen at the ports and registers is specified in the chapter
+Interface, the shard's ports, hash and slot word in the chapter Partition,
+and the rules of the shard's lookup pipeline and insert engine in the
+chapter Shard pipeline and insert engine. This document does not repeat
+them.
 
 Data flow
 ---------
 
-A header enters through ``upp_ingress`` and is hashed by ``upp_hash``. Bits
-``[2:0]`` of the hash select the shard. ``upp_dispatch`` allocates an entry
-in the stream's 32-entry reorder buffer and sends the lookup on the dispatch
-bus against a credit of that shard. The bus is 160 bits wide (two 80-bit
-lanes, one for each stream) and is broadcast along the spine with a valid
-bit for each shard and stream. The shard hashes the key again for its two
-bucket indexes, because the lane has no room for them (type, key and
-reorder index take 71 of its 80 bits). It queues the lookup, reads both
-candidate buckets in one cycle, compares the eight slots and every stash
-entry, and sends the result on its return port. ``upp_merge`` writes the
-result into the reorder buffer entry and releases results in order.
+A header enters the input register of ``upp_ingress``. Bits ``[2:0]`` of
+the hash select the shard. They are computed from the pins in two halves,
+one from the type and the upper 32 key bits and one from the lower 32 key
+bits, and ``upp_dispatch`` joins the halves with one XOR. The H3 hash is
+linear, so the result is exact. ``upp_dispatch`` then checks the credit of
+that shard, allocates an entry in the stream's 32-entry reorder buffer and
+sends the lookup on the dispatch bus. The bus carries two 71-bit lanes (type,
+key and reorder index), one for each stream, and a valid bit for each shard
+and stream. The shard hashes the key again for its two bucket indexes, which
+the lane does not carry. It queues the lookup, reads both candidate buckets
+in one cycle, compares the eight slots and every stash entry, and sends the
+result on its return port. ``upp_merge`` writes the result into the reorder
+buffer entry and releases results in order. An entry that is read out is
+marked free one cycle later, and the ingress counts a returned result one
+cycle late, which keeps ``res*_ready`` off the path to ``hdr*_ready``.
+
+Column ``c`` of the floorplan holds shards ``2c`` and ``2c+1``. Shards 0 to
+3 stand west of the sensor and shards 4 to 7 east of it. The dispatch bus
+has one station for columns 0 and 1 and one at the centre for columns 2 and
+3, and every shard has its own return station, so all shards have the same
+latency. The operation bus has a station for the east shards only.
 
 An event enters the event FIFO of ``upp_event`` (``EVENT_CREDITS`` = 4
 entries). The splitter turns each event into two operations, one on the
 TEID key and one on the UE key, and sends each to the operation queue of
 the shard that its key hashes to, against an operation credit of that shard.
-The event's credit goes back to the sender once both operations have been
-sent. The shard's insert engine carries out the operations in order and
-reports each outcome on its return port, from which ``upp_counters`` counts
-it.
+The event's credit goes back to the sender once its last operation is on
+the operation bus. The shard's insert engine carries out the operations in
+order and reports each outcome on its return port, from which
+``upp_counters`` counts it.
 
 Units
 -----
 
-Top units, about 16,000 cells in all:
+Top units, about 22,270 cells in all at first synthesis (ASAP7, TT corner,
+RVT cells). The two reorder buffers take 15,281 of them, because each of
+their 64 entries chooses among the results of eight shards.
 
 ==================== ==========================================================
 unit                 function
 ==================== ==========================================================
-``upp_ingress``      input registers of both header streams with skid buffers
-``upp_hash``         three H3 hash copies: two streams and the event keys
+``upp_ingress``      input register, skid buffer, lookups in flight and ready
+                     of one header stream (one instance per stream)
+``upp_hash``         shard bits of the H3 hash, in five instances (two halves
+                     for each stream and one for the event keys)
 ``upp_dispatch``     lookup credits (one counter per shard), reorder entry
-                     allocation, dispatch bus and its stations
-``upp_merge``        one 32-entry reorder buffer per stream, output registers
-``upp_event``        event FIFO, splitter, operation bus, operation credits,
-                     link-up and resync control
-``upp_counters``     lookup counters (64-bit), event and outcome counters
-``upp_regport``      ref_clk side of the register port and its crossing
+                     allocation, dispatch register and its two stations
+``upp_merge``        return stations, one 32-entry reorder buffer per stream,
+                     output registers
+``upp_event``        event FIFO, splitter, operation bus with its east
+                     station, operation credits, link-up and resync control
+``upp_counters``     lookup counters (64-bit), event and outcome counters,
+                     ``STATUS`` and ``CONTROL``
+``upp_regport``      ref_clk registers, register port and its crossing
 ``upp_sensor_if``    sensor interface on ref_clk
 ``clock_gate``,      wrappers of the kit's clock gate and of the
 ``sync_bit``,        synchronizers
 ``reset_sync``
 ==================== ==========================================================
 
-Shard units, about 24,000 cells per shard:
+Shard units, 21,188 cells per shard at first synthesis (yosys with abc on
+the RVT SS libraries).
 
 ==================== ==========================================================
 unit                 function
@@ -78,45 +97,51 @@ unit                 function
 ``shard_engine``     operation queue (``OP_QUEUE_DEPTH`` = 4), per-key state
                      machine, second hash copy for displaced keys, bucket
                      images and version guard, operation outcome
-``shard_stash``      ``STASH_DEPTH`` = 8 entries in flops
+``shard_stash``      ``STASH_DEPTH`` = 16 entries in flops
 ``sram_256x128``     eight wrappers of ``fakeram_256x128``
 ==================== ==========================================================
 
-Unique logic is about 40,000 cells. All cell counts are estimates until the
-first synthesis.
+``STASH_DEPTH`` is 16 because that brings the shard nearest its planned
+24,000 cells. With 8 entries the shard has 17,044 cells. No logic is added
+to bring the shard or the block to its planned size.
 
 Pipeline and latency
 --------------------
 
-The latency of a lookup to the farthest shard is counted in ``core_clk``
-edges after the edge at which the header is accepted.
+The latency of a lookup is counted in ``core_clk`` edges as the chapter
+Interface counts it. Edge 0 samples the header with valid and ready high,
+and the last edge is the first that samples ``res*_valid`` high.
 
 ==== ================================================================
 edge stage
 ==== ================================================================
-1    hash and shard select, reorder entry allocated
-2    dispatch register at the west end of the spine
-3    dispatch station (one for columns 0 and 1, one for columns 2 and 3)
-4    shard input register
-5    SRAM address captured (queue bypassed)
-6    slot and stash compare registered
-7    result register at the shard
-8    return station of the shard
-9    reorder buffer written
-10   output register, ``res*_valid`` high
+0    ingress register, and the two halves of the shard select from
+     the pins
+1    halves joined, credit check, dispatch register at the west end of
+     the spine, reorder entry allocated
+2    dispatch station (one for columns 0 and 1, one at the centre for
+     columns 2 and 3)
+3    shard input register
+4    SRAM address captured (queue bypassed)
+5    slot and stash compare registered
+6    result register of the shard
+7    return station of the shard
+8    reorder buffer written
+9    output register loaded
+10   ``res*_valid`` first sampled high
 ==== ================================================================
 
 Every shard passes one dispatch station and one return station, so every
-shard takes 10 edges. The limit is 13 edges,
-which leaves room for one more station each way. A second lookup for the
-same shard in one cycle waits in the shard queue, so shard conflicts add
-cycles that the 13-edge figure does not bound.
+shard takes 10 edges. The limit is 13 edges, which leaves room for one more
+station each way. A second lookup for the same shard in one cycle waits in
+the shard queue, so shard conflicts add cycles that the 13-edge figure does
+not bound.
 
-The dispatch credits of one shard cover its 16 queue entries. The credit
-round trip to the far columns is about 7 cycles, and both streams may spend
-credits of one shard in the same cycle, so the queue is at least twice the
-round trip deep. A random workload on both streams then sees almost no
-dispatch stall. The workload run prints the stall count.
+The dispatch credits of one shard cover its 16 queue entries. A credit
+spent at edge 1 can be spent again six edges later, for every shard, and
+both streams may spend credits of one shard in the same cycle, so the queue
+is at least twice the round trip deep. A random workload on both streams
+then sees almost no dispatch stall. The workload run prints the stall count.
 
 A shard that receives a lookup in every cycle gives its engine no SRAM
 cycle. Two mechanisms keep the engine supplied. One queue entry serves two
@@ -124,8 +149,8 @@ queued lookups with the same type and key, and a lookup whose type and key
 equal the shard's held result takes no SRAM read. One heavy flow on both
 streams therefore leaves at least every other cycle to the engine. Only when
 the distinct keys of one shard carry a whole stream do the engine's
-operations wait, and then the event link waits as described in
-``interface.rst``.
+operations wait, and then the event link waits as the chapter Interface
+describes (Throughput).
 
 Table and capacity
 ------------------
@@ -133,22 +158,25 @@ Table and capacity
 Each shard holds two subtables of 256 buckets. A bucket has four slots, one
 in each of four SRAMs at the bucket's address, so a shard has 2,048 slots
 and the block 8 x 2 x 256 x 4 = 16,384 slots. The stash adds
-``STASH_DEPTH`` entries per shard (64 in the block), of which parked keys
-use some. A bucket write writes all four slots and increments the bucket's
-4-bit version.
+``STASH_DEPTH`` = 16 entries per shard (128 in the block), of which parked
+keys use some. A bucket write writes all four slots and increments the
+bucket's 4-bit version.
 
-The capacity is stated as 16,384 slots plus 64 stash entries. Random keys
-do not fill every slot. Keys per shard follow a binomial distribution, so
+The capacity is stated as 16,384 slots plus 8 x 16 stash entries. Random
+keys do not fill every slot. Keys per shard follow a binomial distribution, so
 the fullest of eight shards receives about two standard deviations (some 90
 keys) more than the mean, and a two-choice, four-slot table with a 32-move
 bound rejects its first insert below full load. The fill run loads the table
 with random keys and prints the number of keys at the first rejected insert
 (``FIGURE keys_at_first_reject``). That figure, not the slot count, is the
-number to set against the required 16,384 keys.
+number to set against the required 16,384 keys. With seed 1 the run
+measured 15,611 keys, and seeds 2, 3 and 5 gave 14,979, 15,452 and 15,531.
+The table therefore rejects its first insert 4.7% to 8.6% short of the
+required 16,384 keys.
 
-The work of the engine for one operation is bounded, at most 36 SRAM
-accesses for a create and 40 for a delete (see ``engine.rst``). Near full
-load the churn run prints the sustained event interval.
+The work of the engine for one operation is bounded as the chapter Shard
+pipeline and insert engine gives (Operation timing). Near full load the
+churn run prints the sustained event interval.
 
 Clocks, resets and modes
 ------------------------
@@ -162,21 +190,34 @@ ref_clk     10.0 ns   300 ps setup, register port, sensor interface, sensor
                       8 ps hold
 =========== ========= ============= ==========================================
 
-The two clocks are asynchronous. Every crossing between them goes through
-``sync_bit`` (request, acknowledge and the core reset flag) with data held
-stable in a register while the synchronized control bit settles. The
-64-bit counters cross as a low word and a high word captured at one instant,
-as ``interface.rst`` specifies.
+The two clocks are asynchronous. Each pin reset passes its own
+``reset_sync``. The register port crosses through three ``sync_bit``
+instances, which carry the synchronized core reset state into ref_clk, the
+request level into core_clk and the acknowledge back into ref_clk. The
+ref_clk side holds the write flag, the address and the written bit
+(``CONTROL[0]`` is the only core bit that is written) from the start of an
+access. The core_clk side's 32-bit read register is not reset and loads only
+on a read, at the edge at which the acknowledge rises. The reset state
+reaches ref_clk 2 to 3 cycles after the core domain leaves reset, which is
+why an access in that time still fails.
+
+Each counter counts in 16-bit segments, with the carry between segments
+registered, and a register read waits while a carry is pending. The low and
+high words of a 64-bit count therefore always agree, as the chapter
+Interface requires (Registers). A formal check proves this by k-induction
+of depth 2 with smtbmc and z3 (``tests/formal/counters.sby``, run by
+``make -f tests/formal/formal.mk formal-counters``), because no simulation
+reaches the carry into the high word.
 
 Each domain has its own reset, ``core_rst_n`` and ``ref_rst_n``. A reset is
 asserted and released asynchronously at the pin and passes through
 ``reset_sync``, which is a chain of plain flops, so every design flop resets
 synchronously. The ASAP7 scan flops have no asynchronous reset. The core
-reset reaches each shard through a pipeline register of the top for each
-column and one of the shard, so a shard enters and leaves reset a few cycles
-after the top. The minimum length of each
-reset, the first cycle after release at which a transfer is accepted, and
-the effect of each reset alone are given in ``interface.rst``. After every
+reset reaches the shards through one register of the top, shared by all
+eight shards, and one register inside each shard, so a shard enters and
+leaves reset two edges after the top. The minimum length of each reset, the
+first cycle after release at which a transfer is accepted, and the effect
+of each reset alone are given in the chapter Interface (Resets). After every
 core reset each shard writes zero to all 256 addresses of its eight SRAMs,
 and ``hdr*_ready`` and ``evt_link_up`` stay low until every shard reports
 ``clear_done``.
@@ -195,7 +236,7 @@ Every flop is a scan flop, and every register array is clock gated through
 ``clock_gate``, whose test enable is ``scan_en``. Each shard has two chains
 on core_clk. The top has sixteen core_clk chains, each made of one shard
 chain and a share of the top's core_clk flops, and one ref_clk chain, which
-gives the 17 scan ports of ``interface.rst``. No chain ends on the first
+gives the 17 scan ports of the chapter Interface. No chain ends on the first
 stage of a synchronizer. A chain that passes from one clock tree to another
 does so through a lockup latch. A scan shift simulation passes a pattern
 through every chain.
@@ -252,9 +293,9 @@ would give a 140 um spine. The spine is 120.42 um, which makes the outline
 2.09:1, because the buses need much less. At the sensor the keep-out takes
 40 um of the spine's height and leaves 40.2 um on either side. The
 horizontal layers M2, M4 and M6 (pitches 36, 48 and 64 nm) give about 2,900
-tracks on M4 and M6 alone in that height, against some 700 signals that pass
-the sensor: the dispatch bus (160 bits and 16 valid bits), the return ports
-of the four east shards (4 x 96 bits), the operation bus and the credits.
+tracks on M4 and M6 alone in that height, against some 600 signals that pass
+the sensor: the dispatch bus (142 bits and 16 valid bits), the return ports
+of the four east shards (4 x 82 bits), the operation bus and the credits.
 The top's own cells fill only a few percent of the spine.
 
 The south row is mirrored about the x axis, so every shard's pin edge faces
