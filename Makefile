@@ -1,0 +1,111 @@
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -ec
+.DEFAULT_GOAL := ci
+
+export FLOW_HOME ?= /opt/orfs/flow
+export NUM_CORES ?= 8
+
+# The platform overwrites DONT_USE_CELLS from a design's config, so it is given here. DFFHQx4 has
+# no scan twin, and the flow's scan swap needs DFFHQN flops.
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+LEVELS := upp_shard upp_top
+STAGE := flow/common/stage.sh
+OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
+results = build/$(1)/orfs/results/asap7/$(1)/base
+
+# Stages, for each level. Each keeps its database and runs again only when the content of its inputs
+# changes (flow/common/stage.sh).
+define level_stages
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final
+
+$(1)-synth: $(2)
+	$(STAGE) $(1) synth "" 1_synth.odb "do-yosys-canonicalize,do-yosys,do-1_synth"
+
+$(1)-floorplan: $(1)-synth
+	$(STAGE) $(1) floorplan synth 2_floorplan.odb do-floorplan
+
+$(1)-place: $(1)-floorplan
+	$(STAGE) $(1) place floorplan 3_place.odb \
+	  "do-place,run RUN_SCRIPT=flow/common/check_placed.tcl RUN_LOG_NAME_STEM=3_6_check_placed" \
+	  flow/common/check_placed.tcl
+
+$(1)-cts: $(1)-place
+	$(STAGE) $(1) cts place 4_cts.odb do-cts
+
+$(1)-route: $(1)-cts
+	$(STAGE) $(1) route cts 5_route.odb do-route
+
+$(1)-final: $(1)-route
+	$(STAGE) $(1) final route 6_final.gds "do-finish,do-gds"
+endef
+
+# The top reads the shard's abstract from the start. Its settings live in flow/upp_top/.
+$(eval $(call level_stages,upp_shard,))
+$(eval $(call level_stages,upp_top,upp_shard-abstract))
+
+.PHONY: synth floorplan place cts route final
+synth floorplan place cts route final: %: upp_shard-% upp_top-%
+
+# Abstract of the shard: LEF and one Liberty file for each corner, each written in a session of its
+# own from the constraints without driving cells. ABSTRACT_SOURCE picks the database.
+SHARD_ABSTRACT := build/upp_shard/abstract
+ABSTRACT_SOURCE ?= 3_place
+abstract_stage = $(word $(subst _, ,$(firstword $(subst _, ,$(ABSTRACT_SOURCE)))),place place place cts route final)
+abstract_run = run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(1) ABSTRACT_CORNER=$(1) \
+  ABSTRACT_DB=$(call results,upp_shard)/$(ABSTRACT_SOURCE).odb ABSTRACT_DIR=$(SHARD_ABSTRACT) \
+  ABSTRACT_SDC=flow/upp_shard/upp_shard.sdc
+
+.PHONY: upp_shard-abstract
+upp_shard-abstract: upp_shard-$(abstract_stage)
+	$(STAGE) upp_shard abstract $(abstract_stage) $(SHARD_ABSTRACT)/upp_shard_fast.lib \
+	  "$(call abstract_run,slow),$(call abstract_run,typical),$(call abstract_run,fast)" \
+	  flow/common/abstract.tcl flow/upp_shard/upp_shard.sdc
+
+# checks
+BAD_FLOORPLAN := build/upp_shard/bad_floorplan
+PLANTED_FAULTS := sram_orientation pin_edge scan_chains
+
+.PHONY: check-floorplan check-floorplan-fails
+check-floorplan: upp_shard-place
+	CHECK_DB=$(call results,upp_shard)/3_place.odb CHECK_CONFIG=flow/upp_shard/config.mk \
+	  $(OPENROAD) tools/check_floorplan.tcl
+
+# A copy of the placed shard with planted faults must be refused, for each of them.
+check-floorplan-fails: upp_shard-place
+	BAD_SOURCE=$(call results,upp_shard)/3_place.odb BAD_DB=$(BAD_FLOORPLAN).odb \
+	  $(OPENROAD) tests/cases/bad_floorplan.tcl > $(BAD_FLOORPLAN).log 2>&1
+	if CHECK_DB=$(BAD_FLOORPLAN).odb CHECK_CONFIG=flow/upp_shard/config.mk \
+	  $(OPENROAD) tools/check_floorplan.tcl > $(BAD_FLOORPLAN).log 2>&1; then \
+	  echo "check_floorplan accepted the bad floorplan"; exit 1; fi
+	for item in $(PLANTED_FAULTS); do \
+	  grep "^FAIL $$item:" $(BAD_FLOORPLAN).log || { echo "check_floorplan missed $$item"; exit 1; }; \
+	done
+	echo "check_floorplan refused all $(words $(PLANTED_FAULTS)) planted faults"
+
+# sign-off
+SIGNOFF_MUTANTS ?= 0
+SIGNOFF_CI_GROUPS := lock,design,bench$(if $(filter 1,$(SIGNOFF_MUTANTS)),$(comma)mutants)
+comma := ,
+
+.PHONY: signoff-ci signoff-early
+signoff-ci:
+	signoff run signoff/upp_top.toml --only $(SIGNOFF_CI_GROUPS) --out build/signoff_ci_top
+	signoff run signoff/upp_shard.toml --only $(SIGNOFF_CI_GROUPS) --out build/signoff_ci_shard
+
+signoff-early: upp_shard-place upp_top-synth
+	signoff run signoff/upp_shard.toml --early $(call results,upp_shard)/3_place.odb
+	signoff run signoff/upp_top.toml --early $(call results,upp_top)/1_2_yosys.v
+
+.PHONY: signoff
+signoff: upp_shard-final upp_top-final
+	signoff run signoff/upp_shard.toml
+	signoff run signoff/upp_top.toml
+
+# the landing test
+.PHONY: ci
+ci: signoff-ci upp_shard-place signoff-early check-floorplan check-floorplan-fails
+
+.PHONY: model
+model:
+	$(MAKE) -f model/model.mk

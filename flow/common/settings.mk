@@ -1,0 +1,34 @@
+export PLATFORM = asap7
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+export ASAP7_USE_VT ?= LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# corners for every openroad stage, macros' views in both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# placement and repair
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export HOLD_SLACK_MARGIN = 6
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100
+
+# clock tree: the sdc is sourced again after the tree in post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = flow/common/pre_cts.tcl
+export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_$(PRIMARY_VT_TAG)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+	-buf_list {BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG) BUFx8_ASAP7_75t_$(PRIMARY_VT_TAG) BUFx12f_ASAP7_75t_$(PRIMARY_VT_TAG)}
+export POST_CTS_TCL = flow/common/post_cts.tcl
+
+# scan
+export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
+export SCAN_BUFFER = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)

@@ -1,0 +1,47 @@
+#!/usr/bin/env python3
+"""Prints the flow variables that a stage reads, for stage.sh to fingerprint.
+
+usage: stage_variables.py STAGE CONFIG...
+
+These are the variables that ORFS documents for the stage or for every stage, those it documents for
+no stage (platform settings), and the level's own variables that ORFS does not know.
+"""
+import os
+import re
+import sys
+
+import yaml
+
+STAGES = {
+    "synth": {"synth"},
+    "floorplan": {"floorplan"},
+    "place": {"place"},
+    "cts": {"cts"},
+    "route": {"grt", "route"},
+    "final": {"final"},
+    "abstract": {"generate_abstract"},
+}
+UNREAD = {"NUM_CORES"}
+
+# the project's own variables that only one stage reads; any other is taken as read by every stage
+OWN = {"SCAN_BUFFER": "place", "SRAM_CLOCK_BUFFER": "cts"}
+
+stage, configs = sys.argv[1], sys.argv[2:]
+with open(os.path.join(os.environ["FLOW_HOME"], "scripts", "variables.yaml")) as file:
+    known = yaml.safe_load(file)
+
+names = set()
+for name, entry in known.items():
+    stages = set((entry or {}).get("stages") or [])
+    if not stages or "All stages" in stages or stages & STAGES[stage]:
+        names.add(name)
+
+for config in configs:
+    with open(config) as file:
+        for line in file:
+            match = re.match(r"\s*export\s+(\w+)\s*[:?+]?=", line)
+            name = match.group(1) if match else None
+            if name and name not in known and OWN.get(name, stage) == stage:
+                names.add(name)
+
+print(" ".join(sorted(names - UNREAD)))

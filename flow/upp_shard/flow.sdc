@@ -1,0 +1,2 @@
+source flow/upp_shard/upp_shard.sdc
+source flow/upp_shard/upp_shard_drivers.sdc

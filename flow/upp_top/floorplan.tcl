@@ -1,0 +1,104 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set core [$block getCoreArea]
+set core_lx [expr {[$core xMin] / double($dbu)}]
+set core_ly [expr {[$core yMin] / double($dbu)}]
+set core_ux [expr {[$core xMax] / double($dbu)}]
+set core_uy [expr {[$core yMax] / double($dbu)}]
+
+# shards and sensor
+set shards {}
+set sensors {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    upp_shard { lappend shards $inst }
+    pvt_sensor { lappend sensors $inst }
+  }
+}
+if {[llength $shards] != 8 || [llength $sensors] != 1} {
+  error "floorplan: expected 8 upp_shard and 1 pvt_sensor, found [llength $shards] and [llength $sensors]"
+}
+set sensor [lindex $sensors 0]
+
+set shard_master [[lindex $shards 0] getMaster]
+set shard_width [expr {[$shard_master getWidth] / double($dbu)}]
+set shard_height [expr {[$shard_master getHeight] / double($dbu)}]
+
+# four columns, channels between them
+set columns 4
+set channel [expr {($core_ux - $core_lx - $columns * $shard_width) / ($columns - 1)}]
+if {$channel < 0.0 || $channel > 10.0} {
+  error "floorplan: channel of [format %.2f $channel] um between shards, allowed 0 to 10 um"
+}
+
+# spine between the two rows
+set spine_ly [expr {$core_ly + $shard_height}]
+set spine_uy [expr {$core_uy - $shard_height}]
+set spine_cx [expr {($core_lx + $core_ux) / 2.0}]
+set spine_cy [expr {($spine_ly + $spine_uy) / 2.0}]
+puts "floorplan: shard [format %.2f $shard_width] x [format %.2f $shard_height] um,\
+  channel [format %.2f $channel] um, spine [format %.2f [expr {$spine_uy - $spine_ly}]] um"
+
+# shard n stands in column n/2, even shards in the north row and odd shards in the south row;
+# the south row is mirrored about the x axis, so every pin edge faces the spine
+foreach inst $shards {
+  if {![regexp {(\d+)} [$inst getName] -> index]} {
+    error "floorplan: no shard index in [$inst getName]"
+  }
+  set column [expr {$index / 2}]
+  set x [expr {$core_lx + $column * ($shard_width + $channel)}]
+  if {$index % 2 == 0} {
+    set y $spine_uy
+    set orientation R0
+  } else {
+    set y $core_ly
+    set orientation MX
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+}
+
+# sensor at the spine center, pins north
+set sensor_master [$sensor getMaster]
+set sensor_width [expr {[$sensor_master getWidth] / double($dbu)}]
+set sensor_height [expr {[$sensor_master getHeight] / double($dbu)}]
+place_macro -macro_name [$sensor getName] \
+  -location [list [expr {$spine_cx - $sensor_width / 2.0}] [expr {$spine_cy - $sensor_height / 2.0}]] \
+  -orientation R0
+
+# sensor keep-out: a hard placement blockage 5 um wide all round, and no row inside it, so that
+# no tap or end cap lands there either
+set keepout [expr {round(5.0 * $dbu)}]
+set sensor_box [$sensor getBBox]
+set keepout_lx [expr {[$sensor_box xMin] - $keepout}]
+set keepout_ly [expr {[$sensor_box yMin] - $keepout}]
+set keepout_ux [expr {[$sensor_box xMax] + $keepout}]
+set keepout_uy [expr {[$sensor_box yMax] + $keepout}]
+odb::dbBlockage_create $block $keepout_lx $keepout_ly $keepout_ux $keepout_uy
+
+# rows only in the spine; the channels stay plain, and rows through the keep-out are split around it
+set spine_ly_dbu [expr {round($spine_ly * $dbu)}]
+set spine_uy_dbu [expr {round($spine_uy * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $spine_ly_dbu || [$box yMax] > $spine_uy_dbu} {
+    odb::dbRow_destroy $row
+    continue
+  }
+  if {[$box yMax] <= $keepout_ly || [$box yMin] >= $keepout_uy} {
+    continue
+  }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set row_ly [$box yMin]
+  set row_lx [$box xMin]
+  set row_ux [$box xMax]
+  odb::dbRow_destroy $row
+  set west_sites [expr {($keepout_lx - $row_lx) / $site_width}]
+  odb::dbRow_create $block ${name}_west $site $row_lx $row_ly $orient HORIZONTAL $west_sites $site_width
+  set east_lx [expr {$row_lx + (($keepout_ux - $row_lx + $site_width - 1) / $site_width) * $site_width}]
+  set east_sites [expr {($row_ux - $east_lx) / $site_width}]
+  odb::dbRow_create $block ${name}_east $site $east_lx $row_ly $orient HORIZONTAL $east_sites $site_width
+}

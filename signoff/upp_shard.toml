@@ -1,0 +1,25 @@
+include = "signoff/upp_shard.limits.toml"
+design = "designs/upp_shard.json"
+
+[files]
+synth = "build/upp_shard/orfs/results/asap7/upp_shard/base/1_2_yosys.v"
+odb = "build/upp_shard/orfs/results/asap7/upp_shard/base/6_final.odb"
+gds = "build/upp_shard/orfs/results/asap7/upp_shard/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/upp_shard/upp_shard.sdc", "flow/upp_shard/upp_shard_drivers.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/upp_shard/upp_shard.sdc", "flow/upp_shard/upp_shard_drivers.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop and stitches two chains after placement; the RTL ties scan_out low"
