@@ -102,6 +102,15 @@ bucket again, at the cost of one access. Lookups ignore the version.
 A modify or delete of a stash entry is a stash write alone. It uses no SRAM
 cycle and may happen in any cycle, a lookup's read cycle included.
 
+Choices of the engine
+---------------------
+
+A walk reserves the lowest-numbered free stash entry. Where several parked
+entries belong to a bucket that a delete freed, the lowest-numbered one is
+placed. The retry takes the first parked entry at or after the round-robin
+pointer, and the pointer then moves to the entry after it. A freed stash
+entry keeps its old key, with its valid bit clear.
+
 Modify and delete
 -----------------
 

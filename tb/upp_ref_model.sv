@@ -24,6 +24,271 @@ package upp_ref_model;
     return $sformatf("type %0d key %016h", key[65:64], key[63:0]);
   endfunction
 
+  // the insert engine of every shard at operation level, as the chapter on the shard pipeline and insert engine
+  // fixes it: where each key sits (slot or stash entry), the victim counter and the retry pointer. Operations of
+  // one shard take effect in event order, so the model is exact whenever the block is quiet.
+  class engine_model;
+
+    key_t slot_key [SHARDS][2][256][4];
+    bit slot_used [SHARDS][2][256][4];
+    bit stash_valid [SHARDS][STASH_DEPTH];
+    bit stash_parked [SHARDS][STASH_DEPTH];
+    key_t stash_key [SHARDS][STASH_DEPTH];
+    bit [1:0][7:0] stash_buckets [SHARDS][STASH_DEPTH];
+    bit [1:0] victim_counter [SHARDS];
+    int retry_pointer [SHARDS];
+    longint outcome_count [5];
+    int placements [SHARDS];
+    int retries [SHARDS];
+
+    function new();
+      clear();
+    endfunction
+
+    function void clear();
+      for (int shard = 0; shard < SHARDS; shard++) begin
+        for (int table_index = 0; table_index < 2; table_index++) begin
+          for (int bucket = 0; bucket < 256; bucket++) begin
+            for (int slot = 0; slot < 4; slot++) begin
+              slot_used[shard][table_index][bucket][slot] = 1'b0;
+              slot_key[shard][table_index][bucket][slot] = '0;
+            end
+          end
+        end
+        for (int entry = 0; entry < STASH_DEPTH; entry++) begin
+          stash_valid[shard][entry] = 1'b0;
+          stash_parked[shard][entry] = 1'b0;
+          stash_key[shard][entry] = '0;
+          stash_buckets[shard][entry] = '0;
+        end
+        victim_counter[shard] = 2'd0;
+        retry_pointer[shard] = 0;
+        placements[shard] = 0;
+        retries[shard] = 0;
+      end
+      for (int index = 0; index < 5; index++) begin
+        outcome_count[index] = 0;
+      end
+    endfunction
+
+    function bit [1:0][7:0] buckets_of(input key_t key);
+      bit [18:0] hash_value;
+      hash_value = key_hash(key);
+      return {hash_value[18:11], hash_value[10:3]};
+    endfunction
+
+    // lowest free slot, or -1
+    function int free_slot(input int shard, input int table_index, input int bucket);
+      for (int slot = 0; slot < 4; slot++) begin
+        if (!slot_used[shard][table_index][bucket][slot]) begin
+          return slot;
+        end
+      end
+      return -1;
+    endfunction
+
+    function void put(input int shard, input int table_index, input int bucket, input int slot, input key_t key);
+      slot_used[shard][table_index][bucket][slot] = 1'b1;
+      slot_key[shard][table_index][bucket][slot] = key;
+    endfunction
+
+    function int stash_index(input int shard, input key_t key);
+      for (int entry = 0; entry < STASH_DEPTH; entry++) begin
+        if (stash_valid[shard][entry] && stash_key[shard][entry] == key) begin
+          return entry;
+        end
+      end
+      return -1;
+    endfunction
+
+    // subtable * 4 + slot of the key in its buckets, or -1
+    function int table_place(input int shard, input key_t key);
+      bit [1:0][7:0] buckets;
+      buckets = buckets_of(key);
+      for (int table_index = 0; table_index < 2; table_index++) begin
+        for (int slot = 0; slot < 4; slot++) begin
+          if (slot_used[shard][table_index][buckets[table_index]][slot]
+              && slot_key[shard][table_index][buckets[table_index]][slot] == key) begin
+            return 4 * table_index + slot;
+          end
+        end
+      end
+      return -1;
+    endfunction
+
+    function bit present(input key_t key);
+      bit [18:0] hash_value;
+      int shard;
+      hash_value = key_hash(key);
+      shard = int'(hash_value[2:0]);
+      return table_place(shard, key) >= 0 || stash_index(shard, key) >= 0;
+    endfunction
+
+    function bit in_stash(input key_t key);
+      bit [18:0] hash_value;
+      hash_value = key_hash(key);
+      return stash_index(int'(hash_value[2:0]), key) >= 0;
+    endfunction
+
+    function int parked_count(input int shard);
+      int count;
+      count = 0;
+      for (int entry = 0; entry < STASH_DEPTH; entry++) begin
+        count += int'(stash_parked[shard][entry]);
+      end
+      return count;
+    endfunction
+
+    // a walk from subtable 0 with the key of stash entry `entry`; returns 1 if the last victim stays parked
+    function bit walk(input int shard, input key_t key, input int entry);
+      int table_index;
+      int bucket;
+      int slot;
+      int moves;
+      key_t moving;
+      key_t victim;
+      bit [1:0][7:0] victim_buckets;
+      moving = key;
+      table_index = 0;
+      victim_buckets = buckets_of(key);
+      bucket = victim_buckets[0];
+      moves = 0;
+      forever begin
+        slot = int'(victim_counter[shard]);
+        victim = slot_key[shard][table_index][bucket][slot];
+        put(shard, table_index, bucket, slot, moving);
+        victim_counter[shard] = victim_counter[shard] + 2'd1;
+        moves++;
+        victim_buckets = buckets_of(victim);
+        stash_valid[shard][entry] = 1'b1;
+        stash_parked[shard][entry] = moves == MOVE_LIMIT;
+        stash_key[shard][entry] = victim;
+        stash_buckets[shard][entry] = victim_buckets;
+        if (moves == MOVE_LIMIT) begin
+          return 1'b1;
+        end
+        table_index = 1 - table_index;
+        bucket = victim_buckets[table_index];
+        slot = free_slot(shard, table_index, bucket);
+        if (slot >= 0) begin
+          put(shard, table_index, bucket, slot, victim);
+          stash_valid[shard][entry] = 1'b0;
+          stash_parked[shard][entry] = 1'b0;
+          return 1'b0;
+        end
+        moving = victim;
+      end
+    endfunction
+
+    // a parked entry written into the bucket that a delete freed, then one other parked entry retried in turn
+    function void after_delete(input int shard, input int table_index, input int bucket);
+      int found;
+      int slot;
+      int pick;
+      key_t key;
+      bit [1:0][7:0] buckets;
+      found = -1;
+      for (int entry = 0; entry < STASH_DEPTH; entry++) begin
+        if (stash_parked[shard][entry] && stash_buckets[shard][entry][table_index] == bucket) begin
+          found = entry;
+          break;
+        end
+      end
+      if (found >= 0) begin
+        slot = free_slot(shard, table_index, bucket);
+        put(shard, table_index, bucket, slot, stash_key[shard][found]);
+        stash_valid[shard][found] = 1'b0;
+        stash_parked[shard][found] = 1'b0;
+        placements[shard]++;
+      end
+      pick = -1;
+      for (int offset = 0; offset < STASH_DEPTH; offset++) begin
+        if (stash_parked[shard][(retry_pointer[shard] + offset) % STASH_DEPTH]) begin
+          pick = (retry_pointer[shard] + offset) % STASH_DEPTH;
+          break;
+        end
+      end
+      if (pick < 0) begin
+        return;
+      end
+      retry_pointer[shard] = (pick + 1) % STASH_DEPTH;
+      retries[shard]++;
+      key = stash_key[shard][pick];
+      buckets = stash_buckets[shard][pick];
+      for (int side = 0; side < 2; side++) begin
+        slot = free_slot(shard, side, buckets[side]);
+        if (slot >= 0) begin
+          put(shard, side, buckets[side], slot, key);
+          stash_valid[shard][pick] = 1'b0;
+          stash_parked[shard][pick] = 1'b0;
+          return;
+        end
+      end
+      void'(walk(shard, key, pick));
+    endfunction
+
+    function bit [2:0] operate(input bit [1:0] opcode, input key_t key);
+      bit [18:0] hash_value;
+      bit [1:0][7:0] buckets;
+      int shard;
+      int place;
+      int entry;
+      int slot;
+      bit [2:0] outcome;
+      hash_value = key_hash(key);
+      shard = int'(hash_value[2:0]);
+      buckets = buckets_of(key);
+      place = table_place(shard, key);
+      entry = stash_index(shard, key);
+      outcome = OUTCOME_DONE;
+      case (opcode)
+        OP_CREATE: begin
+          if (place >= 0 || entry >= 0) begin
+            outcome = OUTCOME_DUPLICATE;
+          end else begin
+            outcome = OUTCOME_TABLE_FULL;
+            for (int side = 0; side < 2; side++) begin
+              slot = free_slot(shard, side, buckets[side]);
+              if (slot >= 0) begin
+                put(shard, side, buckets[side], slot, key);
+                outcome = OUTCOME_DONE;
+                break;
+              end
+            end
+            if (outcome == OUTCOME_TABLE_FULL) begin
+              for (int index = 0; index < STASH_DEPTH; index++) begin
+                if (!stash_valid[shard][index]) begin
+                  outcome = walk(shard, key, index) ? OUTCOME_PARKED : OUTCOME_DONE;
+                  break;
+                end
+              end
+            end
+          end
+        end
+        OP_MODIFY: begin
+          if (place < 0 && entry < 0) begin
+            outcome = OUTCOME_NOT_FOUND;
+          end
+        end
+        OP_DELETE: begin
+          if (place >= 0) begin
+            slot_used[shard][place / 4][buckets[place / 4]][place % 4] = 1'b0;
+            after_delete(shard, place / 4, buckets[place / 4]);
+          end else if (entry >= 0) begin
+            stash_valid[shard][entry] = 1'b0;
+            stash_parked[shard][entry] = 1'b0;
+          end else begin
+            outcome = OUTCOME_NOT_FOUND;
+          end
+        end
+        default: outcome = OUTCOME_NOT_FOUND;
+      endcase
+      outcome_count[outcome]++;
+      return outcome;
+    endfunction
+
+  endclass
+
   // sessions per key as the event link defines them. Each key keeps its states in event order, because a
   // lookup that runs while an operation on its key is pending may see the key before or after it.
   class session_model;
@@ -52,8 +317,15 @@ package upp_ref_model;
     // an operation older than this many cycles at a lookup's acceptance must be visible (0: no bound)
     longint settle_cycles;
 
+    // the exact engine model, fed only by runs that start from an empty table and track every operation
+    engine_model engine;
+    bit engine_on;
+    bit [2:0] engine_outcome;
+
     function new();
       settle_cycles = 0;
+      engine = new();
+      engine_on = 1'b0;
       clear_table();
     endfunction
 
@@ -84,6 +356,7 @@ package upp_ref_model;
       history_cycle.delete();
       floor_index.delete();
       group_count.delete();
+      engine.clear();
       for (int shard = 0; shard < SHARDS; shard++) begin
         parked[shard] = 0;
         shard_ops[shard] = 0;
@@ -147,6 +420,9 @@ package upp_ref_model;
       next.session = session;
       next.qos = qos;
       outcome = OUTCOME_DONE;
+      if (engine_on) begin
+        engine_outcome = engine.operate(opcode, key);
+      end
       case (opcode)
         OP_CREATE: begin
           if (now.present) begin

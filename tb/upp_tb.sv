@@ -2694,6 +2694,274 @@ module upp_tb;
     check_counters(1'b1);
   endtask
 
+  // probe results against the exact engine model: found or not, and in the stash or not
+  function automatic void exact_check(input key_t keys [$], input string step);
+    int wrong;
+    wrong = 0;
+    foreach (keys[index]) begin
+      if (!probe_hit.exists(keys[index])) begin
+        continue;
+      end
+      if (probe_hit[keys[index]] != model.engine.present(keys[index])
+          || probe_stash[keys[index]] != model.engine.in_stash(keys[index])) begin
+        wrong++;
+        if (wrong <= 4) begin
+          fail($sformatf("%s: %s in shard %0d found %0d stash %0d, the engine rules give found %0d stash %0d", step,
+                         key_text(keys[index]), model.shard_of(keys[index]), probe_hit[keys[index]],
+                         probe_stash[keys[index]], model.engine.present(keys[index]), model.engine.in_stash(keys[index])));
+        end
+      end
+    end
+    if (wrong > 0) begin
+      fail($sformatf("%s: %0d keys placed against the engine rules", step, wrong));
+    end
+  endfunction
+
+  task automatic probe_exact(input key_t keys [$], input string step);
+    probe_hit.delete();
+    probe_stash.delete();
+    lookup_keys(keys, 1'b1);
+    exact_check(keys, step);
+  endtask
+
+  task automatic expect_engine_outcomes();
+    reg_expect(ADDR_OP_DONE, 32'(model.engine.outcome_count[OUTCOME_DONE]), "OP_DONE by the engine rules");
+    reg_expect(ADDR_OP_PARKED, 32'(model.engine.outcome_count[OUTCOME_PARKED]), "OP_PARKED by the engine rules");
+    reg_expect(ADDR_OP_TABLE_FULL, 32'(model.engine.outcome_count[OUTCOME_TABLE_FULL]),
+               "OP_TABLE_FULL by the engine rules");
+    reg_expect(ADDR_OP_DUPLICATE, 32'(model.engine.outcome_count[OUTCOME_DUPLICATE]), "OP_DUPLICATE by the engine rules");
+    reg_expect(ADDR_OP_NOT_FOUND, 32'(model.engine.outcome_count[OUTCOME_NOT_FOUND]), "OP_NOT_FOUND by the engine rules");
+  endtask
+
+  localparam bit [7:0] outcome_addresses [5] = '{ADDR_OP_DONE, ADDR_OP_DUPLICATE, ADDR_OP_NOT_FOUND, ADDR_OP_TABLE_FULL,
+                                                 ADDR_OP_PARKED};
+
+  task automatic read_outcome_sum(output longint sum);
+    bit [31:0] value;
+    sum = 0;
+    foreach (outcome_addresses[index]) begin
+      reg_read(outcome_addresses[index], value);
+      sum += value;
+    end
+  endtask
+
+  // every shard with a full stash of parked keys in two bucket pairs, deletes and re-creates checked against the
+  // engine rules, then one shard at a time under one-key and one-shard traffic
+  task automatic run_engine();
+    key_t group [$];
+    key_t all_keys [$];
+    key_t extra_keys [$];
+    key_t deleted [$];
+    key_t choices [$];
+    key_t trigger_keys [$];
+    key_t key;
+    longint sum;
+    int choice;
+    model.engine_on = 1'b1;
+
+    // per shard, group 0 fills its buckets and stash entries 0 to 7, group 1 its buckets and entries 8 to 15
+    for (int half = 0; half < 2; half++) begin
+      for (int shard = 0; shard < SHARDS; shard++) begin
+        group_teids(shard, 2 * BUCKET_PAIR_SLOTS + 1, group);
+        foreach (group[index]) begin
+          if (index < 2 * BUCKET_PAIR_SLOTS) begin
+            all_keys.push_back(group[index]);
+          end else begin
+            extra_keys.push_back(group[index]);
+          end
+        end
+      end
+      for (int index = 0; index < 2 * BUCKET_PAIR_SLOTS; index++) begin
+        for (int shard = 0; shard < SHARDS; shard++) begin
+          key = all_keys[(half * SHARDS + shard) * 2 * BUCKET_PAIR_SLOTS + index];
+          evt_queue.push_back(group_event(OP_CREATE, key, shard));
+        end
+      end
+      wait_quiet();
+    end
+
+    // full stash: a key with free buckets is still placed, a key of a full bucket pair is rejected
+    for (int shard = 0; shard < SHARDS; shard++) begin
+      key = fresh_key(TYPE_TEID, shard, -1);
+      all_keys.push_back(key);
+      evt_queue.push_back(group_event(OP_CREATE, key, shard));
+      evt_queue.push_back(group_event(OP_CREATE, extra_keys[shard], shard));
+    end
+    wait_quiet();
+    foreach (extra_keys[index]) begin
+      all_keys.push_back(extra_keys[index]);
+    end
+    probe_exact(all_keys, "full stash");
+    for (int shard = 0; shard < SHARDS; shard++) begin
+      if (model.engine.parked_count(shard) != STASH_DEPTH) begin
+        fail($sformatf("engine rules give %0d parked keys in shard %0d, the run needs %0d", model.engine.parked_count(shard),
+                       shard, STASH_DEPTH));
+      end
+    end
+    check_counters(1'b1);
+    expect_engine_outcomes();
+
+    // parked keys of group 0 leave the stash first, so that placements and retries reach entries 8 to 15
+    for (int round = 0; round < 10; round++) begin
+      for (int shard = 0; shard < SHARDS; shard++) begin
+        choices.delete();
+        choice = round < 2 ? 0 : random_below(10);
+        foreach (all_keys[index]) begin
+          if (model.shard_of(all_keys[index]) != shard || !model.engine.present(all_keys[index])) begin
+            continue;
+          end
+          if (choice < 3 ? model.engine.in_stash(all_keys[index]) : !model.engine.in_stash(all_keys[index])) begin
+            if (round >= 2 || index % (2 * BUCKET_PAIR_SLOTS) < 12) begin
+              choices.push_back(all_keys[index]);
+            end
+          end
+        end
+        if (choice >= 8 && deleted.size() > 0) begin
+          key = deleted[random_below(deleted.size())];
+          if (model.shard_of(key) == shard && !model.engine.present(key)) begin
+            evt_queue.push_back(group_event(OP_CREATE, key, shard));
+            continue;
+          end
+        end
+        if (choices.size() == 0) begin
+          continue;
+        end
+        key = choices[random_below(choices.size())];
+        deleted.push_back(key);
+        evt_queue.push_back(group_event(OP_DELETE, key, shard));
+        if (chance(30)) begin
+          evt_queue.push_back(group_event(OP_MODIFY, choices[random_below(choices.size())], shard));
+        end
+      end
+      wait_quiet();
+      probe_exact(all_keys, $sformatf("deletes, round %0d", round));
+    end
+    check_counters(1'b1);
+    expect_engine_outcomes();
+
+    // a few parked entries with gaps between them, and deletes of keys outside the group buckets, so that each
+    // delete retries the next parked entry in turn from changing pointer positions
+    for (int shard = 0; shard < SHARDS; shard++) begin
+      choices.delete();
+      foreach (all_keys[index]) begin
+        if (model.shard_of(all_keys[index]) == shard && model.engine.in_stash(all_keys[index])) begin
+          choices.push_back(all_keys[index]);
+        end
+      end
+      choices.shuffle();
+      for (int index = random_range(1, 3); index < choices.size(); index++) begin
+        deleted.push_back(choices[index]);
+        evt_queue.push_back(group_event(OP_DELETE, choices[index], shard));
+      end
+      for (int index = 0; index < 2; index++) begin
+        key = fresh_key(TYPE_TEID, shard, -1);
+        all_keys.push_back(key);
+        trigger_keys.push_back(key);
+        evt_queue.push_back(group_event(OP_CREATE, key, shard));
+      end
+    end
+    wait_quiet();
+    probe_exact(all_keys, "sparse stash");
+    for (int round = 0; round < 14; round++) begin
+      for (int shard = 0; shard < SHARDS; shard++) begin
+        foreach (trigger_keys[index]) begin
+          if (model.shard_of(trigger_keys[index]) == shard && model.is_present(trigger_keys[index])) begin
+            evt_queue.push_back(group_event(OP_DELETE, trigger_keys[index], shard));
+            break;
+          end
+        end
+        key = fresh_key(TYPE_TEID, shard, -1);
+        all_keys.push_back(key);
+        trigger_keys.push_back(key);
+        evt_queue.push_back(group_event(OP_CREATE, key, shard));
+        choice = random_below(10);
+        choices.delete();
+        foreach (deleted[index]) begin
+          if (model.shard_of(deleted[index]) == shard && !model.is_present(deleted[index])) begin
+            choices.push_back(deleted[index]);
+          end
+        end
+        if (choice < 3 && choices.size() > 0) begin
+          evt_queue.push_back(group_event(OP_CREATE, choices[random_below(choices.size())], shard));
+        end else if (choice < 5 && model.engine.parked_count(shard) > 1) begin
+          choices.delete();
+          foreach (all_keys[index]) begin
+            if (model.shard_of(all_keys[index]) == shard && model.engine.in_stash(all_keys[index])) begin
+              choices.push_back(all_keys[index]);
+            end
+          end
+          key = choices[random_below(choices.size())];
+          deleted.push_back(key);
+          evt_queue.push_back(group_event(OP_DELETE, key, shard));
+        end
+      end
+      if (round % 2 == 1) begin
+        wait_quiet();
+        probe_exact(all_keys, $sformatf("retries, round %0d", round));
+      end
+    end
+    check_counters(1'b1);
+    expect_engine_outcomes();
+
+    for (int shard = 0; shard < SHARDS; shard++) begin
+      // one present key on both streams at random rates, so that a shard pairs them in both lane orders
+      one_key = all_keys[shard * 2 * BUCKET_PAIR_SLOTS];
+      foreach (all_keys[index]) begin
+        if (model.shard_of(all_keys[index]) == shard && model.engine.in_stash(all_keys[index])) begin
+          one_key = all_keys[index];
+        end
+      end
+      gen_mode[0] = GEN_ONE_KEY;
+      gen_mode[1] = GEN_ONE_KEY;
+      gen_rate[0] = random_range(30, 90);
+      gen_rate[1] = random_range(30, 90);
+      wait_core(120);
+
+      // at full rate on both streams the held result leaves the engine its cycles, also across a stash write
+      gen_rate[0] = 100;
+      gen_rate[1] = 100;
+      wait_core(20);
+      evt_queue.push_back(group_event(OP_MODIFY, one_key, shard));
+      for (int index = 0; index < 3; index++) begin
+        key = fresh_key(TYPE_TEID, shard, -1);
+        all_keys.push_back(key);
+        evt_queue.push_back(group_event(OP_CREATE, key, shard));
+      end
+      wait_events_sent();
+      wait_core(200);
+      read_outcome_sum(sum);
+      if (sum != model.ops_total) begin
+        fail($sformatf("shard %0d with one key on both streams at full rate: %0d of %0d operations done", shard, sum,
+                       model.ops_total));
+      end
+      stop_traffic();
+      drain_lookups();
+
+      // distinct keys of one shard on both streams, in bursts that fill its queue from every position
+      focus_shard = shard;
+      gen_mode[0] = GEN_SHARD;
+      gen_mode[1] = GEN_SHARD;
+      for (int burst = 0; burst < 8; burst++) begin
+        gen_rate[0] = 100;
+        gen_rate[1] = random_range(60, 100);
+        wait_core(random_range(8, 40));
+        gen_rate[0] = 0;
+        gen_rate[1] = 0;
+        wait_core(random_range(1, 16));
+      end
+      stop_traffic();
+      drain_lookups();
+    end
+    wait_quiet();
+    for (int shard = 0; shard < SHARDS; shard++) begin
+      info($sformatf("shard %0d: %0d parked placements and %0d retries by the engine rules", shard,
+                     model.engine.placements[shard], model.engine.retries[shard]));
+    end
+    probe_exact(all_keys, "after the traffic");
+    check_counters(1'b1);
+    expect_engine_outcomes();
+  endtask
+
   task automatic run_backpressure();
     int run_cycles;
     run_cycles = plusarg_int("cycles", 6000);
@@ -2828,6 +3096,7 @@ module upp_tb;
       "regport_sensor": run_regport_sensor();
       "backpressure": run_backpressure();
       "model_cases": run_model_cases();
+      "engine": run_engine();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     info($sformatf("run ends after %0d core cycles", cycle));
