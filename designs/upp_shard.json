@@ -9,12 +9,13 @@
   "bench": {
     "top": "upp_tb",
     "instance": "dut.u_shard0",
-    "files": ["rtl/top/*.sv", "tb/models/*.sv", "tb/upp_ref_model.sv", "tb/upp_tb.sv"],
+    "files": ["rtl/top/upp_*.sv", "tb/models/*.sv", "tb/upp_ref_model.sv", "tb/upp_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=latency", "+test=fill", "+test=saturation", "+test=churn",
-                 "+test=control", "+test=resets", "+test=resync", "+test=regport_sensor", "+test=backpressure"]
+                 "+test=control", "+test=resets", "+test=resync", "+test=regport_sensor", "+test=backpressure",
+                 "+test=model_cases", "+test=engine"]
   },
   "spec": "doc/partition.rst",
   "model": "tb/upp_ref_model.sv",
