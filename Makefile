@@ -84,14 +84,14 @@ check-floorplan-fails: upp_shard-place
 	echo "check_floorplan refused all $(words $(PLANTED_FAULTS)) planted faults"
 
 # sign-off
-SIGNOFF_MUTANTS ?= 0
-SIGNOFF_CI_GROUPS := lock,design,bench$(if $(filter 1,$(SIGNOFF_MUTANTS)),$(comma)mutants)
+SIGNOFF_MUTANTS ?= 1
 comma := ,
+SIGNOFF_CI_GROUPS := lock,design,bench$(if $(filter 1,$(SIGNOFF_MUTANTS)),$(comma)mutants)
 
 .PHONY: signoff-ci signoff-early
 signoff-ci:
-	signoff run signoff/upp_top.toml --only $(SIGNOFF_CI_GROUPS) --out build/signoff_ci_top
-	signoff run signoff/upp_shard.toml --only $(SIGNOFF_CI_GROUPS) --out build/signoff_ci_shard
+	signoff run signoff/upp_top.toml -j 6 --only $(SIGNOFF_CI_GROUPS) --out build/signoff_ci_top
+	signoff run signoff/upp_shard.toml -j 6 --only $(SIGNOFF_CI_GROUPS) --out build/signoff_ci_shard
 
 signoff-early: upp_shard-place upp_top-synth
 	signoff run signoff/upp_shard.toml --early $(call results,upp_shard)/3_place.odb
