@@ -62,6 +62,20 @@ upp_shard-abstract: upp_shard-$(abstract_stage)
 	  "$(call abstract_run,slow),$(call abstract_run,typical),$(call abstract_run,fast)" \
 	  flow/common/abstract.tcl flow/upp_shard/upp_shard.sdc
 
+# A picture of one of the shard's stages for runs/: PICTURE_STAGE=5_route ROUTED=1 for wires.
+PICTURE_STAGE ?= 3_place
+ROUTED ?= 0
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_LEF)/fakeram_256x128.lef
+
+.PHONY: upp_shard-picture
+upp_shard-picture:
+	DEF_DB=$(call results,upp_shard)/$(PICTURE_STAGE).odb DEF_FILE=build/upp_shard/$(PICTURE_STAGE).def \
+	  $(OPENROAD) tools/write_def.tcl
+	klayout -zz -r tools/layout_image.py -rd design=build/upp_shard/$(PICTURE_STAGE).def \
+	  -rd lefs="$(PICTURE_LEFS)" -rd routed=$(ROUTED) -rd out=build/upp_shard/$(PICTURE_STAGE).png
+
 # checks
 BAD_FLOORPLAN := build/upp_shard/bad_floorplan
 PLANTED_FAULTS := sram_orientation pin_edge scan_chains
@@ -97,8 +111,10 @@ signoff-early: upp_shard-place upp_top-synth
 	signoff run signoff/upp_shard.toml --early $(call results,upp_shard)/3_place.odb
 	signoff run signoff/upp_top.toml --early $(call results,upp_top)/1_2_yosys.v
 
+# Both levels to GDS, the top on the routed shard's views, then the sign-off and the own checks.
 .PHONY: signoff
-signoff: upp_shard-final upp_top-final
+signoff:
+	$(MAKE) ABSTRACT_SOURCE=6_final upp_shard-final upp_shard-abstract upp_top-final check-floorplan
 	signoff run signoff/upp_shard.toml
 	signoff run signoff/upp_top.toml
 

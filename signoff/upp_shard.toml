@@ -14,6 +14,24 @@ sdc = ["flow/upp_shard/upp_shard.sdc", "flow/upp_shard/upp_shard_drivers.sdc"]
 name = "shift"
 sdc = ["flow/upp_shard/upp_shard.sdc", "flow/upp_shard/upp_shard_drivers.sdc"]
 
+# port budgets, derived in flow/upp_shard/upp_shard.sdc
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.02, 0.35]
+output_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.02, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]

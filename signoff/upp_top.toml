@@ -15,6 +15,14 @@ sdc = ["flow/upp_top/upp_top.sdc"]
 name = "shift"
 sdc = ["flow/upp_top/upp_top.sdc"]
 
+# Scan ports carry no data in functional mode, where scan_en holds every chain in capture, so the
+# locked budgets name none of them there.
+[[timing.port]]
+name = ["scan*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
 [[macro]]
 name = "upp_shard"
 lef = "build/upp_shard/abstract/upp_shard.lef"

@@ -22,7 +22,7 @@ main() {
 
   # variables and the project files they name
   local names prints values file
-  names=$(python3 flow/common/stage_variables.py "$stage" flow/common/settings.mk "flow/$level/config.mk")
+  names=$(/usr/bin/python3 flow/common/stage_variables.py "$stage" flow/common/settings.mk "flow/$level/config.mk")
   prints=()
   for name in $names; do
     prints+=("print-$name")

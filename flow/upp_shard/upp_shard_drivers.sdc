@@ -1,2 +1,3 @@
-# inputs are driven by the top's buffers; kept apart so that timing views are written without them
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# every input, the clock too, is driven by a buffer of the top; kept apart so that timing views are
+# written without it
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -20,10 +20,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SHARD_ABSTRACT)/upp_shard_fast.li
 export GDS_ALLOW_EMPTY = pvt_sensor|fakeram.*
 
 # floorplan
-# About 814 x 390 um: four shards and three channels of at most 10 um across, two shards and a spine
-# of about 120 um up, inside a core margin of 4 rows. floorplan.tcl places by the shard's own size.
-export DIE_AREA = 0 0 815.40 390.42
-export CORE_AREA = 1.08 1.08 814.32 389.34
+# Four shards and three channels of 9.72 um across, two shards and a spine of 120.42 um up, inside a
+# core margin of 1.08 um (4 rows), from the shard's size in its abstract: about 818 x 403 um.
+SHARD_SIZE = $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(SHARD_ABSTRACT)/upp_shard.lef)
+export DIE_AREA = $(shell echo $(SHARD_SIZE) | \
+  awk '{printf "0 0 %.3f %.3f", 2 * 1.08 + 4 * $$1 + 3 * 9.72, 2 * 1.08 + 2 * $$2 + 120.42}')
+export CORE_AREA = $(shell echo $(SHARD_SIZE) | \
+  awk '{printf "1.08 1.08 %.3f %.3f", 1.08 + 4 * $$1 + 3 * 9.72, 1.08 + 2 * $$2 + 120.42}')
 export MACRO_PLACEMENT_TCL = flow/upp_top/floorplan.tcl
 export IO_CONSTRAINTS = flow/upp_top/pins.tcl
 export IO_PLACER_H = M4 M6

@@ -40,6 +40,27 @@ set spine_cy [expr {($spine_ly + $spine_uy) / 2.0}]
 puts "floorplan: shard [format %.2f $shard_width] x [format %.2f $shard_height] um,\
   channel [format %.2f $channel] um, spine [format %.2f [expr {$spine_uy - $spine_ly}]] um"
 
+# place_macro puts a macro's signal pins on their layer's tracks, so each x is rounded to that
+# layer's pitch, inward
+proc pin_pitch {master} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      set layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+      return [$layer getPitchX]
+    }
+  }
+  error "floorplan: [$master getName] has no signal pin"
+}
+
+proc on_track {x width high pitch dbu} {
+  set x_dbu [expr {round($x * $dbu)}]
+  set snapped [expr {(($x_dbu + $pitch - 1) / $pitch) * $pitch}]
+  if {$snapped + round($width * $dbu) > round($high * $dbu)} {
+    set snapped [expr {($x_dbu / $pitch) * $pitch}]
+  }
+  return [expr {$snapped / double($dbu)}]
+}
+
 # shard n stands in column n/2, even shards in the north row and odd shards in the south row;
 # the south row is mirrored about the x axis, so every pin edge faces the spine
 foreach inst $shards {
@@ -47,7 +68,8 @@ foreach inst $shards {
     error "floorplan: no shard index in [$inst getName]"
   }
   set column [expr {$index / 2}]
-  set x [expr {$core_lx + $column * ($shard_width + $channel)}]
+  set x [on_track [expr {$core_lx + $column * ($shard_width + $channel)}] $shard_width $core_ux \
+    [pin_pitch $shard_master] $dbu]
   if {$index % 2 == 0} {
     set y $spine_uy
     set orientation R0
@@ -62,8 +84,9 @@ foreach inst $shards {
 set sensor_master [$sensor getMaster]
 set sensor_width [expr {[$sensor_master getWidth] / double($dbu)}]
 set sensor_height [expr {[$sensor_master getHeight] / double($dbu)}]
-place_macro -macro_name [$sensor getName] \
-  -location [list [expr {$spine_cx - $sensor_width / 2.0}] [expr {$spine_cy - $sensor_height / 2.0}]] \
+set sensor_x [on_track [expr {$spine_cx - $sensor_width / 2.0}] $sensor_width $core_ux [pin_pitch $sensor_master] \
+  $dbu]
+place_macro -macro_name [$sensor getName] -location [list $sensor_x [expr {$spine_cy - $sensor_height / 2.0}]] \
   -orientation R0
 
 # sensor keep-out: a hard placement blockage 5 um wide all round, and no row inside it, so that

@@ -38,21 +38,24 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM view is typical only, so SRAM instances are derated by the kit's SS/TT and FF/TT cell ratios.
-# Only flat timing reads the SRAMs; at the top the shards are read from their abstract.
-if {[llength [get_lib_cells -quiet */fakeram_256x128]] > 0} {
-  set sram_cells [get_lib_cells */fakeram_256x128]
-  set role ""
+# SRAMs only appear in flat timing, which sets ::flat_timing before it reads this file; at the top the
+# shards are read from their abstract. As in the shard, the typical-only SRAM view is scaled by the kit's
+# SS/TT and FF/TT cell ratios: late at the slow corner, early at the fast one, and 10% elsewhere.
+if {[info exists ::flat_timing] && $::flat_timing} {
+  set role both
   if {[info exists ::env(SIGNOFF_ROLE)]} {
     set role $::env(SIGNOFF_ROLE)
   }
-  if {$role ne "fast"} {
-    set_timing_derate -late 1.45 -cell_delay $sram_cells
-  }
-  if {$role ne "slow"} {
-    set_timing_derate -early 0.72 -cell_delay $sram_cells
-  }
+  set sram_late [expr {$role in {slow both} ? 1.45 : 1.10}]
+  set sram_early [expr {$role in {fast both} ? 0.72 : 0.90}]
+  set_timing_derate -late $sram_late -cell_delay [get_lib_cells */fakeram_256x128]
+  set_timing_derate -early $sram_early -cell_delay [get_lib_cells */fakeram_256x128]
 }
+
+# The sensor's views repeat one data sheet for every corner, so they count as typical only and get 10%
+# each way.
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */pvt_sensor]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */pvt_sensor]
 
 # port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
@@ -69,7 +72,9 @@ if {$mode eq "shift"} {
   set header_budget 450
   set event_budget 550
   set register_budget 4500
-  set core_scan_budget 0
+  # scan inputs reach the shards' scan pins, which their views time in every mode, so they get the
+  # header budget in func
+  set core_scan_budget 450
   set ref_scan_budget 4000
 }
 
@@ -125,6 +130,9 @@ if {$mode eq "flow"} {
 
 # Resets are asserted and released asynchronously at the pins and pass through reset_sync, whose first stage
 # takes the pin as an asynchronous input: bound the wire to one core_clk period and drop its hold check.
+# The input delays only give the bound a start.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock ref_clk [get_ports ref_rst_n]
 set_max_delay -ignore_clock_latency 1000 -from [get_ports {core_rst_n ref_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ref_rst_n}]
 

@@ -12,8 +12,10 @@ foreach inst [$block getInsts] {
 }
 set west [lindex [lsort -integer -index 0 $srams] 0 1]
 set box [$west getBBox]
+$west setPlacementStatus PLACED
 $west setOrient R0
 $west setLocation [$box xMin] [$box yMin]
+$west setPlacementStatus FIRM
 
 set die [$block getDieArea]
 set middle [expr {([$die xMin] + [$die xMax]) / 2000.0}]
