@@ -1,5 +1,5 @@
 shard_r04_cts_scan_order: scan links ordered by clock net
-========================================================
+=========================================================
 
 With the SRAM clocks fixed (shard_r03), the clock tree run repaired timing but needed 5,323 hold
 buffers, and the placed 56.1% grew to 61.5% after the tree::

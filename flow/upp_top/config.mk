@@ -35,6 +35,7 @@ export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = flow/upp_top/pdn.tcl
+export POST_PDN_TCL = flow/upp_top/bumps.tcl
 
 # routing
 export MIN_ROUTING_LAYER = M2

@@ -38,8 +38,8 @@ the constraints' derates and are estimates.
 | partition cells | about 24,000 (ceiling 48,000) | 24,116 at synthesis (STASH_DEPTH 16) | shard_r05_outline |
 | top cells | about 16,000 (ceiling 32,000) | 29,599 at synthesis, shards and SRAMs as macros | top flow, synthesis |
 | partition utilization | 56% | 56.0% placed, 57.6% after the clock tree | shard_r05_outline |
-| partition setup WNS at SS | 0 at sign-off; -50 ps at placement | +67.8 ps placed (ideal clocks), +0.0 ps after the tree | shard_r05_outline |
-| partition hold WNS at FF | 0 | +5.8 ps after the tree | shard_r05_outline |
+| partition setup WNS at SS | 0 at sign-off; -50 ps at placement | +67.8 ps placed (ideal clocks), +12.3 ps after the tree, +0.5 ps at global route, overflow 0 | shard_r05_outline, shard_r06_route |
+| partition hold WNS at FF | 0 | +6.0 ps at global route | shard_r06_route |
 | top setup WNS / TNS at SS, placed | -50 ps at placement | -17.1 ps / -42.9 ps | top flow run3, detailed placement |
 | SLVT share | at most 35% | 7.6% (partition, placed) | shard_r05_outline |
 | scan | every flop on a chain | partition: 2 chains, 5,471 of 5,471 scan flops | check_floorplan in CI |
@@ -99,7 +99,9 @@ The rows of `signoff/pending` and these:
   15,611 random keys (seed 1; seeds 2, 3 and 5 give 14,979, 15,452 and
   15,531) against the required 16,384. No design change within 64 SRAMs of
   256 words adds slots.
-- Routing, GDS, the partition's abstract from a routed database, the top's
+- The partition's detailed routing was still converging when this landed
+  (3,584 violations at 90% of its second pass, shard_r06_route). GDS, the
+  partition's abstract from a routed database, the top's
   clock trunk, flat timing, IR drop, DRC, LVS and the full sign-off run of
   both levels are not done. The own checks that the plan lists beside the
   sign-off command (scan shift simulation, four-state simulation after reset,
