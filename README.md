@@ -46,7 +46,7 @@ the constraints' derates and are estimates.
 | flat timing, both levels, both modes | met | not run | |
 | sensor interface timing | met | in the top's constraints; not yet timed on a layout | |
 | sensor keep-out, routing below M7 | no cell, no shape | blockages placed; not checked on a routed layout | |
-| static IR drop | 0.5% partition, 1.5% top, sensor rail included | not run at sign-off | |
+| static IR drop | 0.5% partition, 1.5% top, sensor rail included | partition estimate 2.73% of VDD (OpenROAD analyze_power_grid on the clock-tree database, 0.2 activity); top not run | signoff/pending |
 | DRC, LVS, antennas | clean | not run | |
 
 
@@ -120,6 +120,6 @@ The rows of `signoff/pending` and these:
 - The cell counts differ from the plan: the partition has 24,116 cells at
   synthesis against 24,000 planned, the top 29,599 (its reorder buffers take
   most of it) against 16,000, about 222,000 in all with 64 SRAMs.
-- CI takes about 40 minutes on this machine, over its aim of 20, because the
-  mutant checks of both levels run in it.
+- CI took 23 minutes in a clean-clone trial on this machine, over its aim of
+  20, mostly in the mutant checks of both levels.
 
