@@ -20,10 +20,13 @@ shard_r05_outline        clock tree     +0.0     0   +5.8                       
 shard_r06_route          clock tree     +12.3    0   +5.8                          57.6%      28,685
 shard_r06_route          global route   +0.5     0   +6.0      0                   57.7%      28,894
 shard_r06_route          detailed route                                  1,713 (c)
+shard_r07_grid           power grid
 ======================== ============== ======== === ========= ========= ========= ========== ======
 
 (a) before hold repair, which follows the clock tree. (b) the global placer's weighted routing
 congestion. (c) the detailed router's violations after its second pass, still running.
+shard_r07_grid measured static drop rather than timing: 2.73% with M5 straps every 5.4 um, 0.55%
+with straps every 1.35 um, against the shard's 0.5%.
 
 ``shard_r05_place.png`` shows the placed shard of shard_r05: the SRAMs in grey along the north
 edge, LVT cells in blue, RVT in green and SLVT in red, signal pins along the south edge.

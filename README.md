@@ -46,7 +46,7 @@ the constraints' derates and are estimates.
 | flat timing, both levels, both modes | met | not run | |
 | sensor interface timing | met | in the top's constraints; not yet timed on a layout | |
 | sensor keep-out, routing below M7 | no cell, no shape | blockages placed; not checked on a routed layout | |
-| static IR drop | 0.5% partition, 1.5% top, sensor rail included | partition estimate 2.73% of VDD (OpenROAD analyze_power_grid on the clock-tree database, 0.2 activity); top not run | signoff/pending |
+| static IR drop | 0.5% partition, 1.5% top, sensor rail included | partition estimate 2.73% of VDD with the committed 5.4 um straps, 0.55% with 1.35 um (OpenROAD analyze_power_grid, 0.2 activity); top not run | shard_r07_grid |
 | DRC, LVS, antennas | clean | not run | |
 
 
