@@ -10,6 +10,8 @@ every 16 cycles. It is built in ASAP7 for 1.0 GHz at the SS corner (0.63 V,
 
 ![Placed partition: SRAMs in grey along the north edge, cells coloured by threshold voltage](runs/shard_r05_place.png)
 
+The placed top is in `runs/top_r01_place.png`.
+
 The design is not signed off. This commit carries the specification, the
 Murphi models, the full RTL, the testbench, the constraints and the flow
 through placement of the partition and the top. Routing, GDS and the
@@ -40,7 +42,7 @@ the constraints' derates and are estimates.
 | partition utilization | 56% | 56.0% placed, 57.6% after the clock tree | shard_r05_outline |
 | partition setup WNS at SS | 0 at sign-off; -50 ps at placement | +67.8 ps placed (ideal clocks), +12.3 ps after the tree, +0.5 ps at global route, overflow 0 | shard_r05_outline, shard_r06_route |
 | partition hold WNS at FF | 0 | +6.0 ps at global route | shard_r06_route |
-| top setup WNS / TNS at SS, placed | -50 ps at placement | -17.1 ps / -42.9 ps | top flow run3, detailed placement |
+| top setup WNS / TNS at SS, placed | -50 ps at placement | -134.0 ps / -289.6 ps on the scan inputs (no repair yet); worst functional path -5.5 ps (`evt_valid` into the event FIFO count) | top_r01_place |
 | SLVT share | at most 35% | 7.6% (partition, placed) | shard_r05_outline |
 | scan | every flop on a chain | partition: 2 chains, 5,471 of 5,471 scan flops | check_floorplan in CI |
 | flat timing, both levels, both modes | met | not run | |
@@ -99,6 +101,11 @@ The rows of `signoff/pending` and these:
   15,611 random keys (seed 1; seeds 2, 3 and 5 give 14,979, 15,452 and
   15,531) against the required 16,384. No design change within 64 SRAMs of
   256 words adds slots.
+- The top misses its placement target on the scan inputs (-134 ps, about
+  600 um to the shards' scan pins, before repair), and its global routing
+  overflows by 1,577 at the north-edge pins, because the router gives M5 to
+  M7 over the partitions a third of their capacity. Its scan chains are not
+  stitched and its clock trunk is not built (top_r01_place).
 - The partition's detailed routing was still converging when this landed
   (3,584 violations at 90% of its second pass, shard_r06_route). GDS, the
   partition's abstract from a routed database, the top's
