@@ -20,6 +20,9 @@ export HOLD_SLACK_MARGIN = 6
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 
+# reports: the project reads its own (tools/report_stage.tcl), and the stock metrics cost time at every stage
+export SKIP_REPORT_METRICS = 1
+
 # clock tree: the sdc is sourced again after the tree in post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = flow/common/pre_cts.tcl
