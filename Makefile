@@ -97,6 +97,8 @@ check-floorplan-fails: upp_shard-place
 	done
 	echo "check_floorplan refused all $(words $(PLANTED_FAULTS)) planted faults"
 
+include tools/checks.mk
+
 # sign-off
 SIGNOFF_MUTANTS ?= 1
 comma := ,
@@ -115,12 +117,15 @@ signoff-early: upp_shard-place upp_top-synth
 .PHONY: signoff
 signoff:
 	$(MAKE) ABSTRACT_SOURCE=6_final upp_shard-final upp_shard-abstract upp_top-final check-floorplan
-	signoff run signoff/upp_shard.toml
-	signoff run signoff/upp_top.toml
+	status=0; \
+	signoff run signoff/upp_shard.toml || status=1; \
+	signoff run signoff/upp_top.toml || status=1; \
+	$(MAKE) -k own-checks own-checks-fails || status=1; \
+	exit $$status
 
 # the landing test
 .PHONY: ci
-ci: signoff-ci upp_shard-place signoff-early check-floorplan check-floorplan-fails
+ci: signoff-ci upp_shard-place signoff-early check-floorplan check-floorplan-fails own-check-reset-sim
 
 .PHONY: model
 model:

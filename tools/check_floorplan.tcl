@@ -5,24 +5,8 @@ read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
-set passed 0
-set failed 0
 
-proc result {ok name detail} {
-  global passed failed
-  if {$ok} {
-    incr passed
-    puts "PASS $name: $detail"
-  } else {
-    incr failed
-    puts "FAIL $name: $detail"
-  }
-}
-
-proc um {value} {
-  global dbu
-  format %.2f [expr {$value / double($dbu)}]
-}
+source [file join [file dirname [info script]] check_result.tcl]
 
 # flow settings
 set settings {}
