@@ -98,6 +98,7 @@ check-floorplan-fails: upp_shard-place
 	echo "check_floorplan refused all $(words $(PLANTED_FAULTS)) planted faults"
 
 include tools/checks.mk
+include tools/scan_sim.mk
 
 # sign-off
 SIGNOFF_MUTANTS ?= 1
@@ -120,12 +121,12 @@ signoff:
 	status=0; \
 	signoff run signoff/upp_shard.toml || status=1; \
 	signoff run signoff/upp_top.toml || status=1; \
-	$(MAKE) -k own-checks own-checks-fails || status=1; \
+	$(MAKE) -k own-checks own-checks-fails scan-sim-shard scan-sim-top scan-sim-fails || status=1; \
 	exit $$status
 
 # the landing test
 .PHONY: ci
-ci: signoff-ci upp_shard-place signoff-early check-floorplan check-floorplan-fails own-check-reset-sim
+ci: signoff-ci upp_shard-place signoff-early check-floorplan check-floorplan-fails own-check-reset-sim scan-sim-shard
 
 .PHONY: model
 model:
