@@ -122,6 +122,11 @@ gets an SRAM cycle only when its queue is empty. Its operations wait in its
 operation queue; once that is full, the event link waits too. The events
 complete once the traffic spreads again.
 
+When lookups of both streams for one shard meet while that shard can take
+only one more, the streams take turns. Two streams of distinct keys for one
+shard are therefore accepted at one header per cycle in all, alternating
+between the streams, once that shard's queue has filled.
+
 Backpressure
 ^^^^^^^^^^^^
 

@@ -40,6 +40,8 @@ package upp_ref_model;
     longint outcome_count [5];
     int placements [SHARDS];
     int retries [SHARDS];
+    // distances from the retry pointer at which a retry found its parked entry, by the entry's parity
+    bit [STASH_DEPTH-1:0] retry_offsets [SHARDS][2];
 
     function new();
       clear();
@@ -65,6 +67,8 @@ package upp_ref_model;
         retry_pointer[shard] = 0;
         placements[shard] = 0;
         retries[shard] = 0;
+        retry_offsets[shard][0] = '0;
+        retry_offsets[shard][1] = '0;
       end
       for (int index = 0; index < 5; index++) begin
         outcome_count[index] = 0;
@@ -211,6 +215,7 @@ package upp_ref_model;
       if (pick < 0) begin
         return;
       end
+      retry_offsets[shard][pick % 2][(pick - retry_pointer[shard] + STASH_DEPTH) % STASH_DEPTH] = 1'b1;
       retry_pointer[shard] = (pick + 1) % STASH_DEPTH;
       retries[shard]++;
       key = stash_key[shard][pick];

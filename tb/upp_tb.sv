@@ -178,7 +178,7 @@ module upp_tb;
   session_model model;
 
   typedef enum int {CORE_RUN, CORE_FALLING, CORE_RESET, CORE_CLEARING} core_state_t;
-  typedef enum int {GEN_IDLE, GEN_MIXED, GEN_SHARD, GEN_AVOID, GEN_ONE_KEY, GEN_LIST} gen_mode_t;
+  typedef enum int {GEN_IDLE, GEN_MIXED, GEN_SHARD, GEN_AVOID, GEN_ONE_KEY, GEN_LIST, GEN_FRESH} gen_mode_t;
   typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM, READY_SPANS} ready_mode_t;
   typedef enum int {AUTO_WORKLOAD, AUTO_FILL, AUTO_SHARD, AUTO_CHURN} auto_kind_t;
 
@@ -280,6 +280,10 @@ module upp_tb;
   longint phase_events = 0;
   longint shard_lookups [SHARDS];
 
+  // headers accepted in each cycle, bit s for stream s
+  bit accept_record = 1'b0;
+  bit [1:0] accept_pattern [$];
+
   // results of probe lookups
   bit probe_mode = 1'b0;
   bit fill_sweep = 1'b0;
@@ -291,8 +295,11 @@ module upp_tb;
   bit [31:0] teid_kernel [$];
   bit [18:0] avoid_hash [$];
 
-  // sensor prediction
+  // sensor prediction. The sensor has no reset, so the interface may start a conversion from its power-up
+  // state before the ref reset has acted; the first result shows whether it did.
   int unsigned sensor_starts = 0;
+  int unsigned sensor_early = 0;
+  bit sensor_checked = 1'b0;
 
   // sampled outputs
   bit [1:0] sample_hdr_ready;
@@ -795,6 +802,9 @@ module upp_tb;
         end
       end
     end
+    if (accept_record) begin
+      accept_pattern.push_back({accepted[1], accepted[0]});
+    end
     if (stall && (core_state == CORE_RUN || core_state == CORE_CLEARING)) begin
       bench_stalls++;
       phase_stalls++;
@@ -853,6 +863,7 @@ module upp_tb;
               GEN_AVOID: key = avoid_key();
               GEN_ONE_KEY: key = one_key;
               GEN_LIST: key = gen_list[random_below(gen_list.size())];
+              GEN_FRESH: key = fresh_key(2'(random_below(3)), focus_shard, -1);
               default: key = mixed_key();
             endcase
           end
@@ -1767,8 +1778,39 @@ module upp_tb;
     check_counters(1'b0);
   endtask
 
+  // after the burst that the free queue entries allow, exactly one header a cycle, from the streams in turn
+  function automatic void check_turns();
+    int first;
+    string text;
+    first = -1;
+    foreach (accept_pattern[index]) begin
+      if (accept_pattern[index] != 2'b11) begin
+        first = index;
+        break;
+      end
+    end
+    if (first < 0 || first > 40 || accept_pattern.size() - first < 100) begin
+      fail($sformatf("both streams on one shard: the burst of %0d cycles leaves too few cycles to check", first));
+      return;
+    end
+    for (int index = first; index < accept_pattern.size(); index++) begin
+      if (accept_pattern[index] == 2'b00 || accept_pattern[index] == 2'b11
+          || (index > first && accept_pattern[index] == accept_pattern[index - 1])) begin
+        text = "";
+        for (int shown = first; shown < accept_pattern.size() && shown < index + 8; shown++) begin
+          text = {text, $sformatf(" %b", accept_pattern[shown])};
+        end
+        fail($sformatf("both streams on one shard: headers accepted per cycle (stream 1, stream 0) were%s, %s",
+                       text, "not one a cycle in turn"));
+        return;
+      end
+    end
+  endfunction
+
   task automatic run_saturation();
     key_t key_list [$];
+    key_t pair_keys [$];
+    key_t key;
     int phase_cycles;
     phase_cycles = plusarg_int("phase", 1500);
     focus_shard = int'(seed % SHARDS);
@@ -1823,6 +1865,41 @@ module upp_tb;
       fail($sformatf("only %0d events accepted in %0d cycles of one-key traffic, offered one per 16", phase_events,
                      phase_cycles));
     end
+
+    // both streams carry distinct keys of that shard: once its queue has filled, the streams take turns, one
+    // header a cycle
+    gen_mode[0] = GEN_FRESH;
+    gen_mode[1] = GEN_FRESH;
+    accept_pattern.delete();
+    accept_record = 1'b1;
+    wait_core(phase_cycles / 8);
+    accept_record = 1'b0;
+    check_turns();
+
+    // one present key per shard on stream 1, and stream 0 with the same key in the same cycle or another key,
+    // so that every shard pairs lookups of both streams while the other stream waits for different results.
+    // Stream 0 gets one more header every 32 cycles, so that its lookups in flight take every position of its
+    // reorder buffer against those of stream 1.
+    stop_traffic();
+    drain_lookups();
+    pair_keys.delete();
+    for (int shard = 0; shard < SHARDS; shard++) begin
+      foreach (model.shard_keys[shard][index]) begin
+        if (model.is_present(model.shard_keys[shard][index])) begin
+          pair_keys.push_back(model.shard_keys[shard][index]);
+          break;
+        end
+      end
+    end
+    for (int index = 0; index < phase_cycles; index++) begin
+      key = pair_keys[random_below(pair_keys.size())];
+      hdr_queue[1].push_back(key);
+      hdr_queue[0].push_back(chance(50) ? key : mixed_key());
+      if (index % 32 == 31) begin
+        hdr_queue[0].push_back(mixed_key());
+      end
+    end
+    drain_lookups();
 
     // spread traffic, then every held event completes
     start_mixed_traffic(16);
@@ -2182,7 +2259,17 @@ module upp_tb;
     if (value[8]) begin
       fail("sensor stays busy");
     end
-    reg_expect(ADDR_SENSOR_RESULT, {1'b1, 11'd0, channel, 4'd0, sensor_code(channel, conversion)}, "SENSOR_RESULT");
+    reg_read(ADDR_SENSOR_RESULT, value);
+    if (!sensor_checked && value[11:0] != sensor_code(channel, conversion)
+        && value[11:0] == sensor_code(channel, conversion + 1)) begin
+      info("the sensor made one conversion before the ref reset acted at power-up");
+      sensor_early = 1;
+    end
+    sensor_checked = 1'b1;
+    if (value != {1'b1, 11'd0, channel, 4'd0, sensor_code(channel, conversion + sensor_early)}) begin
+      fail($sformatf("SENSOR_RESULT reads %08h, expected %08h", value,
+                     {1'b1, 11'd0, channel, 4'd0, sensor_code(channel, conversion + sensor_early)}));
+    end
   endtask
 
   task automatic run_resets();
@@ -2745,6 +2832,161 @@ module upp_tb;
     end
   endtask
 
+  // keys of one full bucket pair in each shard, whose extra keys park, and keys outside it whose deletes start
+  // the retry of a parked entry
+  key_t ring_group [SHARDS][$];
+  key_t ring_plain [SHARDS][$];
+
+  function automatic bit [STASH_DEPTH-1:0] parked_entries(input int shard);
+    bit [STASH_DEPTH-1:0] entries;
+    for (int entry = 0; entry < STASH_DEPTH; entry++) begin
+      entries[entry] = model.engine.stash_parked[shard][entry];
+    end
+    return entries;
+  endfunction
+
+  // The last operation that changes a shard's table is a delete with outcome done, so the tables are at rest
+  // once OP_DONE reaches the count of the engine rules. This is quicker than reading every outcome counter.
+  task automatic wait_done_count();
+    bit [31:0] value;
+    wait_events_sent();
+    for (int poll = 0; poll < 2000; poll++) begin
+      reg_read(ADDR_OP_DONE, value);
+      if (value == 32'(model.engine.outcome_count[OUTCOME_DONE])) begin
+        return;
+      end
+      if (value > 32'(model.engine.outcome_count[OUTCOME_DONE])) begin
+        break;
+      end
+    end
+    fail($sformatf("OP_DONE reads %0d, the engine rules give %0d", value, model.engine.outcome_count[OUTCOME_DONE]));
+  endtask
+
+  // each shard's stash is shaped into the same ring of parked entries, and one more retry than the ring has
+  // entries is started, so that every entry of the ring is retried once with the pointer just after the entry
+  // before it. A retry in a full bucket pair walks and parks its last victim in the same entry, so the ring stays.
+  task automatic retry_ring(input bit [STASH_DEPTH-1:0] ring);
+    int creates [SHARDS];
+    int most;
+    int highest;
+    bit chosen [key_t];
+    key_t key;
+    key_t keys [$];
+
+    // free entries up to the highest missing ring entry are filled, lowest first, by keys that park
+    most = 0;
+    for (int shard = 0; shard < SHARDS; shard++) begin
+      highest = -1;
+      for (int entry = 0; entry < STASH_DEPTH; entry++) begin
+        if (ring[entry] && !model.engine.stash_parked[shard][entry]) begin
+          highest = entry;
+        end
+      end
+      creates[shard] = 0;
+      for (int entry = 0; entry <= highest; entry++) begin
+        creates[shard] += int'(!model.engine.stash_valid[shard][entry]);
+      end
+      if (creates[shard] > most) begin
+        most = creates[shard];
+      end
+    end
+    for (int index = 0; index < most; index++) begin
+      for (int shard = 0; shard < SHARDS; shard++) begin
+        if (index >= creates[shard]) begin
+          continue;
+        end
+        foreach (ring_group[shard][member]) begin
+          key = ring_group[shard][member];
+          if (!model.engine.present(key) && !chosen.exists(key)) begin
+            chosen[key] = 1'b1;
+            evt_queue.push_back(group_event(OP_CREATE, key, shard));
+            break;
+          end
+        end
+      end
+    end
+    for (int index = 0; index <= $countones(ring); index++) begin
+      for (int shard = 0; shard < SHARDS; shard++) begin
+        key = fresh_key(TYPE_TEID, shard, -1);
+        ring_plain[shard].push_back(key);
+        evt_queue.push_back(group_event(OP_CREATE, key, shard));
+      end
+    end
+    wait_events_sent();
+
+    // entries outside the ring are freed by deleting their keys, which starts no retry
+    for (int entry = 0; entry < STASH_DEPTH; entry++) begin
+      for (int shard = 0; shard < SHARDS; shard++) begin
+        if (model.engine.stash_valid[shard][entry] && !ring[entry]) begin
+          evt_queue.push_back(group_event(OP_DELETE, model.engine.stash_key[shard][entry], shard));
+        end
+      end
+    end
+    wait_events_sent();
+    for (int shard = 0; shard < SHARDS; shard++) begin
+      if (parked_entries(shard) != ring) begin
+        fail($sformatf("shard %0d has parked entries %04h by the engine rules, the run needs %04h", shard,
+                       parked_entries(shard), ring));
+      end
+    end
+
+    // retries, each started by the delete of a key outside the bucket pair
+    for (int index = 0; index <= $countones(ring); index++) begin
+      for (int shard = 0; shard < SHARDS; shard++) begin
+        evt_queue.push_back(group_event(OP_DELETE, ring_plain[shard].pop_front(), shard));
+      end
+    end
+    wait_done_count();
+    for (int shard = 0; shard < SHARDS; shard++) begin
+      foreach (ring_group[shard][member]) begin
+        keys.push_back(ring_group[shard][member]);
+      end
+    end
+    probe_exact(keys, $sformatf("retry ring %04h", ring));
+  endtask
+
+  task automatic run_retry_rings();
+    key_t group [$];
+    bit [STASH_DEPTH-1:0] rings [$];
+
+    // empty stashes, then a full bucket pair in every shard
+    for (int entry = 0; entry < STASH_DEPTH; entry++) begin
+      for (int shard = 0; shard < SHARDS; shard++) begin
+        if (model.engine.stash_valid[shard][entry]) begin
+          if (model.engine.stash_key[shard][entry][65:64] != TYPE_TEID) begin
+            fail("a stash entry holds a key that is not a TEID");
+          end
+          evt_queue.push_back(group_event(OP_DELETE, model.engine.stash_key[shard][entry], shard));
+        end
+      end
+    end
+    for (int shard = 0; shard < SHARDS; shard++) begin
+      group_teids(shard, BUCKET_PAIR_SLOTS + 18, group);
+      ring_group[shard] = group;
+    end
+    for (int index = 0; index < BUCKET_PAIR_SLOTS; index++) begin
+      for (int shard = 0; shard < SHARDS; shard++) begin
+        evt_queue.push_back(group_event(OP_CREATE, ring_group[shard][index], shard));
+      end
+    end
+    wait_events_sent();
+
+    // The rings give every distance from 0 to 15 between the pointer and an entry at an odd index, and the
+    // distance 15 to an entry at an even index with no parked entry after it.
+    rings = {16'h0001, 16'h0002, 16'h000a, 16'h0022, 16'h0082, 16'h0202, 16'h0867, 16'h0081, 16'h0102, 16'h0042,
+             16'h0012, 16'h0006};
+    foreach (rings[index]) begin
+      retry_ring(rings[index]);
+    end
+    wait_quiet();
+    for (int shard = 0; shard < SHARDS; shard++) begin
+      if (model.engine.retry_offsets[shard][1] != '1 || !model.engine.retry_offsets[shard][0][STASH_DEPTH-1]) begin
+        fail($sformatf("shard %0d retried odd entries at distances %04h and even ones at %04h from the pointer",
+                       shard, model.engine.retry_offsets[shard][1], model.engine.retry_offsets[shard][0]));
+      end
+    end
+  endtask
+
   // every shard with a full stash of parked keys in two bucket pairs, deletes and re-creates checked against the
   // engine rules, then one shard at a time under one-key and one-shard traffic
   task automatic run_engine();
@@ -2848,7 +3090,13 @@ module upp_tb;
           choices.push_back(all_keys[index]);
         end
       end
-      choices.shuffle();
+      for (int index = choices.size() - 1; index > 0; index--) begin
+        int other;
+        other = random_below(index + 1);
+        key = choices[index];
+        choices[index] = choices[other];
+        choices[other] = key;
+      end
       for (int index = random_range(1, 3); index < choices.size(); index++) begin
         deleted.push_back(choices[index]);
         evt_queue.push_back(group_event(OP_DELETE, choices[index], shard));
@@ -2958,6 +3206,11 @@ module upp_tb;
                      model.engine.placements[shard], model.engine.retries[shard]));
     end
     probe_exact(all_keys, "after the traffic");
+    check_counters(1'b1);
+    expect_engine_outcomes();
+
+    // the parked entry that a retry takes, from every distance to the pointer
+    run_retry_rings();
     check_counters(1'b1);
     expect_engine_outcomes();
   endtask
