@@ -45,8 +45,9 @@ has one station for columns 0 and 1 and one at the centre for columns 2 and
 3, and every shard has its own return station, so all shards have the same
 latency. The operation bus has a station for the east shards only.
 
-An event enters the event FIFO of ``upp_event`` (``EVENT_CREDITS`` = 4
-entries). The splitter turns each event into two operations, one on the
+An event is taken into the port register of ``upp_event`` at the edge that
+samples it and enters the event FIFO (``EVENT_CREDITS`` = 4 entries) at the
+next edge. The splitter turns each event into two operations, one on the
 TEID key and one on the UE key, and sends each to the operation queue of
 the shard that its key hashes to, against an operation credit of that shard.
 The event's credit goes back to the sender once its last operation is on

@@ -43,6 +43,7 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PLACE_DENSITY = 0.30
+export POST_DETAIL_PLACE_TCL = flow/upp_top/place_repair.tcl
 
-# scan: the flops are swapped as in the shard, and the top's chains wait for a stitch of their own
-export POST_GLOBAL_PLACE_TCL =
+# scan: the flops are swapped as in the shard and stitched into the top's own chains
+export POST_GLOBAL_PLACE_TCL = flow/upp_top/scan_stitch_top.tcl

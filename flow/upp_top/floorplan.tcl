@@ -125,3 +125,51 @@ foreach row [$block getRows] {
   set east_sites [expr {($row_ux - $east_lx) / $site_width}]
   odb::dbRow_create $block ${name}_east $site $east_lx $row_ly $orient HORIZONTAL $east_sites $site_width
 }
+
+# The shard routes M6 between its supply straps, and its LEF leaves M6 open because the global
+# router takes a macro obstruction as blocking the layer above too, which would close M7 over the
+# shards. The top blocks M6 there itself: a routing blockage between each pair of straps.
+set m6 [[[ord::get_db] getTech] findLayer M6]
+set strap_spans {}
+foreach mterm [$shard_master getMTerms] {
+  if {[$mterm getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] eq $m6} {
+        lappend strap_spans [list [$box yMin] [$box yMax]]
+      }
+    }
+  }
+}
+set strap_spans [lsort -integer -index 0 $strap_spans]
+set blockages 0
+foreach inst $shards {
+  set box [$inst getBBox]
+  set low [$box yMin]
+  set high [$box yMax]
+  set edges {}
+  foreach span $strap_spans {
+    lassign $span strap_ly strap_uy
+    if {[$inst getOrient] eq "MX"} {
+      lappend edges [list [expr {$high - $strap_uy}] [expr {$high - $strap_ly}]]
+    } else {
+      lappend edges [list [expr {$low + $strap_ly}] [expr {$low + $strap_uy}]]
+    }
+  }
+  set y $low
+  foreach edge [lsort -integer -index 0 $edges] {
+    lassign $edge strap_ly strap_uy
+    if {$strap_ly > $y} {
+      odb::dbObstruction_create $block $m6 [$box xMin] $y [$box xMax] $strap_ly
+      incr blockages
+    }
+    set y $strap_uy
+  }
+  if {$y < $high} {
+    odb::dbObstruction_create $block $m6 [$box xMin] $y [$box xMax] $high
+    incr blockages
+  }
+}
+utl::info FLW 852 "$blockages M6 blockages over [llength $shards] shards"

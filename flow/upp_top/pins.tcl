@@ -49,14 +49,33 @@ place_group left [expr {$spine_cy + 28.0}] $west_pitch \
 place_group left [expr {$spine_cy - 28.0}] $west_pitch \
   [port_names {hdr1_valid hdr1_ready hdr1_data* res1_valid res1_ready res1_data*}]
 
-# north edge: event link above the channel between columns 0 and 1, register port, clocks and resets
-# above the center channel, scan above the channel between columns 2 and 3
+# north edge: event link above the channel between columns 0 and 1, register port, clocks, resets,
+# scan enable and the ref_clk chain above the center channel
 set north_pitch 0.256
 place_group top [lindex $channel_centers 0] $north_pitch \
   [port_names {evt_valid evt_data* evt_resync evt_credit evt_link_up}]
 place_group top [lindex $channel_centers 1] $north_pitch \
-  [port_names {reg_req reg_write reg_addr* reg_wdata* core_rst_n core_clk ref_clk ref_rst_n reg_ack reg_error reg_rdata*}]
-place_group top [lindex $channel_centers 2] $north_pitch \
-  [port_names {scan_en scan_in* scan_out*}]
+  [port_names {reg_req reg_write reg_addr* reg_wdata* core_rst_n core_clk ref_clk ref_rst_n reg_ack reg_error reg_rdata*
+    scan_en scan_in[16] scan_out[16]}]
+
+# The core_clk chains of shards 2c and 2c+1 stand above the shards' scan pins at the east end of
+# column c. From one group above a channel the farthest shard was 680 um away, beyond what a buffered
+# wire covers in the scan ports' budget.
+set shard_scan_x Inf
+foreach mterm [$shard_master getMTerms] {
+  if {[string match scan_* [$mterm getName]]} {
+    set box [[lindex [$mterm getMPins] 0] getBBox]
+    set shard_scan_x [expr {min($shard_scan_x, [$box xMin] / double($dbu))}]
+  }
+}
+foreach column {0 1 2 3} {
+  set names {}
+  foreach port {scan_in scan_out} {
+    for {set chain [expr {4 * $column}]} {$chain < 4 * $column + 4} {incr chain} {
+      lappend names "$port\[$chain\]"
+    }
+  }
+  place_group top [expr {$core_lx + $column * ($shard_width + $channel) + $shard_scan_x}] $north_pitch $names
+}
 
 # the io placement step places the pins within these constraints, which the database keeps

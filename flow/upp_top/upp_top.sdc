@@ -72,9 +72,9 @@ if {$mode eq "shift"} {
   set header_budget 450
   set event_budget 550
   set register_budget 4500
-  # scan inputs reach the shards' scan pins, which their views time in every mode, so they get the
-  # header budget in func
-  set core_scan_budget 450
+  # Scan ports carry no data outside shift mode, but the shards' views time their scan pins in every
+  # mode, so the chains are timed at the full cycle, as the sign-off configuration budgets them.
+  set core_scan_budget 0
   set ref_scan_budget 4000
 }
 

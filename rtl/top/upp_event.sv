@@ -23,6 +23,10 @@ module upp_event (
 
   localparam int RESYNC_HOLD = 13;
 
+  logic         accept;
+  logic         arrival_clk;
+  logic         arrival_valid;
+  logic [127:0] arrival_data;
   logic [127:0] fifo [EVENT_CREDITS];
   logic [3:0]   fifo_clk;
   logic [1:0]   fifo_head;
@@ -58,10 +62,33 @@ module upp_event (
   logic [2:0]   credit_owed;
   logic         credit_send;
 
+  // Port register. An event is judged in the cycle it arrives, against the link state the sender saw
+  // and the events held here including the one in this register, and enters the queue one cycle later.
+  assign fifo_full = fifo_count[2] | ((fifo_count == 3'd3) & arrival_valid);
+  assign accept = evt_valid & evt_link_up & !fifo_full;
+
+  clock_gate u_arrival_gate (
+    .clk(clk),
+    .enable(accept),
+    .test_enable(scan_en),
+    .gated_clk(arrival_clk)
+  );
+
+  always_ff @(posedge arrival_clk) begin
+    arrival_data <= evt_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrival_valid <= 1'b0;
+    end else begin
+      arrival_valid <= accept;
+    end
+  end
+
   // event queue
-  assign fifo_full = fifo_count[2];
   assign fifo_busy = |fifo_count;
-  assign write = evt_valid & evt_link_up & !fifo_full;
+  assign write = arrival_valid;
 
   for (genvar i = 0; i < EVENT_CREDITS; i++) begin : g_fifo
     logic [127:0] entry;
@@ -74,7 +101,7 @@ module upp_event (
     );
 
     always_ff @(posedge fifo_clk[i]) begin
-      entry <= evt_data;
+      entry <= arrival_data;
     end
 
     assign fifo[i] = entry;
@@ -235,7 +262,7 @@ module upp_event (
 
   // counted outcomes
   assign event_accepted = write;
-  assign event_dropped = evt_valid & !write;
+  assign event_dropped = evt_valid & !accept;
   assign event_ignored = ignore;
   assign event_invalid = send & staged_invalid;
 
