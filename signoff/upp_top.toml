@@ -15,13 +15,14 @@ sdc = ["flow/upp_top/upp_top.sdc"]
 name = "shift"
 sdc = ["flow/upp_top/upp_top.sdc"]
 
-# Scan ports carry no data in functional mode, where scan_en holds every chain in capture, so the
-# locked budgets name none of them there.
+# Scan ports carry no data in functional mode, where scan_en holds every chain in capture, and the
+# locked budgets name none of them there. The shards time their scan pins in every mode, so the core
+# chains keep a budget of 200 ps outside the block in func (flow/upp_top/upp_top.sdc).
 [[timing.port]]
 name = ["scan*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
 
 [[macro]]
 name = "upp_shard"

@@ -73,8 +73,8 @@ if {$mode eq "shift"} {
   set event_budget 550
   set register_budget 4500
   # Scan ports carry no data outside shift mode, but the shards' views time their scan pins in every
-  # mode, so the chains are timed at the full cycle, as the sign-off configuration budgets them.
-  set core_scan_budget 0
+  # mode, so the core chains are timed in func too, with 200 ps outside for the chip's scan routing.
+  set core_scan_budget 200
   set ref_scan_budget 4000
 }
 
