@@ -45,5 +45,13 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.30
 export POST_DETAIL_PLACE_TCL = flow/upp_top/place_repair.tcl
 
+# clock tree: the core_clk trunk with the shard pins ahead of the top's registers, then the tree below
+# its taps; the file runs before and after the tree and chains the common hooks
+export PRE_CTS_TCL = flow/upp_top/clock_trunk.tcl
+export POST_CTS_TCL = flow/upp_top/clock_trunk.tcl
+export CLOCK_TRUNK_BUFFER = BUFx12f_ASAP7_75t_$(PRIMARY_VT_TAG)
+export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG)
+export CLOCK_BALANCE_BUFFER = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
+
 # scan: the flops are swapped as in the shard and stitched into the top's own chains
 export POST_GLOBAL_PLACE_TCL = flow/upp_top/scan_stitch_top.tcl
