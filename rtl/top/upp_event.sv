@@ -24,7 +24,6 @@ module upp_event (
   localparam int RESYNC_HOLD = 13;
 
   logic         accept;
-  logic         arrival_clk;
   logic         arrival_valid;
   logic [127:0] arrival_data;
   logic [127:0] fifo [EVENT_CREDITS];
@@ -67,15 +66,12 @@ module upp_event (
   assign fifo_full = fifo_count[2] | ((fifo_count == 3'd3) & arrival_valid);
   assign accept = evt_valid & evt_link_up & !fifo_full;
 
-  clock_gate u_arrival_gate (
-    .clk(clk),
-    .enable(accept),
-    .test_enable(scan_en),
-    .gated_clk(arrival_clk)
-  );
-
-  always_ff @(posedge arrival_clk) begin
-    arrival_data <= evt_data;
+  // evt_valid arrives late in the cycle, so it enables the port register as data rather than
+  // through a clock gate, which is clocked ahead of its registers
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      arrival_data <= evt_data;
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -1,7 +1,6 @@
 module upp_ingress (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic        table_ready,
   input  logic        hdr_valid,
   output logic        hdr_ready,
@@ -27,8 +26,6 @@ module upp_ingress (
   logic        below_31;
   logic        below_32;
   logic        room_next;
-  logic        head_clk;
-  logic        skid_clk;
   logic        taken;
   logic [2:0]  hash_high;
   logic [2:0]  hash_low;
@@ -56,16 +53,13 @@ module upp_ingress (
   // head register, refilled from the skid first
   assign head_data_next = skid_valid ? skid_data : hdr_data;
 
-  clock_gate u_head_gate (
-    .clk(clk),
-    .enable(head_load),
-    .test_enable(scan_en),
-    .gated_clk(head_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    head_data <= head_data_next;
-    head_hash <= skid_valid ? skid_hash : {hash_high, hash_low};
+  // hdr_valid reaches the load enables late in the cycle, so the head and skid registers take them
+  // as data enables rather than through clock gates, which are clocked ahead of their registers
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_data <= head_data_next;
+      head_hash <= skid_valid ? skid_hash : {hash_high, hash_low};
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -77,16 +71,11 @@ module upp_ingress (
   end
 
   // skid register
-  clock_gate u_skid_gate (
-    .clk(clk),
-    .enable(skid_load),
-    .test_enable(scan_en),
-    .gated_clk(skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_data <= hdr_data;
-    skid_hash <= {hash_high, hash_low};
+  always_ff @(posedge clk) begin
+    if (skid_load) begin
+      skid_data <= hdr_data;
+      skid_hash <= {hash_high, hash_low};
+    end
   end
 
   assign skid_valid_next = skid_valid ? !head_free : skid_load;

@@ -120,10 +120,8 @@ module upp_merge (
     logic                     head_done;
     logic                     load;
     logic                     loaded;
-    logic                     head_clk;
     logic [RESULT_BITS-1:0]   head_result;
     logic [TAG_TYPE_BITS-1:0] head_tag_type;
-    logic                     out_clk;
     logic [43:0]              out_register;
 
     // lane decode, split in two so that each entry needs one and-or per shard
@@ -206,15 +204,12 @@ module upp_merge (
       end
     end
 
-    clock_gate u_head_gate (
-      .clk(clk),
-      .enable(load | !rst_n),
-      .test_enable(scan_en),
-      .gated_clk(head_clk)
-    );
-
-    always_ff @(posedge head_clk) begin
-      head <= rst_n ? {head[ROB_DEPTH-2:0], head[ROB_DEPTH-1]} : ROB_DEPTH'(1);
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head <= ROB_DEPTH'(1);
+      end else if (load) begin
+        head <= {head[ROB_DEPTH-2:0], head[ROB_DEPTH-1]};
+      end
     end
 
     always_ff @(posedge clk) begin
@@ -227,15 +222,12 @@ module upp_merge (
       end
     end
 
-    clock_gate u_out_gate (
-      .clk(clk),
-      .enable(load),
-      .test_enable(scan_en),
-      .gated_clk(out_clk)
-    );
-
-    always_ff @(posedge out_clk) begin
-      out_register <= {head_result, head_tag_type};
+    // res_ready reaches the load enable late in the cycle, so the output register takes it as a
+    // data enable rather than through a clock gate, which is clocked ahead of its registers
+    always_ff @(posedge clk) begin
+      if (load) begin
+        out_register <= {head_result, head_tag_type};
+      end
     end
 
     assign out_data[s] = out_register;

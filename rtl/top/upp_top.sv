@@ -112,7 +112,6 @@ module upp_top (
   upp_ingress u_ingress0 (
     .clk(core_clk),
     .rst_n(core_reset_n),
-    .scan_en(scan_en),
     .table_ready(table_ready),
     .hdr_valid(hdr0_valid),
     .hdr_ready(hdr0_ready),
@@ -127,7 +126,6 @@ module upp_top (
   upp_ingress u_ingress1 (
     .clk(core_clk),
     .rst_n(core_reset_n),
-    .scan_en(scan_en),
     .table_ready(table_ready),
     .hdr_valid(hdr1_valid),
     .hdr_ready(hdr1_ready),
