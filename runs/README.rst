@@ -8,25 +8,39 @@ database (placement parasitics before global routing, global-route parasitics af
 the clock tree is with ideal clocks. Every figure on a path through an SRAM rests on the typical-only
 SRAM view scaled by the derates of ``flow/upp_shard/upp_shard.sdc`` and is an estimate.
 
-======================== ============== ======== === ========= ========= ========= ========== ======
-run                      stage          WNS (ps) TNS hold (ps) overflow  DRC       area       cells
-======================== ============== ======== === ========= ========= ========= ========== ======
-shard_r01_synth          synthesis                                                 13,783 um2 19,384
-shard_r02_place          placement      +40.9    0   -5.5 (a)  1.167 (b)           56.1%      20,295
-shard_r03_cts_hold       clock tree     stopped      no repair
-shard_r04_cts_scan_order clock tree     +0.6     0   -0.8                          60.6%      27,365
-shard_r05_outline        placement      +67.8    0   -11.4 (a)                     56.0%      24,414
-shard_r05_outline        clock tree     +0.0     0   +5.8                          57.6%      28,665
-shard_r06_route          clock tree     +12.3    0   +5.8                          57.6%      28,685
-shard_r06_route          global route   +0.5     0   +6.0      0                   57.7%      28,894
-shard_r06_route          detailed route                                  1,713 (c)
+======================== ============== ======== ======== ========= ========= ========= ========== ======
+run                      stage          WNS (ps) TNS (ps) hold (ps) overflow  DRC       area       cells
+======================== ============== ======== ======== ========= ========= ========= ========== ======
+shard_r01_synth          synthesis                                                      13,783 um2 19,384
+shard_r02_place          placement      +40.9    0        -5.5 (a)  1.167 (b)           56.1%      20,295
+shard_r03_cts_hold       clock tree     stopped           no repair
+shard_r04_cts_scan_order clock tree     +0.6     0        -0.8                          60.6%      27,365
+shard_r05_outline        placement      +67.8    0        -11.4 (a)                     56.0%      24,414
+shard_r05_outline        clock tree     +0.0     0        +5.8                          57.6%      28,665
+shard_r06_route          clock tree     +12.3    0        +5.8                          57.6%      28,685
+shard_r06_route          global route   +0.5     0        +6.0      0                   57.7%      28,894
+shard_r06_route          detailed route                                       1,713 (c)
 shard_r07_grid           power grid
-======================== ============== ======== === ========= ========= ========= ========== ======
+shard_r08_route          placement      +105.2   0        -11.6 (a)                     56.0%      24,429
+shard_r08_route          clock tree     +8.5     0        +5.3                          57.4%      27,820
+shard_r08_route          global route   +10.9    0                  0                              28,300
+shard_r08_route          sign-off       -4.8     -4.8     -3.3                0         57.5%
+top_r01_place            placement      -134.0   -289.6   -59.4 (a) 1,577 (d)
+top_r02_place            placement      +68.9    0        -52.7 (a) 0                              32,165
+top_r03_cts              placement      -10.7    -10.7    -54.1 (a)                                32,316
+top_r03_cts              clock tree     -154.7   -802.7   +6.0      0 (e)
+======================== ============== ======== ======== ========= ========= ========= ========== ======
 
 (a) before hold repair, which follows the clock tree. (b) the global placer's weighted routing
 congestion. (c) the detailed router's violations after its second pass, still running.
+(d) global routing on the placement of run 3 of that record. (e) global routing with 50 extra
+iterations, after which the incremental route of the repair stopped on congestion (GRT-0232).
 shard_r07_grid measured static drop rather than timing: 2.73% with M5 straps every 5.4 um, 0.55%
-with straps every 1.35 um, against the shard's 0.5%.
+with straps every 1.35 um, against the shard's 0.5%, all estimates at 0.2 activity; sign-off's
+figure on shard_r08's layout, with the workload's activity and M5 straps every 2.7 um, is 0.17%.
+Sign-off figures are from ``signoff run`` with extracted parasitics; the top's figures are at the
+top level on the shard's views, with placement parasitics.
 
-``shard_r05_place.png`` shows the placed shard of shard_r05: the SRAMs in grey along the north
-edge, LVT cells in blue, RVT in green and SLVT in red, signal pins along the south edge.
+``shard_r08_route.png`` shows the routed shard of shard_r08 and ``shard_r05_place.png`` the placed
+shard of shard_r05: the SRAMs in grey along the north edge, signal pins along the south edge.
+``top_r01_place.png`` shows the first placed top.

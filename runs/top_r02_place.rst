@@ -32,7 +32,7 @@ tree is 265 to 487 ps long at the slow corner (223 ps of skew across the partiti
 from ``report_clock_latency``), and the views carry it as the clock tree path:
 
 ====================== ============ ============ ========================================
-slow view              r01 (placed) 4_cts       note
+slow view              r01 (placed) 4_cts        note
 ====================== ============ ============ ========================================
 min clock tree path    287.4        278.6        ps at ``core_clk``
 max clock tree path    465.7        496.2
@@ -57,20 +57,19 @@ DEF with an edited shard LEF; the figures are the router's original resources::
     M7         Vertical      2572676       1741002          32.33%     (abstract as written)
     M7         Vertical      7920809       5357587          32.36%     (no obstruction on M6)
 
-======================================================== ============ ============
-shard LEF obstructions                                   M6           M7
-======================================================== ============ ============
-none                                                     7,903,800    7,920,809
-M1 to M6 and implants (as written), also without implants
-or with the height fixed                                 2,583,900    2,572,676
-M1 to M5                                                 4,791,900    7,920,809
-M6 only                                                  2,594,940    2,572,676
-M6 only, over the west half of the shard                 5,241,676    5,242,275
-M6 only, as EXCEPTPGNET, SPACING, DESIGNRULEWIDTH or
-CLASS BLOCK BLACKBOX                                     2,594,940    2,572,676
-M6 only, top routing layer M8                            2,594,940    4,819,258
-none, and a routing blockage on M6 over each shard       2,601,840    7,920,809
-======================================================== ============ ============
+===================================================== ========= =========
+shard LEF obstructions                                M6        M7
+===================================================== ========= =========
+none                                                  7,903,800 7,920,809
+M1 to M6 and implants (as written), or fixed height   2,583,900 2,572,676
+M1 to M5                                              4,791,900 7,920,809
+M6 only                                               2,594,940 2,572,676
+M6 only, over the west half of the shard              5,241,676 5,242,275
+M6 only, with EXCEPTPGNET, SPACING or DESIGNRULEWIDTH 2,594,940 2,572,676
+M6 only, as CLASS BLOCK BLACKBOX                      2,594,940 2,572,676
+M6 only, top routing layer M8                         2,594,940 4,819,258
+none, and a routing blockage on M6 over each shard    2,601,840 7,920,809
+===================================================== ========= =========
 
 With M4 only, M5 lost half of its capacity over the shards, and with M3 only, M2 lost all of it and
 M4 half. So the global router takes an obstruction of a macro as also blocking the layer above it

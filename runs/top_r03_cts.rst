@@ -177,14 +177,14 @@ below M7. The incremental route has no extra iterations to clear it.
 Runs
 ----
 
-===== ================================================================ ==========================
-run   change                                                           result
-===== ================================================================ ==========================
-t0    trunk on the placement of ``top_r02_place`` (no stitch), trial  scripts debugged, stopped
+===== ================================================================= ==============================
+run   change                                                            result
+===== ================================================================= ==============================
+t0    trunk on the placement of ``top_r02_place`` (no stitch), trial    scripts debugged, stopped
 t1    committed top placed, trunk, chains set to length                 -135.0 ps slow after repair
 t2    t1's placement, gate balance buffers                              -154.7 ps slow, skew 107.3;
-                                                                       overflow 0, then GRT-0232
-===== ================================================================ ==========================
+                                                                        overflow 0, then GRT-0232
+===== ================================================================= ==============================
 
 Runs are in ``build/top_flow/t0``, ``t1`` and ``t2``. ``t2`` took the placement of ``t1``
 (``3_place.odb``) unchanged. Its repair after the tree read ``upp_top.sdc`` with 200 ps of
