@@ -40,6 +40,15 @@ $(1)-final: $(1)-route
 	$(STAGE) $(1) final route 6_final.gds "do-finish,do-gds"
 endef
 
+# The shard's last misses are mended by an ECO on its routed database, as a variant of its own from
+# which the flow's final report and GDS steps run.
+eco_results = build/upp_shard/orfs/results/asap7/upp_shard/eco
+.PHONY: upp_shard-eco
+upp_shard-eco: upp_shard-final
+	$(STAGE) upp_shard eco final $(eco_results)/6_final.gds \
+	  "run RUN_SCRIPT=flow/upp_shard/eco.tcl RUN_LOG_NAME_STEM=7_eco ECO_RESULTS=$(eco_results),do-6_report FLOW_VARIANT=eco,do-gds FLOW_VARIANT=eco" \
+	  flow/upp_shard/eco.tcl
+
 # The top reads the shard's abstract from the start. Its settings live in flow/upp_top/.
 $(eval $(call level_stages,upp_shard,))
 $(eval $(call level_stages,upp_top,upp_shard-abstract))

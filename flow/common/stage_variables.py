@@ -20,11 +20,12 @@ STAGES = {
     "route": {"grt", "route"},
     "final": {"final"},
     "abstract": {"generate_abstract"},
+    "eco": {"route", "final"},
 }
 UNREAD = {"NUM_CORES"}
 
 # the project's own variables that only one stage reads; any other is taken as read by every stage
-OWN = {"SCAN_BUFFER": "place", "SRAM_CLOCK_BUFFER": "cts"}
+OWN = {"SCAN_BUFFER": "place", "SRAM_CLOCK_BUFFER": "cts", "ECO_CLOCK_SLEW_PS": "eco"}
 
 stage, configs = sys.argv[1], sys.argv[2:]
 with open(os.path.join(os.environ["FLOW_HOME"], "scripts", "variables.yaml")) as file:

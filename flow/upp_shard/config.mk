@@ -22,3 +22,7 @@ export PDN_TCL = flow/upp_shard/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.50
+
+# ECO on the routed database (eco.tcl): clock leaves whose worst sink is slower than this at the slow
+# corner are split
+export ECO_CLOCK_SLEW_PS = 55
