@@ -25,6 +25,7 @@ shard_r08_route          placement      +105.2   0        -11.6 (a)             
 shard_r08_route          clock tree     +8.5     0        +5.3                          57.4%      27,820
 shard_r08_route          global route   +10.9    0                  0                              28,300
 shard_r08_route          sign-off       -4.8     -4.8     -3.3                0         57.5%
+shard_r09_eco            sign-off       -402.9   -697.1   -43.5               0
 top_r01_place            placement      -134.0   -289.6   -59.4 (a) 1,577 (d)
 top_r02_place            placement      +68.9    0        -52.7 (a) 0                              32,165
 top_r03_cts              placement      -10.7    -10.7    -54.1 (a)                                32,316
@@ -40,6 +41,9 @@ with straps every 1.35 um, against the shard's 0.5%, all estimates at 0.2 activi
 figure on shard_r08's layout, with the workload's activity and M5 straps every 2.7 um, is 0.17%.
 Sign-off figures are from ``signoff run`` with extracted parasitics; the top's figures are at the
 top level on the shard's views, with placement parasitics.
+
+shard_r09_eco is the first ECO on shard_r08's routed database; it made setup and hold worse, and
+the sign-off configuration stays on shard_r08.
 
 ``shard_r08_route.png`` shows the routed shard of shard_r08 and ``shard_r05_place.png`` the placed
 shard of shard_r05: the SRAMs in grey along the north edge, signal pins along the south edge.

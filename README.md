@@ -76,7 +76,7 @@ partition's chains.
 | `make upp_shard-abstract` | the partition's LEF and Liberty for each corner, each in a session of its own |
 | `make model` | the Murphi models (outside CI; about 5 minutes) |
 | `make -f tests/formal/formal.mk formal-counters` | the k-induction proof of the 64-bit counter snapshot, and `formal-counters-bad` shows it failing on two mutants |
-| `make upp_shard-eco` | the ECO on the routed partition (`flow/upp_shard/eco.tcl`): clock leaves split for slew, transition, setup and hold repair, changed nets routed again, final report and GDS as the variant `eco` |
+| `make upp_shard-eco` | the ECO on the routed partition (`flow/upp_shard/eco.tcl`): clock leaves split for slew, transition, setup and hold repair, changed nets routed again, final report and GDS as the variant `eco`; its first run made timing worse (shard_r09_eco) and is not signed off |
 | `make own-checks`, `make own-checks-fails` | the project's own checks beside the sign-off command (SLVT share, utilization, channels, pin edges, sensor keep-out, clock skew and insertion, the partition's budgets at each of its eight places, four-state simulation, flat timing), and each on a planted fault |
 | `make scan-sim-shard`, `make scan-sim-top`, `make scan-sim-fails` | shift simulation through every scan chain in Icarus, and a cut link that it must refuse |
 | `make signoff` | every level to GDS, the full sign-off run of both levels and the own checks (hours) |
@@ -119,10 +119,11 @@ The rows of `signoff/pending` and these:
   58 transition misses, and the comparison of the final netlist with the RTL
   (28 registers of `u_lookup.select_slot_payload[1]` differ; cause not
   found, while equivalence with the synthesized netlist and gate-level
-  simulation pass). The ECO stage (`make upp_shard-eco`) that splits the
-  slow clock leaves and repairs transition, setup and hold was written and
-  run once; its repairs met setup and hold before routing, and its detailed
-  routing had not converged when this landed (see the closing records).
+  simulation pass). The ECO stage (`make upp_shard-eco`, shard_r09_eco)
+  took the clock-pin slew misses from 46 pins to 8 and routed clean, but its
+  data repairs rested on parasitics that did not hold after routing: setup
+  fell to -402.9 ps and hold to -43.5 ps, so the sign-off configuration stays
+  on shard_r08's layout and the ECO needs another round.
 - The top misses setup after its clock tree by 154.7 ps (top_r03_cts): long
   scan links from a lockup latch to the far end of the spine (the stitch's
   share order), port inputs at clock gate enables (changed in the RTL since,
