@@ -23,8 +23,11 @@ data, which no layout run has seen yet. The RTL is not frozen.
 
 ## Targets and measured results
 
-Each figure names the run that gave it, on the RTL as committed here. The RTL
-is not frozen yet. Bench figures are from `signoff run signoff/upp_top.toml --only
+Each figure names the run that gave it. The partition's figures are on its
+RTL as committed here, unchanged since commit 559be68. The top's layout
+figures (top_r02_place, top_r03_cts) are on the top RTL of commit fad2106,
+before the data-enable change of commit d0ba14d; the bench, coverage and
+mutant figures are on commit d0ba14d. The RTL is not frozen yet. Bench figures are from `signoff run signoff/upp_top.toml --only
 bench,coverage,mutants` (its bench step), layout figures from the run records
 in `runs/`. Figures on SRAM paths rest on the typical-only SRAM view scaled by
 the constraints' derates and are estimates.
