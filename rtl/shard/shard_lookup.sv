@@ -55,7 +55,7 @@ module shard_lookup
   logic                        select_pair;
   logic [ROB_BITS:0]           select_first;
   logic [ROB_BITS:0]           select_second;
-  logic [PAYLOAD_BITS-1:0]     select_slot_payload [8];
+  logic [7:0][PAYLOAD_BITS-1:0] select_slot_payload;
   logic                        select_stash_hit;
   logic [PAYLOAD_BITS-1:0]     select_stash_payload;
   logic                        payload_clk;

@@ -34,7 +34,7 @@ module upp_counters (
   logic [1:0]  miss_add;
   logic [1:0]  stash_add;
   logic [3:0]  outcome_sum [OUTCOMES];
-  logic [3:0]  outcome_add [OUTCOMES];
+  logic [OUTCOMES-1:0][3:0] outcome_add;
   logic        accepted_add;
   logic        dropped_add;
   logic        ignored_add;
@@ -42,10 +42,10 @@ module upp_counters (
   logic        stall_add;
   logic [3:0]  wide_add [WIDE];
   logic [3:0]  narrow_add [NARROW];
-  logic [63:0] wide_count [WIDE];
-  logic [2:0]  wide_carry [WIDE];
-  logic [31:0] narrow_count [NARROW];
-  logic        narrow_carry [NARROW];
+  logic [WIDE-1:0][63:0] wide_count;
+  logic [WIDE-1:0][2:0] wide_carry;
+  logic [NARROW-1:0][31:0] narrow_count;
+  logic [NARROW-1:0] narrow_carry;
   logic [63:0] hit_count;
   logic [63:0] miss_count;
   logic [63:0] stash_count;

@@ -23,7 +23,7 @@ module upp_dispatch (
   logic [4:0]   credit_plus [SHARDS];
   logic [7:0]   select0;
   logic [7:0]   select1;
-  logic [4:0]   credit [SHARDS];
+  logic [SHARDS-1:0][4:0] credit;
   logic [7:0]   has_one;
   logic [7:0]   has_two;
   logic         conflict;
