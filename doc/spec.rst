@@ -235,11 +235,11 @@ Scan
 
 Every flop is a scan flop, and every register array is clock gated through
 ``clock_gate``, whose test enable is ``scan_en``, except the registers that a
-port input loads: the header head and skid registers, the result output
-registers and the event port register take ``hdr*_valid``, ``res*_ready``
-and ``evt_valid`` as data enables, since a clock gate is clocked ahead of
-its registers and its enable would have less of the cycle than the port's
-budget leaves. Each shard has two chains
+port input loads: the header head and skid registers and the result output
+registers take ``hdr*_valid`` and ``res*_ready`` as data enables, since a
+clock gate is clocked ahead of its registers and its enable would have less
+of the cycle than the port's budget leaves. The event port's data register
+loads in every cycle, and its valid bit says whether it holds an event. Each shard has two chains
 on core_clk. The top has sixteen core_clk chains, each made of one shard
 chain and a share of the top's core_clk flops, and one ref_clk chain, which
 gives the 17 scan ports of the chapter Interface. No chain ends on the first

@@ -66,12 +66,11 @@ module upp_event (
   assign fifo_full = fifo_count[2] | ((fifo_count == 3'd3) & arrival_valid);
   assign accept = evt_valid & evt_link_up & !fifo_full;
 
-  // evt_valid arrives late in the cycle, so it enables the port register as data rather than
-  // through a clock gate, which is clocked ahead of its registers
+  // The data register loads in every cycle: only arrival_valid says that it holds an event, and it
+  // is read only then. An enable from evt_valid, which arrives late in the cycle, missed setup by
+  // 26 ps at 128 registers after the top's clock tree (runs/top_r04_route).
   always_ff @(posedge clk) begin
-    if (accept) begin
-      arrival_data <= evt_data;
-    end
+    arrival_data <= evt_data;
   end
 
   always_ff @(posedge clk) begin
