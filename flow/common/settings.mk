@@ -16,8 +16,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # placement and repair
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export HOLD_SLACK_MARGIN = 6
-export SETUP_SLACK_MARGIN = 0
+# Margins from shard_r08, whose sign-off missed setup by 4.8 ps, hold by 3.3 ps and the cells'
+# transition limit by up to 39 ps (12%) where the flow's own figures had met all three.
+export HOLD_SLACK_MARGIN = 12
+export SETUP_SLACK_MARGIN = 10
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 export TNS_END_PERCENT = 100
 
 # reports: the project reads its own (tools/report_stage.tcl), and the stock metrics cost time at every stage
@@ -30,6 +34,10 @@ export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_$(PRIMARY_VT_TAG)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
 	-buf_list {BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG) BUFx8_ASAP7_75t_$(PRIMARY_VT_TAG) BUFx12f_ASAP7_75t_$(PRIMARY_VT_TAG)}
 export POST_CTS_TCL = flow/common/post_cts.tcl
+
+# routing: clock nets on M4 and above (clock_layers.tcl)
+export PRE_GLOBAL_ROUTE_TCL = flow/common/clock_layers.tcl
+export CLOCK_MIN_ROUTING_LAYER = M4
 
 # scan
 export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl

@@ -40,6 +40,9 @@ export POST_PDN_TCL = flow/upp_top/bumps.tcl
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# The event link's wires jog over the shards near its pins, where only M7 is free; top_r03_cts
+# needed about 50 rounds beyond the flow's 30 to clear them.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 
 # placement
 export PLACE_DENSITY = 0.30

@@ -52,7 +52,11 @@ place_group left [expr {$spine_cy - 28.0}] $west_pitch \
 # north edge: event link above the channel between columns 0 and 1, register port, clocks, resets,
 # scan enable and the ref_clk chain above the center channel
 set north_pitch 0.256
-place_group top [lindex $channel_centers 0] $north_pitch \
+# The event link's 132 pins stand about two M7 tracks apart (the M7 straps take some slots; at
+# 0.128 um the placer found 131 for 132 pins), so that only about 5 um of the group lies over each
+# neighbouring shard, where its wires cannot jog below M7 (top_r03_cts: 34 um at 0.256).
+set event_pitch 0.15
+place_group top [lindex $channel_centers 0] $event_pitch \
   [port_names {evt_valid evt_data* evt_resync evt_credit evt_link_up}]
 place_group top [lindex $channel_centers 1] $north_pitch \
   [port_names {reg_req reg_write reg_addr* reg_wdata* core_rst_n core_clk ref_clk ref_rst_n reg_ack reg_error reg_rdata*

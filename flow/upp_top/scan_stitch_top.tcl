@@ -191,23 +191,19 @@ foreach pin [lsort -integer -index 1 $pins] {
 }
 
 # The shard's flops hang on its own tree, so its chain joins the top's through a latch that is open
-# while the clock at the shard's pin is low. Each bit then crosses half a cycle after the shard
-# launches it, which covers the skew between the trees, and the latch adds no stage.
-proc chain_lockup {block master chain shard_output} {
+# while its clock is low. The latch stands beside the first top flop of the share, so that the long
+# wire from the shard's pin, which may cross the spine, lies ahead of it: the shard launches on the
+# rising edge and the latch closes on the next one, nearly a cycle later, while the link out of the
+# latch, which has only the half cycle after the latch opens, stays short (top_r03_cts: a latch beside
+# its shard missed setup by 152.3 ps on its way to a share at the other end of the spine).
+proc chain_lockup {block master chain shard_output first_flop} {
   set net [$shard_output getNet]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block "shard_scan_out_$chain"]
     $shard_output connect $net
   }
   set shard [$shard_output getInst]
-  set box [$shard getBBox]
-  set gap [expr {3 * [$block getDbUnitsPerMicron]}]
-  lassign [$shard_output getAvgXY] ok x y
-  if {$y < ([$box yMin] + [$box yMax]) / 2} {
-    set y [expr {[$box yMin] - $gap - [$master getHeight]}]
-  } else {
-    set y [expr {[$box yMax] + $gap}]
-  }
+  lassign [$first_flop getLocation] x y
   set latch [odb::dbInst_create $block $master "scan_lockup_$chain"]
   $latch setLocation $x $y
   $latch setPlacementStatus PLACED
@@ -271,7 +267,7 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   set share [dict get $shares $chain]
   regexp {_ASAP7_75t_(.+)$} [[[lindex $share 0 0 0] getMaster] getName] -> vt
   set lockup_master [$db findMaster DLLx1_ASAP7_75t_$vt]
-  set net [chain_lockup $block $lockup_master $chain [dict get $shard_outputs $chain]]
+  set net [chain_lockup $block $lockup_master $chain [dict get $shard_outputs $chain] [lindex $share 0 0 0]]
   set net [chain_flops $report $chain $net $share]
   chain_tail $block $chain $net
   utl::info FLW 830 "scan chain $chain: shard chain, lockup latch and [llength [concat {*}[lmap item $share {lindex $item 0}]]] top flops"
