@@ -1,10 +1,14 @@
 include = "signoff/upp_shard.limits.toml"
 design = "designs/upp_shard.json"
 
+# The flow's results; a run on another layout names its folder with -D results=FOLDER.
+[vars]
+results = "build/upp_shard/orfs/results/asap7/upp_shard/base"
+
 [files]
-synth = "build/upp_shard/orfs/results/asap7/upp_shard/base/1_2_yosys.v"
-odb = "build/upp_shard/orfs/results/asap7/upp_shard/base/6_final.odb"
-gds = "build/upp_shard/orfs/results/asap7/upp_shard/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"

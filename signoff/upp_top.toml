@@ -2,10 +2,17 @@ include = "signoff/upp_top.limits.toml"
 design = "designs/upp_top.json"
 patience = 4
 
+# The flow's results and the partition's abstract and GDS; a run on other layouts names them with
+# -D results=FOLDER, -D abstract=FOLDER and -D shard_gds=FILE.
+[vars]
+results = "build/upp_top/orfs/results/asap7/upp_top/base"
+abstract = "build/upp_shard/abstract"
+shard_gds = "build/upp_shard/orfs/results/asap7/upp_shard/base/6_final.gds"
+
 [files]
-synth = "build/upp_top/orfs/results/asap7/upp_top/base/1_2_yosys.v"
-odb = "build/upp_top/orfs/results/asap7/upp_top/base/6_final.odb"
-gds = "build/upp_top/orfs/results/asap7/upp_top/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -26,9 +33,9 @@ output_ns = [0.0, 0.2]
 
 [[macro]]
 name = "upp_shard"
-lef = "build/upp_shard/abstract/upp_shard.lef"
-gds = "build/upp_shard/orfs/results/asap7/upp_shard/base/6_final.gds"
-lib = { slow = "build/upp_shard/abstract/upp_shard_slow.lib", typical = "build/upp_shard/abstract/upp_shard_typical.lib", fast = "build/upp_shard/abstract/upp_shard_fast.lib" }
+lef = "$abstract/upp_shard.lef"
+gds = "$shard_gds"
+lib = { slow = "$abstract/upp_shard_slow.lib", typical = "$abstract/upp_shard_typical.lib", fast = "$abstract/upp_shard_fast.lib" }
 
 [[macro]]
 name = "pvt_sensor"

@@ -1,0 +1,32 @@
+# Procedures and settings that both sessions of the shard's ECO share (eco_split.tcl, eco.tcl).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::clock_tree_built 1
+foreach sdc $::env(LEVEL_SDC) {
+  source $sdc
+}
+set_propagated_clock [all_clocks]
+source flow/common/clock_layers.tcl
+
+proc report_state {label} {
+  utl::info FLW 870 "$label: setup [format %.1f [expr {1e12 * [sta::worst_slack_cmd max]}]] ps,\
+    hold [format %.1f [expr {1e12 * [sta::worst_slack_cmd min]}]] ps,\
+    slew misses [sta::max_slew_violation_count]"
+}
+
+# Only new and changed cells are legalized; the others stay where they were routed.
+proc legalize_new {block before} {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
