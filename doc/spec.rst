@@ -318,6 +318,26 @@ The sensor stands at the spine center with a 5 um hard placement blockage
 around it. Its LEF blocks M1 to M6 over the whole macro and puts its signal
 pins on M7 at its north edge, so no signal shape below M7 lies over it.
 
+Outlines at RTL freeze
+^^^^^^^^^^^^^^^^^^^^^^
+
+The RTL is frozen at commit 709fecc. From then on an RTL change needs a
+reason from a report, a review or a failing test, named in its commit. The
+outlines below are those of the flow settings at freeze
+(``flow/upp_shard/config.mk``, ``flow/upp_top/config.mk``), and they replace
+the first estimate in the table above.
+
+========================== ========================= ==================================
+item                       outline                   at freeze
+========================== ========================= ==================================
+shard die                  196.56 x 140.40 um        core 196.56 x 138.24 um, 56%
+                                                     utilization at placement
+channel between shards     9.72 um                   at most 10 um
+spine                      120.42 um
+top die                    817.56 x 403.38 um        core 815.40 x 401.22 um
+                                                     (1.08 um margin), 2.03:1
+========================== ========================= ==================================
+
 Power
 ^^^^^
 
