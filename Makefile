@@ -46,8 +46,8 @@ eco_results = build/upp_shard/orfs/results/asap7/upp_shard/eco
 .PHONY: upp_shard-eco
 upp_shard-eco: upp_shard-final
 	$(STAGE) upp_shard eco final $(eco_results)/6_final.gds \
-	  "run RUN_SCRIPT=flow/upp_shard/eco_split.tcl RUN_LOG_NAME_STEM=7_1_eco_split,run RUN_SCRIPT=flow/upp_shard/eco.tcl RUN_LOG_NAME_STEM=7_2_eco ECO_RESULTS=$(eco_results),do-6_report FLOW_VARIANT=eco,do-gds FLOW_VARIANT=eco" \
-	  flow/upp_shard/eco_split.tcl flow/upp_shard/eco.tcl flow/upp_shard/eco_common.tcl flow/common/clock_layers.tcl
+	  "run RUN_SCRIPT=flow/upp_shard/eco.tcl RUN_LOG_NAME_STEM=7_eco ECO_RESULTS=$(eco_results),do-6_report FLOW_VARIANT=eco,do-gds FLOW_VARIANT=eco" \
+	  flow/upp_shard/eco.tcl flow/upp_shard/eco_common.tcl flow/common/clock_layers.tcl
 
 # The top reads the shard's abstract from the start. Its settings live in flow/upp_top/.
 $(eval $(call level_stages,upp_shard,))
@@ -60,9 +60,10 @@ synth floorplan place cts route final: %: upp_shard-% upp_top-%
 # own from the constraints without driving cells. ABSTRACT_SOURCE picks the database.
 SHARD_ABSTRACT := build/upp_shard/abstract
 ABSTRACT_SOURCE ?= 3_place
+ABSTRACT_RESULTS ?= $(call results,upp_shard)
 abstract_stage = $(word $(subst _, ,$(firstword $(subst _, ,$(ABSTRACT_SOURCE)))),place place place cts route final)
 abstract_run = run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(1) ABSTRACT_CORNER=$(1) \
-  ABSTRACT_DB=$(call results,upp_shard)/$(ABSTRACT_SOURCE).odb ABSTRACT_DIR=$(SHARD_ABSTRACT) \
+  ABSTRACT_DB=$(ABSTRACT_RESULTS)/$(ABSTRACT_SOURCE).odb ABSTRACT_DIR=$(SHARD_ABSTRACT) \
   ABSTRACT_SDC=flow/upp_shard/upp_shard.sdc
 
 .PHONY: upp_shard-abstract

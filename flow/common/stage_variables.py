@@ -25,7 +25,7 @@ STAGES = {
 UNREAD = {"NUM_CORES"}
 
 # the project's own variables that only one stage reads; any other is taken as read by every stage
-OWN = {"SCAN_BUFFER": "place", "SRAM_CLOCK_BUFFER": "cts", "ECO_CLOCK_SLEW_PS": "eco", "ECO_CLOCK_CLUSTER_UM": "eco", "ECO_SETUP_MARGIN_PS": "eco", "ECO_HOLD_MARGIN_PS": "eco",
+OWN = {"SCAN_BUFFER": "place", "SRAM_CLOCK_BUFFER": "cts", "ECO_CLOCK_SLEW_PS": "eco", "ECO_CLOCK_CLUSTER_UM": "eco",
        "CLOCK_MIN_ROUTING_LAYER": "route"}
 
 stage, configs = sys.argv[1], sys.argv[2:]

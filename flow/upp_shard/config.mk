@@ -24,9 +24,6 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.50
 
 # ECO on the routed database: clock leaves whose worst sink is slower than ECO_CLOCK_SLEW_PS at the
-# slow corner are split into groups of sinks within ECO_CLOCK_CLUSTER_UM (eco_split.tcl)
+# slow corner are split into groups of sinks within ECO_CLOCK_CLUSTER_UM (eco.tcl)
 export ECO_CLOCK_SLEW_PS = 55
 export ECO_CLOCK_CLUSTER_UM = 20
-# and the repairs hold these margins against the global route's estimate (eco.tcl)
-export ECO_SETUP_MARGIN_PS = 25
-export ECO_HOLD_MARGIN_PS = 12

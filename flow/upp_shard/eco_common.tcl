@@ -1,4 +1,4 @@
-# Procedures and settings that both sessions of the shard's ECO share (eco_split.tcl, eco.tcl).
+# Settings and procedures of the shard's ECO (eco.tcl).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
