@@ -46,6 +46,15 @@ module upp_counters (
   logic [WIDE-1:0][2:0] wide_carry;
   logic [NARROW-1:0][31:0] narrow_count;
   logic [NARROW-1:0] narrow_carry;
+  logic [63:0] wide_now [WIDE];
+  logic [2:0]  wide_carry_now [WIDE];
+  logic [31:0] narrow_now [NARROW];
+  logic [16:0] wide_sum0 [WIDE];
+  logic [16:0] wide_sum1 [WIDE];
+  logic [16:0] wide_sum2 [WIDE];
+  logic [15:0] wide_sum3 [WIDE];
+  logic [16:0] narrow_sum0 [NARROW];
+  logic [15:0] narrow_sum1 [NARROW];
   logic [63:0] hit_count;
   logic [63:0] miss_count;
   logic [63:0] stash_count;
@@ -130,16 +139,34 @@ module upp_counters (
   assign narrow_add[8] = 4'(invalid_add);
   assign narrow_add[9] = 4'(stall_add);
 
+  // Each count adds in 16-bit steps, a carry reaching the next step a cycle later. The registers are
+  // packed arrays, so that synthesis keeps their names; the sums read whole elements through
+  // unpacked copies and write whole elements, since Icarus refuses a select after a loop index into
+  // a packed array.
+  always_comb begin
+    for (int c = 0; c < WIDE; c++) begin
+      wide_now[c] = wide_count[c];
+      wide_carry_now[c] = wide_carry[c];
+      wide_sum0[c] = {1'b0, wide_now[c][15:0]} + 17'(wide_add[c]);
+      wide_sum1[c] = {1'b0, wide_now[c][31:16]} + 17'(wide_carry_now[c][0]);
+      wide_sum2[c] = {1'b0, wide_now[c][47:32]} + 17'(wide_carry_now[c][1]);
+      wide_sum3[c] = wide_now[c][63:48] + 16'(wide_carry_now[c][2]);
+    end
+    for (int c = 0; c < NARROW; c++) begin
+      narrow_now[c] = narrow_count[c];
+      narrow_sum0[c] = {1'b0, narrow_now[c][15:0]} + 17'(narrow_add[c]);
+      narrow_sum1[c] = narrow_now[c][31:16] + 16'(narrow_carry[c]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int c = 0; c < WIDE; c++) begin
       if (!count_reset_n || clear) begin
         wide_count[c] <= '0;
         wide_carry[c] <= '0;
       end else begin
-        {wide_carry[c][0], wide_count[c][15:0]} <= {1'b0, wide_count[c][15:0]} + 17'(wide_add[c]);
-        {wide_carry[c][1], wide_count[c][31:16]} <= {1'b0, wide_count[c][31:16]} + 17'(wide_carry[c][0]);
-        {wide_carry[c][2], wide_count[c][47:32]} <= {1'b0, wide_count[c][47:32]} + 17'(wide_carry[c][1]);
-        wide_count[c][63:48] <= wide_count[c][63:48] + 16'(wide_carry[c][2]);
+        wide_count[c] <= {wide_sum3[c], wide_sum2[c][15:0], wide_sum1[c][15:0], wide_sum0[c][15:0]};
+        wide_carry[c] <= {wide_sum2[c][16], wide_sum1[c][16], wide_sum0[c][16]};
       end
     end
     for (int c = 0; c < NARROW; c++) begin
@@ -147,8 +174,8 @@ module upp_counters (
         narrow_count[c] <= '0;
         narrow_carry[c] <= 1'b0;
       end else begin
-        {narrow_carry[c], narrow_count[c][15:0]} <= {1'b0, narrow_count[c][15:0]} + 17'(narrow_add[c]);
-        narrow_count[c][31:16] <= narrow_count[c][31:16] + 16'(narrow_carry[c]);
+        narrow_count[c] <= {narrow_sum1[c], narrow_sum0[c][15:0]};
+        narrow_carry[c] <= narrow_sum0[c][16];
       end
     end
   end

@@ -53,7 +53,7 @@ module upp_dispatch (
   always_comb begin
     for (int k = 0; k < SHARDS; k++) begin
       has_one[k] = |credit[k];
-      has_two[k] = |credit[k][4:1];
+      has_two[k] = credit[k] > 5'd1;
     end
   end
 
