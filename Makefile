@@ -124,10 +124,13 @@ signoff-early: upp_shard-place upp_top-synth
 	signoff run signoff/upp_shard.toml --early $(call results,upp_shard)/3_place.odb
 	signoff run signoff/upp_top.toml --early $(call results,upp_top)/1_2_yosys.v
 
-# Both levels to GDS, the top on the routed shard's views, then the sign-off and the own checks.
+# Both levels to GDS, the top on the views of the shard's ECO layout, then the sign-off and the own
+# checks.
 .PHONY: signoff
 signoff:
-	$(MAKE) ABSTRACT_SOURCE=6_final upp_shard-final upp_shard-abstract upp_top-final check-floorplan
+	$(MAKE) upp_shard-eco
+	$(MAKE) ABSTRACT_SOURCE=6_final ABSTRACT_RESULTS=$(eco_results) upp_shard-abstract
+	$(MAKE) ABSTRACT_SOURCE=6_final ABSTRACT_RESULTS=$(eco_results) upp_top-final check-floorplan
 	status=0; \
 	signoff run signoff/upp_shard.toml || status=1; \
 	signoff run signoff/upp_top.toml || status=1; \

@@ -1,14 +1,16 @@
 include = "signoff/upp_shard.limits.toml"
 design = "designs/upp_shard.json"
 
-# The flow's results; a run on another layout names its folder with -D results=FOLDER.
+# The flow's results: the synthesized netlist of the variant base, the layout of the variant that
+# -D layout=NAME gives (eco: the ECO on the routed database, make upp_shard-eco; base: the flow's own).
 [vars]
-results = "build/upp_shard/orfs/results/asap7/upp_shard/base"
+flow = "build/upp_shard/orfs/results/asap7/upp_shard"
+layout = "eco"
 
 [files]
-synth = "$results/1_2_yosys.v"
-odb = "$results/6_final.odb"
-gds = "$results/6_final.gds"
+synth = "$flow/base/1_2_yosys.v"
+odb = "$flow/$layout/6_final.odb"
+gds = "$flow/$layout/6_final.gds"
 
 [[mode]]
 name = "func"
