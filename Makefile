@@ -72,8 +72,10 @@ upp_shard-abstract: upp_shard-$(abstract_stage)
 	  "$(call abstract_run,slow),$(call abstract_run,typical),$(call abstract_run,fast)" \
 	  flow/common/abstract.tcl flow/upp_shard/upp_shard.sdc
 
-# A picture of one of the shard's stages for runs/: PICTURE_STAGE=5_route ROUTED=1 for wires.
+# A picture of one of the shard's stages for runs/: PICTURE_STAGE=5_route ROUTED=1 for wires, and
+# PICTURE_RESULTS=$(eco_results) for the ECO's layout.
 PICTURE_STAGE ?= 3_place
+PICTURE_RESULTS ?= $(call results,upp_shard)
 ROUTED ?= 0
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 PICTURE_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
@@ -81,7 +83,7 @@ PICTURE_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
 
 .PHONY: upp_shard-picture
 upp_shard-picture:
-	DEF_DB=$(call results,upp_shard)/$(PICTURE_STAGE).odb DEF_FILE=build/upp_shard/$(PICTURE_STAGE).def \
+	DEF_DB=$(PICTURE_RESULTS)/$(PICTURE_STAGE).odb DEF_FILE=build/upp_shard/$(PICTURE_STAGE).def \
 	  $(OPENROAD) tools/write_def.tcl
 	klayout -zz -r tools/layout_image.py -rd design=build/upp_shard/$(PICTURE_STAGE).def \
 	  -rd lefs="$(PICTURE_LEFS)" -rd routed=$(ROUTED) -rd out=build/upp_shard/$(PICTURE_STAGE).png
@@ -124,13 +126,12 @@ signoff-early: upp_shard-place upp_top-synth
 	signoff run signoff/upp_shard.toml --early $(call results,upp_shard)/3_place.odb
 	signoff run signoff/upp_top.toml --early $(call results,upp_top)/1_2_yosys.v
 
-# Both levels to GDS, the top on the views of the shard's ECO layout, then the sign-off and the own
-# checks.
+# Both levels to GDS, the top on the routed shard's views, then the sign-off and the own checks. The
+# shard's sign-off layout is the flow's own (variant base); its ECO (make upp_shard-eco, shard_r11_eco)
+# mended the clock-pin slew but missed hold and port skew, and is judged with -D layout=eco.
 .PHONY: signoff
 signoff:
-	$(MAKE) upp_shard-eco
-	$(MAKE) ABSTRACT_SOURCE=6_final ABSTRACT_RESULTS=$(eco_results) upp_shard-abstract
-	$(MAKE) ABSTRACT_SOURCE=6_final ABSTRACT_RESULTS=$(eco_results) upp_top-final check-floorplan
+	$(MAKE) ABSTRACT_SOURCE=6_final upp_shard-final upp_shard-abstract upp_top-final check-floorplan
 	status=0; \
 	signoff run signoff/upp_shard.toml || status=1; \
 	signoff run signoff/upp_top.toml || status=1; \

@@ -1,7 +1,7 @@
 # The project's own checks beside the sign-off command, on the final databases of both levels by default.
 # For a database before routing, give CHECK_ROUTED=0; before the clock tree, CHECK_TREE=0 too, and
 # CHECK_*_PARASITICS=placement to estimate the parasitics from placement.
-SHARD_RESULTS ?= build/upp_shard/orfs/results/asap7/upp_shard/eco
+SHARD_RESULTS ?= build/upp_shard/orfs/results/asap7/upp_shard/base
 TOP_RESULTS ?= build/upp_top/orfs/results/asap7/upp_top/base
 CHECK_SHARD_DB ?= $(SHARD_RESULTS)/6_final.odb
 CHECK_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
