@@ -8,29 +8,31 @@ every 16 cycles. It is built in ASAP7 for 1.0 GHz at the SS corner (0.63 V,
 100 C) as a top level, `upp_top`, with eight copies of one hardened partition,
 `upp_shard`, 64 SRAMs and a thermal and voltage sensor macro.
 
-![Routed partition: SRAMs in grey along the north edge, the logic band's wiring below](runs/shard_r08_route.png)
+![Routed partition (shard_r10): SRAMs in grey along the north edge, the logic band's wiring below](runs/shard_r10_route.png)
 
-The design is not signed off. The partition is routed to GDS and has had
-its first full sign-off run (`runs/shard_r08_route.rst`): routing, DRC,
-LVS, IR drop, power, equivalence, gate-level simulation, coverage and
-mutants pass; setup (-4.8 ps), hold (-3.3 ps), clock slew, one port
-register's skew, 58 transition misses and the comparison of the final
-netlist with the RTL are open. The top is placed with its scan chains
-stitched and its planned clock trunk built (`runs/top_r03_cts.rst`), but
-misses setup by 154.7 ps after the tree and is not routed; the port inputs
-that drove clock gate enables in those paths now enable their registers as
-data, which no layout run has seen yet. The RTL is not frozen.
+The design is not signed off. The RTL is frozen (commit 709fecc; one later
+change for a failing test, commit 238fcd8). The partition's sign-off layout,
+shard_r10 (`runs/shard_r10_route.rst`), passes 24 of sign-off's checks
+(setup +16.2 ps, hold +4.5 ps, transition, port skew, rtl, DRC, LVS, IR
+0.22%, power 67.8 mW) and stays open on one: clock-pin slew at TT (207.1 ps
+on 66 pins against 60). The ECO that splits those clock leaves
+(shard_r11_eco) meets the slew but moves port registers (65.0 ps against 50)
+and misses hold by 7.1 ps, so it is not used. The top
+(`runs/top_r05_route.rst`) is placed, through its clock trunk and its global
+routing without overflow; its detailed routing was stopped in its second pass
+(21,271 violations after the first), so the top has no GDS, no full sign-off
+run and no flat timing.
 
 ## Targets and measured results
 
-Each figure names the run that gave it. The partition's figures are on its
-RTL as committed here, unchanged since commit 559be68. The top's layout
-figures (top_r02_place, top_r03_cts) are on the top RTL of commit fad2106,
-before the data-enable change of commit d0ba14d; the bench, coverage and
-mutant figures are on commit d0ba14d. The RTL is not frozen yet. Bench figures are from `signoff run signoff/upp_top.toml --only
-bench,coverage,mutants` (its bench step), layout figures from the run records
-in `runs/`. Figures on SRAM paths rest on the typical-only SRAM view scaled by
-the constraints' derates and are estimates.
+Each figure names the run that gave it. The partition's layout figures are
+from shard_r10 on the frozen RTL (commit 9d00383 for the partition, which
+the later top-only changes do not touch), the top's from top_r05_route on
+commit 709fecc's RTL. Bench figures are from `signoff run ... --only bench`
+on commit 238fcd8 (16 of 16 tests) and the partition's sign-off run; the
+mutant and coverage figures from the sign-off runs named. Figures on SRAM
+paths rest on the typical-only SRAM view scaled by the constraints' derates
+and are estimates.
 
 | target (requirement) | limit | measured | run |
 |---|---|---|---|
@@ -42,26 +44,31 @@ the constraints' derates and are estimates.
 | present key always found, no duplicates | always | no miss in twelve runs; Murphi shard model passes (122,942 and 2,238,441 states) | bench; `make model` |
 | event and dispatch credits | no loss, no deadlock | Murphi event_link 1,675,256 and dispatch 2,921,323 states pass | `make model` |
 | 64-bit counter read through the 32-bit port | one value | proved by k-induction, depth 2, smtbmc z3 | `formal-counters` |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 of 30 / 19 of 20; partition 30 of 30 / 19 of 20 | signoff mutants (build/so_top_rtl2, shard_r08) |
-| RTL coverage, lines and branches | 90% | top 99.7% / 98.9%, partition 99.3% / 98.6% | signoff coverage |
-| partition cells | about 24,000 (ceiling 48,000) | 24,108 at synthesis | shard_r08_route |
-| top cells | about 16,000 (ceiling 32,000) | 32,316 placed, shards and SRAMs as macros | top_r03_cts |
-| partition utilization | 56% | 56.0% placed, 57.5% routed | shard_r08_route |
-| partition setup / hold WNS | 0 | -4.8 ps at SS (1 endpoint) / -3.3 ps at FF (10 endpoints), extracted | shard_r08_route, sign-off |
-| partition routing, DRC, LVS | clean | router 0 violations; DRC passes on 60 of 300 windows; LVS passes (metal traced to pins, no device extraction in ASAP7) | shard_r08_route, sign-off |
-| partition static IR drop | 0.5% | 0.17% (1.2 mV) at the workload's power, 67.9 mW | shard_r08_route, sign-off |
-| partition clocks | sign-off's clock-pin slew (60 ps at TT) and port-register skew (50 ps) | 154.9 ps on 46 pins; 56.6 ps on one register; skew across the registers 189 ps | shard_r08_route, sign-off |
-| top setup WNS at SS, placed | -50 ps at placement | -10.7 ps with the scan chains stitched (+68.9 ps before the stitch) | top_r03_cts, top_r02_place |
-| top setup WNS at SS, after the clock tree | 0 | -154.7 ps / -802.7 ps TNS (18 endpoints: scan links, port inputs at clock gate enables, one cross-column path) | top_r03_cts |
-| top global routing overflow | 0 | 0 on the placement (top_r02) and after the tree with 50 extra iterations; the repair's incremental route then stopped (GRT-0232) | top_r02_place, top_r03_cts |
-| SLVT share | at most 35% | partition 7.6% placed; top 11.1% placed | shard_r08_route, top_r03_cts |
-| scan | every flop on a chain | partition: 2 chains, 5,471 flops; top: 16 core chains of 3,096 or 3,097 flops with a lockup latch each and a ref_clk chain of 118; shift simulation passes through every chain | check_floorplan, `scan-sim-shard`, `scan-sim-top` |
-| four-state simulation after reset | no unknown control output | passes: 1,336 core_clk and 130 ref_clk samples | `own-check-reset-sim` |
-| clock skew, own check | 30 ps (the setup uncertainty; the requirements give no figure) | partition 180.7 ps at SS after the tree; top 107.3 ps (trunk, placement parasitics) | `own-checks`, top_r03_cts |
-| flat timing, both levels, both modes | met | not run on routed databases (the top is not routed) | |
-| sensor keep-out | no cell, no signal shape below M7 | 0 cells placed inside it; wires not checked (not routed) | `own-check-top-floorplan` on top_r02's placement |
-| top static IR drop | 1.5%, sensor rail included | estimate VSS 1.94% at placement (top_r01); not run on a layout | top_r01_place |
-| top DRC, LVS | clean | not run | |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 of 30 / 18 of 20; partition 30 of 30 / 19 of 20 | signoff mutants, CI trial on commit 155a1df |
+| RTL coverage, lines and branches | 90% | partition 99.3% / 98.6% (shard_r10 sign-off); top 99.7% / 98.9% (before the freeze, build/so_top_rtl2) | signoff coverage |
+| partition cells | about 24,000 (ceiling 48,000) | 23,936 at synthesis, 27,497 routed | shard_r10_route |
+| top cells | about 16,000 (ceiling 32,000) | 36,203 after the tree (its reorder buffers take most), shards and SRAMs as macros | top_r05_route |
+| partition outline, utilization | 56% | 196.56 x 140.40 um; 56% placed, 57.3% routed | shard_r10_route, sign-off |
+| top outline | about 2:1 | 817.56 x 403.38 um (2.03:1), channels 9.70 to 9.74 um | top_r05_route, `own-check-top-floorplan` |
+| partition setup / hold WNS, func | 0 | SS +16.2 / +10.7 ps; TT +255.1 / +13.7 ps; FF +379.1 / +4.5 ps; TNS 0; extracted | shard_r10_route, sign-off |
+| partition setup / hold WNS, shift | 0 | SS +5,498.6 / +10.7 ps; FF +5,729.1 / +4.5 ps | shard_r10_route, sign-off |
+| partition transition, capacitance | cells' limits | 0 over | shard_r10_route, sign-off |
+| partition routing, DRC, LVS | clean | router 0 violations, wire 324,953 um; DRC 0 on 60 of 300 windows (ASAP7 has no antenna rules); LVS passes (metal traced to pins, no device extraction in ASAP7) | shard_r10_route, sign-off |
+| partition static IR drop | 0.5% | 0.22% (1.5 mV), VDD and VSS, at the workload's power | shard_r10_route, sign-off |
+| partition power | none given | 67.8 mW at TT, workload (SRAMs 63.6 mW as stated for IR) | shard_r10_route, sign-off |
+| partition clocks | clock-pin slew 60 ps at TT, port-register skew 50 ps | slew 207.1 ps on 66 pins (open); port skew 42.0 ps; the ECO meets the slew and misses port skew (65.0 ps) and hold (-7.1 ps) | shard_r10_route, shard_r11_eco |
+| top setup / hold WNS at SS, after the clock tree | 0 | 0.0 / +12.0 ps after repair (from -103.2 ps, the merge output registers) | top_r05_route |
+| top global routing overflow | 0 | 0, 965,845 um; repair left -27.3 ps at SS (a scan output) | top_r05_route |
+| top detailed routing | 0 violations | 21,271 after the first pass; stopped in the second | top_r05_route |
+| SLVT share | at most 35% | partition 6.1% routed; top 11.3% after the tree | `own-check-vt-*` on shard_r10 and top_r05 |
+| scan | every flop on a chain | partition: 2 chains, 5,471 flops; top: 16 core chains, each the shard chain, a lockup latch and 369 top flops, and a ref_clk chain of 118; shift simulation passes through every chain (on top_r03's chains) | check_floorplan, `scan-sim-shard`, `scan-sim-top` |
+| four-state simulation after reset | no unknown control output | passes: 1,336 core_clk and 130 ref_clk samples | `own-check-reset-sim`, commit 238fcd8 |
+| clock skew, own check | 30 ps (the setup uncertainty; the requirements give no figure) | partition 135.5 ps SS / 107.1 ps FF; top 120.6 ps SS / 99.4 ps FF (placement parasitics); shards' registers 50 to 55 ps after the top's at SS | `own-checks` on shard_r10 and top_r05 |
+| shard port budgets at each placement | 350 ps | 11 of 16 port groups over (worst 690.4 ps) on top_r05's tree with placement parasitics | `own-check-budgets-func` |
+| flat timing, both levels, both modes | met | not run (the top is not routed) | |
+| sensor keep-out | no cell, no signal shape below M7 | 0 cells inside it, no sensor pin below M7; wires not checked (not routed) | `own-check-top-floorplan` on top_r05 |
+| top static IR drop | 1.5%, sensor rail included | not run on a layout (estimate VSS 1.94% at top_r01's placement) | top_r01_place |
+| top DRC, LVS, sign-off | clean | not run; early sign-off checks pass (lock, placement, exceptions, constrained, sdc) | top_r05_route |
 
 ## Use
 
@@ -79,7 +86,7 @@ partition's chains.
 | `make upp_shard-abstract` | the partition's LEF and Liberty for each corner, each in a session of its own |
 | `make model` | the Murphi models (outside CI; about 5 minutes) |
 | `make -f tests/formal/formal.mk formal-counters` | the k-induction proof of the 64-bit counter snapshot, and `formal-counters-bad` shows it failing on two mutants |
-| `make upp_shard-eco` | the ECO on the routed partition (`flow/upp_shard/eco.tcl`): clock leaves split for slew, transition, setup and hold repair, changed nets routed again, final report and GDS as the variant `eco`; its first run made timing worse (shard_r09_eco) and is not signed off |
+| `make upp_shard-eco` | the ECO on the routed partition (`flow/upp_shard/eco.tcl`): slow clock leaves split into groups within 20 um, changed nets routed again, final report and GDS as the variant `eco` (shard_r11_eco: slew met, port skew and hold missed; not the sign-off layout, judged with `-D layout=eco`) |
 | `make own-checks`, `make own-checks-fails` | the project's own checks beside the sign-off command (SLVT share, utilization, channels, pin edges, sensor keep-out, clock skew and insertion, the partition's budgets at each of its eight places, four-state simulation, flat timing), and each on a planted fault |
 | `make scan-sim-shard`, `make scan-sim-top`, `make scan-sim-fails` | shift simulation through every scan chain in Icarus, and a cut link that it must refuse |
 | `make signoff` | every level to GDS, the full sign-off run of both levels and the own checks (hours) |
@@ -116,45 +123,51 @@ The rows of `signoff/pending` and these:
 - Capacity misses the requirement. The fill run rejects its first insert at
   15,682 random keys (seed 1) against the required 16,384. No design change
   within 64 SRAMs of 256 words adds slots.
-- The partition's sign-off run fails on setup (-4.8 ps, the stash compare
-  in one cycle), hold (-3.3 ps, 10 endpoints), clock-pin slew at TT (gated
-  leaves of 12 to 21 spread sinks on one BUFx8), one port register's skew,
-  58 transition misses, and the comparison of the final netlist with the RTL
-  (28 registers of `u_lookup.select_slot_payload[1]` differ; cause not
-  found, while equivalence with the synthesized netlist and gate-level
-  simulation pass). The ECO stage (`make upp_shard-eco`, shard_r09_eco)
-  took the clock-pin slew misses from 46 pins to 8 and routed clean, but its
-  data repairs rested on parasitics that did not hold after routing: setup
-  fell to -402.9 ps and hold to -43.5 ps, so the sign-off configuration stays
-  on shard_r08's layout and the ECO needs another round.
-- The top misses setup after its clock tree by 154.7 ps (top_r03_cts): long
-  scan links from a lockup latch to the far end of the spine (the stitch's
-  share order), port inputs at clock gate enables (changed in the RTL since,
-  not yet run through the layout), and cross-column paths that share only
-  the trunk's root. Its global routing needs 50 extra iterations because the
-  132 event-link pins stand over shard 2 at a 0.256 um pitch, and the
-  incremental route after the repair stopped on that congestion. The top is
-  not routed, so its GDS, IR drop, DRC, LVS, full sign-off run and the flat
-  timing of both levels are not done.
+- The partition's clock-pin slew (207.1 ps at TT on 66 pins against 60,
+  shard_r10). The tree builder groups a gate's registers by the gate and
+  gives some leaves a sink far from their buffer (the write word's registers
+  feed all eight SRAMs). Routing clock nets on M4 to M6 did not mend it. The
+  ECO (shard_r11_eco) meets the slew but also split three branch nets,
+  which put 24 port registers 65.0 ps after the mean (limit 50) and the write
+  word's capture one stage late (hold -7.1 ps at FF on 50 endpoints). Next:
+  split only leaves whose sinks are all registers, with hold repair on the
+  paths into moved sinks (about 90 minutes of detailed routing a round).
+- The ECO's data repairs did not run on the routed database: in one session
+  the resizer refuses nets made in the database (EST-0104), and a global
+  route built from the existing wires fails in a second (RSZ-0074).
+- The top is not routed. Its detailed routing left 21,271 violations after
+  the first pass (the partition: 13,567) and took about 75 minutes a pass
+  on a shared machine; it was stopped in the second pass. Where the
+  violations lie was not read. The top's GDS, IR drop, DRC, LVS, full
+  sign-off run and the flat timing of both levels are not done.
+- The top's trunk was balanced to shard_r08's view (371.4 ps insertion);
+  the own check reads shard_r10's tree at 396.4 ps, so the shards' registers
+  stand 50 to 55 ps after the top's at SS (window 30 ps), and 11 of the
+  shard's 16 port budgets at their placements are over 350 ps on placement
+  parasitics. The next top run should take shard_r10's views.
+- The top's global-route repair leaves -27.3 ps at SS on scan output ports
+  in functional mode: a chain's share of top flops lies at the west end of
+  the spine, its port above its column.
 - The own clock check holds skew to 30 ps, the setup uncertainty, since the
-  requirements give no figure; the partition's tree has 181 ps and the top's
-  107 ps.
+  requirements give no figure; the partition's tree has 135.5 ps at SS and
+  the top's 120.6 ps.
 - The partition's abstract carries M6 only as supply pins: the global router
   takes a macro's obstruction as blocking the layer above too (runs/top_r02),
   so the top blocks M6 over each shard itself.
 - The sensor's maximum conversion time (128 `ref_clk` cycles) is assumed,
   because its data sheet gives none. The hold-off after a `ref_clk` reset
   rests on it.
-- Surviving mutants: the top's control mutant 98 (a re-read mask bit in the
-  engine, equivalent: the extra bucket image it reads is reloaded before any
-  use) and the partition's control mutant 91 (an ingress queue entry
-  rewritten while the queue is full and nothing arrives), which the top's
-  bench cannot reach because the top sends no lookup before every shard
-  reports `clear_done`; a bench at the partition's own ports would.
+- Surviving mutants (CI trial on commit 155a1df): the top's control mutants
+  94 (bit 5 of the engine's move count stuck at 1 on a delete's write) and
+  98 (a re-read mask bit in the engine, equivalent: the extra bucket image
+  it reads is reloaded before any use), and the partition's control mutant
+  91 (an ingress queue entry rewritten while the queue is full and nothing
+  arrives), which the top's bench cannot reach because the top sends no
+  lookup before every shard reports `clear_done`. Mutant 94 has no test yet:
+  one needs a delete followed by a parked entry's retry walk that runs to
+  the move bound.
 - The scan stitch at the top is repeated in part from the partition's
-  (`chain_tail` in both scripts); the partition's script is held unchanged
-  while its routed database stands on it.
-- The cell counts differ from the plan: the partition has 24,108 cells at
-  synthesis against 24,000 planned, the top 32,316 placed (its reorder
-  buffers take most of it) against 16,000, about 225,000 in all with 64
-  SRAMs.
+  (`chain_tail` in both scripts).
+- The cell counts differ from the plan: the partition has 23,936 cells at
+  synthesis against 24,000 planned, the top 36,203 after its tree against
+  16,000.
