@@ -49,7 +49,10 @@ and 0 violations; with the final report and GDS the stage took 96 minutes on a l
 Sign-off
 --------
 
-From ``build/so_shard_r11`` (the run's worst paths in ``timing/func/CORNER``)::
+``SIGNOFF FAIL upp_shard``: 25 checks passed (among them electrical, routing with 0 router
+violations, DRC 0 on 60 windows, LVS, IR 0.23%, power 67.8 mW, rtl, gatesim, mutants), slack
+failed and clocks stayed open. From ``build/so_shard_r11`` (worst paths in
+``timing/func/CORNER``)::
 
     OPEN  clocks       9 of 10 items passed, 768 s
             fail port_skew/func/SS/core_clk: 0.065026 ns (at most 0.05), u_engine.g_op_entry[1].stored[7]$_DFF_P_/CLK at 0.4511, mean 0.3861; 24 of 589 port registers over
