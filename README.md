@@ -163,9 +163,12 @@ The rows of `signoff/pending` and these:
   it reads is reloaded before any use), and the partition's control mutant
   91 (an ingress queue entry rewritten while the queue is full and nothing
   arrives), which the top's bench cannot reach because the top sends no
-  lookup before every shard reports `clear_done`. Mutant 94 has no test yet:
-  one needs a delete followed by a parked entry's retry walk that runs to
-  the move bound.
+  lookup before every shard reports `clear_done`. Mutant 94 has no test. By
+  reading `shard_engine.sv` (not proved): the move count is read only when
+  planning a later move of a walk (`plan_park` for `KIND_MOVE`), and every
+  walk, a parked entry's retry included, starts with an evaluation in the
+  search or retry phase that clears the count, so the bit that the mutant
+  sets after a delete's write is cleared before it is read.
 - The scan stitch at the top is repeated in part from the partition's
   (`chain_tail` in both scripts).
 - The cell counts differ from the plan: the partition has 23,936 cells at
