@@ -322,7 +322,10 @@ Outlines at RTL freeze
 ^^^^^^^^^^^^^^^^^^^^^^
 
 The RTL is frozen at commit 709fecc. From then on an RTL change needs a
-reason from a report, a review or a failing test, named in its commit. The
+reason from a report, a review or a failing test, named in its commit. One
+has been made since: commit 238fcd8, for the four-state reset simulation,
+which Icarus could not compile on the packed counter and credit arrays; the
+function is unchanged. The
 outlines below are those of the flow settings at freeze
 (``flow/upp_shard/config.mk``, ``flow/upp_top/config.mk``), and they replace
 the first estimate in the table above.
