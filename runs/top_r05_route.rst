@@ -88,3 +88,8 @@ trunk was balanced to shard_r08's view, whose insertion the flow takes as 371.4 
 measures shard_r10's own tree at 396.4 ps. The budget check at the slow corner fails at 11 of 16
 port groups on this database (worst 690.4 ps out of shard 6 against 350), on placement parasitics
 before the global route's repair.
+
+The scan shift simulation of this run's chains (``make scan-sim-top`` with ``SCAN_TOP_DB`` set to
+its ``3_place.odb``) compiled, but had printed nothing after 45 minutes of Icarus when the session
+ended, and has no verdict. The last verdict is on top_r03_cts's chains, whose order was the same
+and whose lockup latches stood beside the shards.
