@@ -106,11 +106,35 @@ if {$corner eq "slow"} {
       }
     }
   }
+  # The obstruction between two pins is a wide shape, so the top's wire on a pin keeps the layer's
+  # wide spacing from it (72 nm on M5, not the 24 nm of two thin wires): top_r05_route's router
+  # found 5,401 M5 spacing violations, about two at each of the 2,648 shard pins, with 24 nm cut-outs.
   set pin_level [[$tech findLayer $pin_layer] getRoutingLevel]
-  set spacing [[$tech findLayer $pin_layer] getSpacing]
+  set spacing [[$tech findLayer $pin_layer] getSpacing $width 0]
   set band 0
   foreach box $pin_boxes {
     set band [expr {max($band, [lindex $box 2] + $spacing)}]
+  }
+
+  # The cut-outs must hold no supply shape on the pin layer; the view stops if one does. Signal wires
+  # of other nets are not checked here (OpenROAD's Tcl gives no access to a wire's shapes).
+  set cutouts {}
+  foreach box $pin_boxes {
+    lappend cutouts [list [expr {[lindex $box 0] - $spacing}] [expr {[lindex $box 1] + $spacing}]]
+  }
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne $pin_layer || [$sbox yMin] >= $band} {
+          continue
+        }
+        foreach cut $cutouts {
+          if {[$sbox xMin] < [lindex $cut 1] && [$sbox xMax] > [lindex $cut 0]} {
+            utl::error FLW 864 "supply shape of [$net getName] lies in a pin cut-out on $pin_layer"
+          }
+        }
+      }
+    }
   }
 
   set obstructions {}
