@@ -1,13 +1,13 @@
-# ECO on the routed shard: clock leaves whose sinks see a slow edge are split, the new buffers
-# legalized with every other cell held, and the nets that they change routed again. Writes
-# 6_1_fill.odb and .sdc of the variant in ECO_RESULTS, from which the flow's final report and GDS
+# ECO on the routed shard: clock leaves whose sinks see a slow edge are split between the leaf buffer
+# and copies of it, the new buffers legalized with every other cell held, and the nets that they
+# change routed again. Writes 6_1_fill.odb and .sdc of the variant in ECO_RESULTS, from which the flow's final report and GDS
 # steps run.
 #
 # The ECO repairs no data paths. Its first version repaired slew, setup and hold on the routed SPEF
 # and fell from -4.8 to -402.9 ps once the changed nets were routed (shard_r09_eco); repairs on the
 # global route's estimate in a second session stopped on the routed database (RSZ-0074, a route
 # that reached 1 of 4 pins). shard_r10's sign-off met setup (+16.2 ps) and hold (+4.5 ps) and
-# missed only the clock-pin slew, which this mends; the clock at a moved sink comes one buffer later.
+# missed only the clock-pin slew, which this mends.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 source flow/upp_shard/eco_common.tcl
@@ -46,9 +46,10 @@ foreach net [$block getNets] {
   set driver NULL
   set sinks {}
   foreach iterm [$net getITerms] {
+    set sink_master [[$iterm getInst] getMaster]
     if {[$iterm isOutputSignal]} {
       set driver $iterm
-    } elseif {[[[$iterm getInst] getMaster] isBlock]} {
+    } elseif {[$sink_master isBlock]} {
       set sinks {}
       break
     } else {
@@ -62,8 +63,15 @@ foreach net [$block getNets] {
   if {![string match BUF* [$driver_master getName]]} {
     continue
   }
+  # Sign-off holds the clock pins of registers and latches to the limit: a net whose sinks are tree
+  # stages only (buffers, inverters, clock gates) is left as built. Splitting such nets moved 24
+  # port registers up to 65 ps in shard_r11_eco, and a rehearsal of this version that split them
+  # delayed gated storage entries' clocks by up to 30 ps (hold -46 ps on the global route).
   set worst 0.0
   foreach iterm $sinks {
+    if {[[$iterm getMTerm] getName] ne "CLK" || [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
     set slew [get_property [get_pins [$iterm getName]] slew_max]
     if {$slew > $worst} {
       set worst $slew
@@ -105,11 +113,14 @@ foreach net [$block getNets] {
       incr sum_y $y
       lappend pins $iterm
     }
-    # built in the database: the resizer's insert_buffer crashed in its legalizer on a group of one
+    # A copy of the leaf's buffer, fed from the leaf buffer's own input net, so that the moved sinks
+    # keep the same number of stages (shard_r11_eco hung the new buffer below the leaf, one stage
+    # later, and missed hold by 7.1 ps). Built in the database: the resizer's insert_buffer crashed in
+    # its legalizer on a group of one.
     set buffer [odb::dbInst_create $block $driver_master eco_clock_split_$split]
     $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
+    [$buffer findITerm A] connect [[[$driver getInst] findITerm A] getNet]
     set split_net [odb::dbNet_create $block eco_clock_split_net_$split]
     $split_net setSigType CLOCK
     [$buffer findITerm Y] connect $split_net
