@@ -52,6 +52,8 @@ upp_shard-eco: upp_shard-final
 # The top reads the shard's abstract from the start. Its settings live in flow/upp_top/.
 $(eval $(call level_stages,upp_shard,))
 $(eval $(call level_stages,upp_top,upp_shard-abstract))
+# the top's GDS holds the partition's sign-off layout
+upp_top-final: upp_shard-eco
 
 .PHONY: synth floorplan place cts route final
 synth floorplan place cts route final: %: upp_shard-% upp_top-%
@@ -62,14 +64,25 @@ SHARD_ABSTRACT := build/upp_shard/abstract
 ABSTRACT_SOURCE ?= 3_place
 ABSTRACT_RESULTS ?= $(call results,upp_shard)
 abstract_stage = $(word $(subst _, ,$(firstword $(subst _, ,$(ABSTRACT_SOURCE)))),place place place cts route final)
-abstract_run = run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(1) ABSTRACT_CORNER=$(1) \
-  ABSTRACT_DB=$(ABSTRACT_RESULTS)/$(ABSTRACT_SOURCE).odb ABSTRACT_DIR=$(SHARD_ABSTRACT) \
-  ABSTRACT_SDC=flow/upp_shard/upp_shard.sdc
+# abstract_run CORNER DATABASE FOLDER NAME
+abstract_run = run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=$(4)_$(1) ABSTRACT_CORNER=$(1) \
+  ABSTRACT_DB=$(2) ABSTRACT_DIR=$(3) ABSTRACT_SDC=flow/upp_shard/upp_shard.sdc
+abstract_runs = $(call abstract_run,slow,$(1),$(2),$(3)),$(call abstract_run,typical,$(1),$(2),$(3)),$(call abstract_run,fast,$(1),$(2),$(3))
 
 .PHONY: upp_shard-abstract
 upp_shard-abstract: upp_shard-$(abstract_stage)
 	$(STAGE) upp_shard abstract $(abstract_stage) $(SHARD_ABSTRACT)/upp_shard_fast.lib \
-	  "$(call abstract_run,slow),$(call abstract_run,typical),$(call abstract_run,fast)" \
+	  "$(call abstract_runs,$(ABSTRACT_RESULTS)/$(ABSTRACT_SOURCE).odb,$(SHARD_ABSTRACT),abstract)" \
+	  flow/common/abstract.tcl flow/upp_shard/upp_shard.sdc
+
+# The ECO's views, written the same way from its layout, for the top's sign-off and own checks. The
+# top's flow reads the views above (of the flow's own layout, on which the top was placed and routed):
+# the ECO changes clock leaves inside the partition, not its pins or outline.
+SHARD_ABSTRACT_ECO := build/upp_shard/abstract_eco
+.PHONY: upp_shard-abstract-eco
+upp_shard-abstract-eco: upp_shard-eco
+	$(STAGE) upp_shard abstract_eco eco $(SHARD_ABSTRACT_ECO)/upp_shard_fast.lib \
+	  "$(call abstract_runs,$(eco_results)/6_final.odb,$(SHARD_ABSTRACT_ECO),abstract_eco)" \
 	  flow/common/abstract.tcl flow/upp_shard/upp_shard.sdc
 
 # A picture of one of the shard's stages for runs/: PICTURE_STAGE=5_route ROUTED=1 for wires, and
@@ -127,11 +140,12 @@ signoff-early: upp_shard-place upp_top-synth
 	signoff run signoff/upp_top.toml --early $(call results,upp_top)/1_2_yosys.v
 
 # Both levels to GDS, the top on the routed shard's views, then the sign-off and the own checks. The
-# shard's sign-off layout is the flow's own (variant base); its ECO (make upp_shard-eco, shard_r11_eco)
-# mended the clock-pin slew but missed hold and port skew, and is judged with -D layout=eco.
+# shard's sign-off layout is its ECO (make upp_shard-eco, shard_r12_eco), whose views time the top at
+# sign-off and whose GDS the top's holds; -D layout=base judges the flow's own layout.
 .PHONY: signoff
 signoff:
-	$(MAKE) ABSTRACT_SOURCE=6_final upp_shard-final upp_shard-abstract upp_top-final check-floorplan
+	$(MAKE) ABSTRACT_SOURCE=6_final upp_shard-final upp_shard-abstract upp_shard-eco upp_shard-abstract-eco \
+	  upp_top-final check-floorplan
 	status=0; \
 	signoff run signoff/upp_shard.toml || status=1; \
 	signoff run signoff/upp_top.toml || status=1; \

@@ -2,10 +2,11 @@ include = "signoff/upp_shard.limits.toml"
 design = "designs/upp_shard.json"
 
 # The flow's results: the synthesized netlist of the variant base, the layout of the variant that
-# -D layout=NAME gives (base: the flow's own; eco: the ECO on the routed database, make upp_shard-eco).
+# -D layout=NAME gives (eco, the sign-off layout: the ECO on the routed database, make upp_shard-eco;
+# base: the flow's own, before the ECO).
 [vars]
 flow = "build/upp_shard/orfs/results/asap7/upp_shard"
-layout = "base"
+layout = "eco"
 
 [files]
 synth = "$flow/base/1_2_yosys.v"

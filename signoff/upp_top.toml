@@ -6,8 +6,8 @@ patience = 4
 # -D results=FOLDER, -D abstract=FOLDER and -D shard_gds=FILE.
 [vars]
 results = "build/upp_top/orfs/results/asap7/upp_top/base"
-abstract = "build/upp_shard/abstract"
-shard_gds = "build/upp_shard/orfs/results/asap7/upp_shard/base/6_final.gds"
+abstract = "build/upp_shard/abstract_eco"
+shard_gds = "build/upp_shard/orfs/results/asap7/upp_shard/eco/6_final.gds"
 
 [files]
 synth = "$results/1_2_yosys.v"

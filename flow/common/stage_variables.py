@@ -20,6 +20,7 @@ STAGES = {
     "route": {"grt", "route"},
     "final": {"final"},
     "abstract": {"generate_abstract"},
+    "abstract_eco": {"generate_abstract"},
     "eco": {"route", "final"},
 }
 UNREAD = {"NUM_CORES"}

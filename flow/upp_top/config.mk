@@ -18,8 +18,8 @@ export ADDITIONAL_LIBS = $(SHARD_ABSTRACT)/upp_shard_slow.lib views/pvt_sensor_s
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SHARD_ABSTRACT)/upp_shard_slow.lib views/pvt_sensor_ss.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SHARD_ABSTRACT)/upp_shard_fast.lib views/pvt_sensor_ff.lib
 export GDS_ALLOW_EMPTY = pvt_sensor|fakeram.*
-# the partition's layout, merged into the top's GDS
-SHARD_GDS ?= build/upp_shard/orfs/results/asap7/upp_shard/base/6_final.gds
+# the partition's sign-off layout (its ECO), merged into the top's GDS
+SHARD_GDS ?= build/upp_shard/orfs/results/asap7/upp_shard/eco/6_final.gds
 export ADDITIONAL_GDS = $(SHARD_GDS)
 
 # floorplan
