@@ -50,8 +50,16 @@ for the clock-pin slew no longer had anything to cover::
             fail pending/*: nothing fails under the pending row upp_shard:clocks: remove the row
     SIGNOFF FAIL upp_shard (not signed off): 26 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-The row was removed, and the full run was repeated with the default output folder, so that the
-top's level check can read it. Its verdict is given below.
+The row was removed, and the full run was repeated with the default output folder
+(``build/signoff/upp_shard``, ``signoff run signoff/upp_shard.toml -j 4 --record``), so that the
+top's level check can read it::
+
+    PASS clocks 10 of 10 items passed
+    PASS slack 36 of 36 items passed
+    SIGNOFF PASS upp_shard: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures equal the first run's (``runs/signoff.csv`` holds them): mutants 30 of 30, control 19
+of 20 (95%); coverage 99.3% of lines and 98.6% of branches.
 
 ===================================== =========== ========= ===========
 figure                                shard_r10   shard_r11 shard_r12

@@ -33,9 +33,16 @@ stage, configs = sys.argv[1], sys.argv[2:]
 with open(os.path.join(os.environ["FLOW_HOME"], "scripts", "variables.yaml")) as file:
     known = yaml.safe_load(file)
 
+# ORFS variables that ORFS lists for every stage but that only its GDS step reads: the platform adds
+# ADDITIONAL_GDS to GDS_FILES, so a new partition layout would otherwise start the top again from
+# synthesis (as it did once, for the shard's ECO).
+GDS_ONLY = {"GDS_FILES", "ADDITIONAL_GDS", "SEAL_GDS", "GDS_ALLOW_EMPTY"}
+
 names = set()
 for name, entry in known.items():
     stages = set((entry or {}).get("stages") or [])
+    if name in GDS_ONLY:
+        stages = {"final"}
     if not stages or "All stages" in stages or stages & STAGES[stage]:
         names.add(name)
 

@@ -39,6 +39,7 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = flow/upp_top/pdn.tcl
 export POST_PDN_TCL = flow/upp_top/bumps.tcl
+export PRE_FINAL_REPORT_TCL = flow/upp_top/final_report.tcl
 
 # routing
 export MIN_ROUTING_LAYER = M2
