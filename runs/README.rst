@@ -8,46 +8,51 @@ database (placement parasitics before global routing, global-route parasitics af
 the clock tree is with ideal clocks. Every figure on a path through an SRAM rests on the typical-only
 SRAM view scaled by the derates of ``flow/upp_shard/upp_shard.sdc`` and is an estimate.
 
-======================== ============== ======== ======== ========= ========= ========= ========== ======
-run                      stage          WNS (ps) TNS (ps) hold (ps) overflow  DRC       area       cells
-======================== ============== ======== ======== ========= ========= ========= ========== ======
-shard_r01_synth          synthesis                                                      13,783 um2 19,384
-shard_r02_place          placement      +40.9    0        -5.5 (a)  1.167 (b)           56.1%      20,295
-shard_r03_cts_hold       clock tree     stopped           no repair
-shard_r04_cts_scan_order clock tree     +0.6     0        -0.8                          60.6%      27,365
-shard_r05_outline        placement      +67.8    0        -11.4 (a)                     56.0%      24,414
-shard_r05_outline        clock tree     +0.0     0        +5.8                          57.6%      28,665
-shard_r06_route          clock tree     +12.3    0        +5.8                          57.6%      28,685
-shard_r06_route          global route   +0.5     0        +6.0      0                   57.7%      28,894
-shard_r06_route          detailed route                                       1,713 (c)
+======================== ============== ========== ======== ========= ========= ========== ========== ======
+run                      stage          WNS (ps)   TNS (ps) hold (ps) overflow  DRC        area       cells
+======================== ============== ========== ======== ========= ========= ========== ========== ======
+shard_r01_synth          synthesis                                                         13,783 um2 19,384
+shard_r02_place          placement      +40.9      0        -5.5 (a)  1.167 (b)            56.1%      20,295
+shard_r03_cts_hold       clock tree     stopped             no repair
+shard_r04_cts_scan_order clock tree     +0.6       0        -0.8                           60.6%      27,365
+shard_r05_outline        placement      +67.8      0        -11.4 (a)                      56.0%      24,414
+shard_r05_outline        clock tree     +0.0       0        +5.8                           57.6%      28,665
+shard_r06_route          clock tree     +12.3      0        +5.8                           57.6%      28,685
+shard_r06_route          global route   +0.5       0        +6.0      0                    57.7%      28,894
+shard_r06_route          detailed route                                         1,713 (c)
 shard_r07_grid           power grid
-shard_r08_route          placement      +105.2   0        -11.6 (a)                     56.0%      24,429
-shard_r08_route          clock tree     +8.5     0        +5.3                          57.4%      27,820
-shard_r08_route          global route   +10.9    0                  0                              28,300
-shard_r08_route          sign-off       -4.8     -4.8     -3.3                0         57.5%
-shard_r09_eco            sign-off       -402.9   -697.1   -43.5               0
-shard_r10_route          placement      +58.8    0        -11.3 (a)                     56%        24,249
-shard_r10_route          clock tree     +12.3    0        +12.0                                    27,070
-shard_r10_route          global route   +10.5    0        -16.0     0                              27,497
-shard_r10_route          sign-off       +16.2    0        +4.5                0         57.3%
-shard_r11_eco            sign-off       +28.4    0        -7.1                0
-top_r01_place            placement      -134.0   -289.6   -59.4 (a) 1,577 (d)
-top_r02_place            placement      +68.9    0        -52.7 (a) 0                              32,165
-top_r03_cts              placement      -10.7    -10.7    -54.1 (a)                                32,316
-top_r03_cts              clock tree     -154.7   -802.7   +6.0      0 (e)
-top_r04_route            clock tree     -26.4    -824.2   +11.9
-top_r04_route            global route   -36.4 (g)                   0
-top_r05_route            clock tree     0.0      0        +12.0
-top_r05_route            global route   -27.3 (g)                   0
-top_r05_route            detailed route                                       21,271 (h)
-======================== ============== ======== ======== ========= ========= ========= ========== ======
+shard_r08_route          placement      +105.2     0        -11.6 (a)                      56.0%      24,429
+shard_r08_route          clock tree     +8.5       0        +5.3                           57.4%      27,820
+shard_r08_route          global route   +10.9      0                  0                               28,300
+shard_r08_route          sign-off       -4.8       -4.8     -3.3                0          57.5%
+shard_r09_eco            sign-off       -402.9     -697.1   -43.5               0
+shard_r10_route          placement      +58.8      0        -11.3 (a)                      56%        24,249
+shard_r10_route          clock tree     +12.3      0        +12.0                                     27,070
+shard_r10_route          global route   +10.5      0        -16.0     0                               27,497
+shard_r10_route          sign-off       +16.2      0        +4.5                0          57.3%
+shard_r11_eco            sign-off       +28.4      0        -7.1                0
+top_r01_place            placement      -134.0     -289.6   -59.4 (a) 1,577 (d)
+top_r02_place            placement      +68.9      0        -52.7 (a) 0                               32,165
+top_r03_cts              placement      -10.7      -10.7    -54.1 (a)                                 32,316
+top_r03_cts              clock tree     -154.7     -802.7   +6.0      0 (e)
+top_r04_route            clock tree     -26.4      -824.2   +11.9
+top_r04_route            global route   -36.4 (g)                     0
+top_r05_route            clock tree     0.0        0        +12.0
+top_r05_route            global route   -27.3 (g)                     0
+top_r05_route            detailed route                                         21,271 (h) 
+shard_r12_eco            sign-off       +12.7      0        +9.7                0          57.3%
+top_r06_route            clock tree     -18.5 (i)           +12.0
+top_r06_route            global route   -16.1 (g)                     0
+top_r06_route            detailed route                                         0
+======================== ============== ========== ======== ========= ========= ========== ========== ======
 
 (a) before hold repair, which follows the clock tree. (b) the global placer's weighted routing
 congestion. (c) the detailed router's violations after its second pass, still running.
 (d) global routing on the placement of run 3 of that record.
 (g) the flow's repair after global
 routing, less its 10 ps margin. (h) the detailed router's violations after its first pass; the run
-was stopped in its second. (e) global routing with 50 extra
+was stopped in its second. (i) the flow's repair after the tree, with its 10 ps margin.
+(e) global routing with 50 extra
 iterations, after which the incremental route of the repair stopped on congestion (GRT-0232).
 shard_r07_grid measured static drop rather than timing: 2.73% with M5 straps every 5.4 um, 0.55%
 with straps every 1.35 um, against the shard's 0.5%, all estimates at 0.2 activity; sign-off's
@@ -58,8 +63,10 @@ top level on the shard's views, with placement parasitics.
 shard_r09_eco is the first ECO on shard_r08's routed database; it made setup and hold worse, and
 the sign-off configuration stays on shard_r08.
 
-shard_r10_route is the partition's sign-off layout; shard_r11_eco, the ECO on it, met the clock-pin
-slew but missed hold and port skew and is not used. ``shard_r10_route.png`` shows the routed shard
+shard_r12_eco, the second ECO on shard_r10_route, is the partition's sign-off layout (SIGNOFF
+PASS); shard_r11_eco, the first, met the clock-pin slew but missed hold and port skew and is not
+used. top_r06_route is the first top routed to GDS; ``top_r06_route.png`` shows its spine and
+channels. ``shard_r10_route.png`` shows the routed shard
 of shard_r10, ``shard_r08_route.png`` the routed shard of shard_r08 and ``shard_r05_place.png`` the placed
 shard of shard_r05: the SRAMs in grey along the north edge, signal pins along the south edge.
 ``top_r01_place.png`` shows the first placed top.

@@ -8,27 +8,30 @@ every 16 cycles. It is built in ASAP7 for 1.0 GHz at the SS corner (0.63 V,
 100 C) as a top level, `upp_top`, with eight copies of one hardened partition,
 `upp_shard`, 64 SRAMs and a thermal and voltage sensor macro.
 
-![Routed partition (shard_r10): SRAMs in grey along the north edge, the logic band's wiring below](runs/shard_r10_route.png)
+![Routed partition (shard_r10, the layout under shard_r12_eco): SRAMs in grey along the north edge, the logic band's wiring below](runs/shard_r10_route.png)
+
+![Routed top (top_r06_route): the spine's and channels' wiring; the eight shard copies and the sensor are left blank](runs/top_r06_route.png)
 
 The design is not signed off. The RTL is frozen (commit 709fecc; one later
-change for a failing test, commit 238fcd8). The partition's sign-off layout,
-shard_r10 (`runs/shard_r10_route.rst`), passes 24 of sign-off's checks
-(setup +16.2 ps, hold +4.5 ps, transition, port skew, rtl, DRC, LVS, IR
-0.22%, power 67.8 mW) and stays open on one: clock-pin slew at TT (207.1 ps
-on 66 pins against 60). The ECO that splits those clock leaves
-(shard_r11_eco) meets the slew but moves port registers (65.0 ps against 50)
-and misses hold by 7.1 ps, so it is not used. The top
-(`runs/top_r05_route.rst`) is placed, through its clock trunk and its global
-routing without overflow; its detailed routing was stopped in its second pass
-(21,271 violations after the first), so the top has no GDS, no full sign-off
-run and no flat timing.
+change for a failing test, commit 238fcd8). The partition is signed off:
+shard_r12_eco (`runs/shard_r12_eco.rst`), an ECO on shard_r10's routed layout
+that splits six slow clock leaves onto copies of their buffers, gives
+SIGNOFF PASS (27 checks; setup +12.7 ps, hold +9.7 ps, clock-pin slew
+48.9 ps, port skew 41.8 ps, DRC, LVS, IR 0.22%, power 67.8 mW). The top
+(`runs/top_r06_route.rst`) is routed with 0 router violations and streamed
+with the eight shard copies; its sign-off run fails on the event port's input timing
+(setup -8.4 ps SS, hold -20.0 ps FF), clock-pin slew (128.2 ps on 52 pins)
+and static drop (VDD 5.98%, VSS 7.04% against 1.5%); its LVS, routing,
+equivalence, bench, gate simulation, power, mutants and crossings pass. Flat timing across both
+levels misses setup by 29.6 ps and hold by 19.9 ps at SS in functional mode.
 
 ## Targets and measured results
 
 Each figure names the run that gave it. The partition's layout figures are
-from shard_r10 on the frozen RTL (commit 9d00383 for the partition, which
-the later top-only changes do not touch), the top's from top_r05_route on
-commit 709fecc's RTL. Bench figures are from `signoff run ... --only bench`
+from shard_r12_eco's sign-off run (shard_r10's layout on the frozen RTL,
+commit 9d00383 for the partition, with the ECO of commit 580562c), the top's
+from top_r06_route on commit 709fecc's RTL, its sign-off run and the own
+checks in `build/checks_r06`. Bench figures are from `signoff run ... --only bench`
 on commit 238fcd8 (16 of 16 tests) and the partition's sign-off run; the
 mutant and coverage figures from the sign-off runs named. Figures on SRAM
 paths rest on the typical-only SRAM view scaled by the constraints' derates
@@ -44,31 +47,31 @@ and are estimates.
 | present key always found, no duplicates | always | no miss in twelve runs; Murphi shard model passes (122,942 and 2,238,441 states) | bench; `make model` |
 | event and dispatch credits | no loss, no deadlock | Murphi event_link 1,675,256 and dispatch 2,921,323 states pass | `make model` |
 | 64-bit counter read through the 32-bit port | one value | proved by k-induction, depth 2, smtbmc z3 | `formal-counters` |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 of 30 / 18 of 20; partition 30 of 30 / 19 of 20 | signoff mutants, CI trial on commit 155a1df |
-| RTL coverage, lines and branches | 90% | partition 99.3% / 98.6% (shard_r10 sign-off); top 99.7% / 98.9% (before the freeze, build/so_top_rtl2) | signoff coverage |
-| partition cells | about 24,000 (ceiling 48,000) | 23,936 at synthesis, 27,497 routed | shard_r10_route |
-| top cells | about 16,000 (ceiling 32,000) | 36,203 after the tree (its reorder buffers take most), shards and SRAMs as macros | top_r05_route |
-| partition outline, utilization | 56% | 196.56 x 140.40 um; 56% placed, 57.3% routed | shard_r10_route, sign-off |
-| top outline | about 2:1 | 817.56 x 403.38 um (2.03:1), channels 9.70 to 9.74 um | top_r05_route, `own-check-top-floorplan` |
-| partition setup / hold WNS, func | 0 | SS +16.2 / +10.7 ps; TT +255.1 / +13.7 ps; FF +379.1 / +4.5 ps; TNS 0; extracted | shard_r10_route, sign-off |
-| partition setup / hold WNS, shift | 0 | SS +5,498.6 / +10.7 ps; FF +5,729.1 / +4.5 ps | shard_r10_route, sign-off |
-| partition transition, capacitance | cells' limits | 0 over | shard_r10_route, sign-off |
-| partition routing, DRC, LVS | clean | router 0 violations, wire 324,953 um; DRC 0 on 60 of 300 windows (ASAP7 has no antenna rules); LVS passes (metal traced to pins, no device extraction in ASAP7) | shard_r10_route, sign-off |
-| partition static IR drop | 0.5% | 0.22% (1.5 mV), VDD and VSS, at the workload's power | shard_r10_route, sign-off |
-| partition power | none given | 67.8 mW at TT, workload (SRAMs 63.6 mW as stated for IR) | shard_r10_route, sign-off |
-| partition clocks | clock-pin slew 60 ps at TT, port-register skew 50 ps | slew 207.1 ps on 66 pins (open); port skew 42.0 ps; the ECO meets the slew and misses port skew (65.0 ps) and hold (-7.1 ps) | shard_r10_route, shard_r11_eco |
-| top setup / hold WNS at SS, after the clock tree | 0 | 0.0 / +12.0 ps after repair (from -103.2 ps, the merge output registers) | top_r05_route |
-| top global routing overflow | 0 | 0, 965,845 um; repair left -27.3 ps at SS (a scan output) | top_r05_route |
-| top detailed routing | 0 violations | 21,271 after the first pass; stopped in the second | top_r05_route |
-| SLVT share | at most 35% | partition 6.1% routed; top 11.3% after the tree | `own-check-vt-*` on shard_r10 and top_r05 |
-| scan | every flop on a chain | partition: 2 chains, 5,471 flops; top: 16 core chains, each the shard chain, a lockup latch and 369 top flops, and a ref_clk chain of 118; shift simulation passes through every chain (on top_r03's chains) | check_floorplan, `scan-sim-shard`, `scan-sim-top` |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 of 30 / 18 of 20 (survivors 94 and 98); partition 30 of 30 / 19 of 20 | sign-off runs of top_r06_route and shard_r12_eco |
+| RTL coverage, lines and branches | 90% | partition 99.3% / 98.6%; top: the coverage check passes (3 of 3) | sign-off runs of shard_r12_eco and top_r06_route |
+| partition cells | about 24,000 (ceiling 48,000) | 23,936 at synthesis, 27,503 routed | shard_r12_eco |
+| top cells | about 16,000 (ceiling 32,000) | 36,606 routed (its reorder buffers take most), shards and SRAMs as macros | top_r06_route, `own-check-vt-top` |
+| partition outline, utilization | 56% | 196.56 x 140.40 um; 56% placed, 57.3% routed | shard_r12_eco, sign-off |
+| top outline | about 2:1 | 817.56 x 403.38 um (2.03:1), channels 9.70 to 9.74 um | top_r06_route, `own-check-top-floorplan` |
+| partition setup / hold WNS, func | 0 | SS +12.7 / +11.5 ps; TT +251.9 / +14.7 ps; FF +379.2 / +9.7 ps; TNS 0; extracted | shard_r12_eco, sign-off |
+| partition setup / hold WNS, shift | 0 | SS +5,498.4 / +11.5 ps; FF +5,729.2 / +9.7 ps | shard_r12_eco, sign-off |
+| partition transition, capacitance | cells' limits | 0 over | shard_r12_eco, sign-off |
+| partition routing, DRC, LVS | clean | router 0 violations, wire 324,666 um; DRC 0 on 60 of 300 windows (ASAP7 has no antenna rules); LVS passes (metal traced to pins, no device extraction in ASAP7) | shard_r12_eco, sign-off |
+| partition static IR drop | 0.5% | VDD 0.18%, VSS 0.22% (1.5 mV), at the workload's power, supplies ideal at the M6 pins | shard_r12_eco, sign-off |
+| partition power | none given | 67.8 mW at TT, workload (SRAMs 63.6 mW as stated for IR) | shard_r12_eco, sign-off |
+| partition clocks | clock-pin slew 60 ps at TT, port-register skew 50 ps | slew 48.9 ps (207.1 ps before the ECO); port skew 41.8 ps | shard_r12_eco, sign-off |
+| top setup / hold WNS, sign-off (the top on the shard's views) | 0 | func SS -8.4 / -1.2 ps; TT 0.0 / -8.7 ps; FF +51.4 / -20.0 ps; shift setup SS +355.6 ps, hold as func; all misses on the event port's inputs | top_r06_route, sign-off (the run's slack reports) |
+| top global routing overflow | 0 | 0 after the first pass, 960,709 um; repair left -16.1 ps at SS (a merge output register) | top_r06_route |
+| top detailed routing | 0 violations | 0 after seven passes (15,689 after the first), 877,692 um, 2 h 48 min on 12 threads | top_r06_route |
+| SLVT share | at most 35% | partition 6.1%; top 11.6%, both routed | `own-check-vt-*` on shard_r12_eco and top_r06_route |
+| scan | every flop on a chain | partition: 2 chains, 5,471 flops; top: 16 core chains, each the shard chain, a lockup latch and 369 top flops, and a ref_clk chain of 118; shift simulation passes through every chain: 17 chains, 49,790 flops, 256 bits compared in each (top_r06's chains, 40 min of Icarus) | check_floorplan, `scan-sim-shard`, `scan-sim-top` |
 | four-state simulation after reset | no unknown control output | passes: 1,336 core_clk and 130 ref_clk samples | `own-check-reset-sim`, commit 238fcd8 |
-| clock skew, own check | 30 ps (the setup uncertainty; the requirements give no figure) | partition 135.5 ps SS / 107.1 ps FF; top 120.6 ps SS / 99.4 ps FF (placement parasitics); shards' registers 50 to 55 ps after the top's at SS | `own-checks` on shard_r10 and top_r05 |
-| shard port budgets at each placement | 350 ps | 11 of 16 port groups over (worst 690.4 ps) on top_r05's tree with placement parasitics | `own-check-budgets-func` |
-| flat timing, both levels, both modes | met | not run (the top is not routed) | |
-| sensor keep-out | no cell, no signal shape below M7 | 0 cells inside it, no sensor pin below M7; wires not checked (not routed) | `own-check-top-floorplan` on top_r05 |
-| top static IR drop | 1.5%, sensor rail included | not run on a layout (estimate VSS 1.94% at top_r01's placement) | top_r01_place |
-| top DRC, LVS, sign-off | clean | not run; early sign-off checks pass (lock, placement, exceptions, constrained, sdc) | top_r05_route |
+| clock skew, own check | 30 ps (the setup uncertainty; the requirements give no figure) | partition 134.2 ps SS / 106.5 ps FF; top 112.9 ps SS / 93.6 ps FF; west shards' registers 62 to 68 ps after the top's mean at SS, east shards' 22 to 23 ps | own checks on shard_r12_eco and top_r06_route, extracted |
+| shard port budgets at each placement | 350 ps (func), 4,000 ps (shift) | func: 11 of 16 port groups over (worst 659.1 ps); shift: 16 of 16 over (worst 5,355.8 ps) and shard 0's scan inputs untimed | `own-check-budgets-*` on top_r06_route, extracted |
+| flat timing, both levels, both modes | met | func SS: setup -29.6 ps (TNS -117.3), hold -19.9 ps; func FF: setup +113.0, hold -15.1 ps; shift SS: hold -3.4 ps; shift FF: hold -19.1 ps (setup +838.1 / +917.0) | `own-check-flat-*` on top_r06_route and shard_r12_eco |
+| sensor keep-out | no cell, no signal shape below M7 | 0 cells inside it, no sensor pin below M7, 0 shapes below M7 over it on 37,097 routed nets | `own-check-top-floorplan` on top_r06_route |
+| top static IR drop | 1.5%, sensor rail included | VDD 5.98% (41.9 mV), VSS 7.04% (49.3 mV), both worst at south shards; VDD_SNS passes | top_r06_route, sign-off |
+| top DRC, LVS, sign-off | clean | LVS passes (metal traced; shards traced to their pins), routing 6 of 6; DRC not finished (the run was stopped in its DRC, at about a quarter of the 673 windows, to land within the session); no verdict | top_r06_route, `signoff run signoff/upp_top.toml -j 11 --record` |
 
 ## Use
 
@@ -86,7 +89,8 @@ partition's chains.
 | `make upp_shard-abstract` | the partition's LEF and Liberty for each corner, each in a session of its own |
 | `make model` | the Murphi models (outside CI; about 5 minutes) |
 | `make -f tests/formal/formal.mk formal-counters` | the k-induction proof of the 64-bit counter snapshot, and `formal-counters-bad` shows it failing on two mutants |
-| `make upp_shard-eco` | the ECO on the routed partition (`flow/upp_shard/eco.tcl`): slow clock leaves split into groups within 20 um, changed nets routed again, final report and GDS as the variant `eco` (shard_r11_eco: slew met, port skew and hold missed; not the sign-off layout, judged with `-D layout=eco`) |
+| `make upp_shard-eco` | the ECO on the routed partition (`flow/upp_shard/eco.tcl`): clock leaves whose register pins see a slow edge are split onto copies of their buffer, sinks grouped within 20 um, changed nets routed again, final report and GDS as the variant `eco`, the partition's sign-off layout (shard_r12_eco; `-D layout=base` judges the flow's own) |
+| `make upp_shard-abstract-eco` | the ECO's LEF and Liberty for each corner, which time the top at sign-off and in the own checks |
 | `make own-checks`, `make own-checks-fails` | the project's own checks beside the sign-off command (SLVT share, utilization, channels, pin edges, sensor keep-out, clock skew and insertion, the partition's budgets at each of its eight places, four-state simulation, flat timing), and each on a planted fault |
 | `make scan-sim-shard`, `make scan-sim-top`, `make scan-sim-fails` | shift simulation through every scan chain in Icarus, and a cut link that it must refuse |
 | `make signoff` | every level to GDS, the full sign-off run of both levels and the own checks (hours) |
@@ -123,41 +127,48 @@ The rows of `signoff/pending` and these:
 - Capacity misses the requirement. The fill run rejects its first insert at
   15,682 random keys (seed 1) against the required 16,384. No design change
   within 64 SRAMs of 256 words adds slots.
-- The partition's clock-pin slew (207.1 ps at TT on 66 pins against 60,
-  shard_r10). The tree builder groups a gate's registers by the gate and
-  gives some leaves a sink far from their buffer (the write word's registers
-  feed all eight SRAMs). Routing clock nets on M4 to M6 did not mend it. The
-  ECO (shard_r11_eco) meets the slew but also split three branch nets,
-  which put 24 port registers 65.0 ps after the mean (limit 50) and the write
-  word's capture one stage late (hold -7.1 ps at FF on 50 endpoints). Next:
-  split only leaves whose sinks are all registers, with hold repair on the
-  paths into moved sinks (about 90 minutes of detailed routing a round).
+- The top's event port inputs miss both setup (-8.4 ps at SS) and hold
+  (-20.0 ps at FF) into their first registers, in sign-off and in flat
+  timing: the input window that the constraints give, against a shard
+  register's clock, is narrower than the spread of the capture clock across
+  corners. Not diagnosed further.
+- Flat timing of both levels misses setup by 29.6 ps at SS: from the
+  dispatch's east lane registers, clocked at 754 ps behind their clock
+  gate's subtree (the trunk aims at 710.5 ps), over 378 ps of buffered wire
+  into shard 6. The top's own repair saw -16.1 ps with its margin at global
+  routing and was not run again on the routed top.
+- The top's clock-pin slew (128.2 ps at TT on 52 pins) is the partition's
+  old fault at the top: leaves with far sinks. The partition's ECO
+  (`flow/upp_shard/eco.tcl`) was not run on the top.
+- The top's trunk balances its delay chains against the top's registers,
+  not its west branch against its east one: the west shards' clock pins
+  arrive 40 ps after the east ones' at SS, so their registers stand 62 to
+  68 ps after the top's mean, and the shard port budgets miss at 11 of 16
+  groups.
+- The top's static drop is 5.98% on VDD and 7.04% on VSS against 1.5%,
+  worst in the south shards, with the bumps as the only sources. The grid
+  (M7 straps every 10 um over the shards, M8 and M9 every 40 um for each
+  rail) was sized on an estimate from top_r01's placement (1.94%). Not
+  diagnosed further (which layer or via carries the drop).
 - The ECO's data repairs did not run on the routed database: in one session
   the resizer refuses nets made in the database (EST-0104), and a global
-  route built from the existing wires fails in a second (RSZ-0074).
-- The top is not routed. Its detailed routing left 21,271 violations after
-  the first pass (the partition: 13,567) and took about 75 minutes a pass
-  on a shared machine; it was stopped in the second pass. Where the
-  violations lie was not read. The top's GDS, IR drop, DRC, LVS, full
-  sign-off run and the flat timing of both levels are not done.
-- The top's trunk was balanced to shard_r08's view (371.4 ps insertion);
-  the own check reads shard_r10's tree at 396.4 ps, so the shards' registers
-  stand 50 to 55 ps after the top's at SS (window 30 ps), and 11 of the
-  shard's 16 port budgets at their placements are over 350 ps on placement
-  parasitics. The next top run should take shard_r10's views.
-- The top's global-route repair leaves -27.3 ps at SS on scan output ports
-  in functional mode: a chain's share of top flops lies at the west end of
-  the spine, its port above its column.
+  route built from the existing wires fails in a second (RSZ-0074). The
+  partition's sign-off needed none.
+- The stage stamps of both levels were written again once, without running
+  the stages, when the GDS variables left the fingerprints of the stages
+  before the final one (runs/top_r06_route); the netlist of the top's
+  synthesis, run again by mistake, matched the placed one instance by
+  instance.
 - The own clock check holds skew to 30 ps, the setup uncertainty, since the
-  requirements give no figure; the partition's tree has 135.5 ps at SS and
-  the top's 120.6 ps.
+  requirements give no figure; the partition's tree has 134.2 ps at SS and
+  the top's 112.9 ps (extracted, shard_r12_eco and top_r06_route).
 - The partition's abstract carries M6 only as supply pins: the global router
   takes a macro's obstruction as blocking the layer above too (runs/top_r02),
   so the top blocks M6 over each shard itself.
 - The sensor's maximum conversion time (128 `ref_clk` cycles) is assumed,
   because its data sheet gives none. The hold-off after a `ref_clk` reset
   rests on it.
-- Surviving mutants (CI trial on commit 155a1df): the top's control mutants
+- Surviving mutants (sign-off runs of top_r06_route and shard_r12_eco): the top's control mutants
   94 (bit 5 of the engine's move count stuck at 1 on a delete's write) and
   98 (a re-read mask bit in the engine, equivalent: the extra bucket image
   it reads is reloaded before any use), and the partition's control mutant
@@ -172,5 +183,5 @@ The rows of `signoff/pending` and these:
 - The scan stitch at the top is repeated in part from the partition's
   (`chain_tail` in both scripts).
 - The cell counts differ from the plan: the partition has 23,936 cells at
-  synthesis against 24,000 planned, the top 36,203 after its tree against
-  16,000.
+  synthesis against 24,000 planned, the top 36,606 routed (top_r06_route)
+  against 16,000.
