@@ -19,11 +19,13 @@ that splits six slow clock leaves onto copies of their buffers, gives
 SIGNOFF PASS (27 checks; setup +12.7 ps, hold +9.7 ps, clock-pin slew
 48.9 ps, port skew 41.8 ps, DRC, LVS, IR 0.22%, power 67.8 mW). The top
 (`runs/top_r06_route.rst`) is routed with 0 router violations and streamed
-with the eight shard copies; its sign-off run fails on the event port's input timing
-(setup -8.4 ps SS, hold -20.0 ps FF), clock-pin slew (128.2 ps on 52 pins)
-and static drop (VDD 5.98%, VSS 7.04% against 1.5%); its LVS, routing,
-equivalence, bench, gate simulation, power, mutants and crossings pass. Flat timing across both
-levels misses setup by 29.6 ps and hold by 19.9 ps at SS in functional mode.
+with the eight shard copies. Its sign-off run was stopped in its DRC and has
+no verdict; it failed clock-pin slew (128.2 ps on 52 pins) and static drop
+(VDD 5.98%, VSS 7.04% against 1.5%), its timing reports miss on the event
+port's inputs (setup -8.4 ps SS, hold -20.0 ps FF), and its LVS, routing,
+equivalence, bench, gate simulation, power, mutants and crossings passed.
+Flat timing across both levels misses setup by 29.6 ps and hold by 19.9 ps
+at SS in functional mode.
 
 ## Targets and measured results
 
