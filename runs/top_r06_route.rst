@@ -109,8 +109,8 @@ Every miss is on the event port's inputs into their first registers (setup ``evt
 shard register clock that they name as the source, is narrower than the capture clock's spread
 over the corners.
 
-The run was stopped in its DRC, with about a quarter of the deck's 673 windows done after 70
-minutes, so that the work could land within the session: DRC, slack, electrical, parasitics,
+The run was stopped after 67 minutes, in its DRC, with 295 of the deck's 673 windows done, so
+that the work could land within the session: DRC, slack, electrical, parasitics,
 levels and record gave no verdict, and the run has no verdict line. Its figures were not recorded
 in ``runs/signoff.csv``.
 

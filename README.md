@@ -73,7 +73,7 @@ and are estimates.
 | flat timing, both levels, both modes | met | func SS: setup -29.6 ps (TNS -117.3), hold -19.9 ps; func FF: setup +113.0, hold -15.1 ps; shift SS: hold -3.4 ps; shift FF: hold -19.1 ps (setup +838.1 / +917.0) | `own-check-flat-*` on top_r06_route and shard_r12_eco |
 | sensor keep-out | no cell, no signal shape below M7 | 0 cells inside it, no sensor pin below M7, 0 shapes below M7 over it on 37,097 routed nets | `own-check-top-floorplan` on top_r06_route |
 | top static IR drop | 1.5%, sensor rail included | VDD 5.98% (41.9 mV), VSS 7.04% (49.3 mV), both worst at south shards; VDD_SNS passes | top_r06_route, sign-off |
-| top DRC, LVS, sign-off | clean | LVS passes (metal traced; shards traced to their pins), routing 6 of 6; DRC not finished (the run was stopped in its DRC, at about a quarter of the 673 windows, to land within the session); no verdict | top_r06_route, `signoff run signoff/upp_top.toml -j 11 --record` |
+| top DRC, LVS, sign-off | clean | LVS passes (metal traced; shards traced to their pins), routing 6 of 6; DRC not finished (the run was stopped after 67 minutes, in its DRC, with 295 of the deck's 673 windows done, to land within the session); no verdict | top_r06_route, `signoff run signoff/upp_top.toml -j 11 --record` |
 
 ## Use
 
