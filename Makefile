@@ -55,6 +55,27 @@ $(eval $(call level_stages,upp_top,upp_shard-abstract))
 # the top's GDS holds the partition's sign-off layout
 upp_top-final: upp_shard-eco
 
+# The top's ECO on its routed database, a variant of its own like the partition's. Its timing edits
+# read the routed top's slack and clock arrivals from one session for each mode and corner, as
+# sign-off times them (tools/eco_endpoints.tcl).
+top_eco_results = build/upp_top/orfs/results/asap7/upp_top/eco
+ECO_ENDPOINT_DIR := build/upp_top/eco_endpoints
+ECO_ENDPOINT_FILES := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(ECO_ENDPOINT_DIR)/$(mode)_$(corner).tsv))
+.PHONY: upp_top-eco upp_top-eco-endpoints
+upp_top-eco-endpoints: upp_top-final
+	mkdir -p $(ECO_ENDPOINT_DIR)
+	$(foreach mode,func shift,$(foreach corner,slow typical fast,$(call top_timing,$(corner),$(mode)) \
+	  CHECK_DB=$(call results,upp_top)/6_final.odb CHECK_PARASITICS=$(call results,upp_top)/6_final.spef \
+	  ECO_ENDPOINTS_OUT=$(ECO_ENDPOINT_DIR)/$(mode)_$(corner).tsv $(CHECK_OPENROAD) tools/eco_endpoints.tcl \
+	  > $(ECO_ENDPOINT_DIR)/$(mode)_$(corner).log 2>&1 &)) \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status
+
+upp_top-eco: upp_top-eco-endpoints
+	ECO_ENDPOINTS="$(ECO_ENDPOINT_FILES)" $(STAGE) upp_top eco final $(top_eco_results)/6_final.gds \
+	  "run RUN_SCRIPT=flow/upp_top/eco.tcl RUN_LOG_NAME_STEM=7_eco ECO_RESULTS=$(top_eco_results),do-6_report FLOW_VARIANT=eco,do-gds FLOW_VARIANT=eco" \
+	  flow/upp_top/eco.tcl flow/upp_top/eco_timing.tcl flow/upp_top/eco_grid.tcl flow/upp_shard/eco_common.tcl \
+	  flow/common/clock_layers.tcl $(ECO_ENDPOINT_FILES)
+
 .PHONY: synth floorplan place cts route final
 synth floorplan place cts route final: %: upp_shard-% upp_top-%
 
@@ -139,13 +160,13 @@ signoff-early: upp_shard-place upp_top-synth
 	signoff run signoff/upp_shard.toml --early $(call results,upp_shard)/3_place.odb
 	signoff run signoff/upp_top.toml --early $(call results,upp_top)/1_2_yosys.v
 
-# Both levels to GDS, the top on the routed shard's views, then the sign-off and the own checks. The
-# shard's sign-off layout is its ECO (make upp_shard-eco, shard_r12_eco), whose views time the top at
-# sign-off and whose GDS the top's holds; -D layout=base judges the flow's own layout.
+# Both levels to GDS, the top on the routed shard's views, then the sign-off and the own checks. Each
+# level's sign-off layout is its ECO (make upp_shard-eco and upp_top-eco); the shard's ECO views time
+# the top at sign-off, and its GDS is in the top's. -D layout=base judges a level's own layout.
 .PHONY: signoff
 signoff:
 	$(MAKE) ABSTRACT_SOURCE=6_final upp_shard-final upp_shard-abstract upp_shard-eco upp_shard-abstract-eco \
-	  upp_top-final check-floorplan
+	  upp_top-final upp_top-eco check-floorplan
 	status=0; \
 	signoff run signoff/upp_shard.toml || status=1; \
 	signoff run signoff/upp_top.toml || status=1; \

@@ -352,6 +352,37 @@ each SRAM counts 5 mW and the sensor 1 mW, and power density is about
 2 W/mm², so the grid is sized from the first power figure. Sign-off IR is
 fed at the bump points only.
 
+The flow builds the grid of the floorplan (M7 straps every 10 um, M8 and M9
+straps of 2 and 4 um under the bump rows and columns), and the top's ECO
+replaces everything above M7 (``flow/upp_top/eco_grid.tcl``). The routed
+top's drop with the first grid was 6.0% on VDD and 7.0% on VSS. A shard
+draws about 68 mW, and the static analysis feeds a hardened block's current
+in at the middle of each of its supply pins, so each shard's current enters
+the top's grid along one vertical line through its centre, 10 to 23 um from
+the nearest bump column of each net. The ECO grid carries it there:
+
+=========================== ===================================================
+part                        ECO grid
+=========================== ===================================================
+bumps                       16 um pads; a pin on each M9 strap of the bump's
+                            net under the pad; the bottom rows that the first
+                            grid's straps did not reach get bumps too
+M9                          4 um straps every 5 um, in bands of four of one
+                            net centred on each bump column
+M8                          1.7 um rows over each shard row, one for each M6
+                            pin, the pair's lower pin's row below the pair
+                            and the upper pin's above it, 1 um apart; rows of
+                            the same width alternating in the spine
+M7                          a 0.608 um pad at the centre of every shard M6
+                            pin, from the pin to its M8 row, or beside the
+                            other net's strap where one crosses the centre
+V6                          seven columns of cuts at the deck's spacing under
+                            every M7 strap and pad (the flow's arrays have two)
+=========================== ===================================================
+
+The deck limits M8 and M9 to 4 um of width, with 1 um between wide shapes,
+and M7 to 0.64 um, never an even multiple of 32 nm.
+
 The static IR limit of 2% per rail is shared between the levels, because
 their drops add.
 

@@ -2,17 +2,20 @@ include = "signoff/upp_top.limits.toml"
 design = "designs/upp_top.json"
 patience = 4
 
-# The flow's results and the partition's abstract and GDS; a run on other layouts names them with
-# -D results=FOLDER, -D abstract=FOLDER and -D shard_gds=FILE.
+# The flow's results: the synthesized netlist of the variant base, the layout of the variant that
+# -D layout=NAME gives (eco, the sign-off layout: the ECO on the routed database, make upp_top-eco;
+# base: the flow's own, before the ECO), and the partition's abstract and GDS (-D abstract=FOLDER,
+# -D shard_gds=FILE for others).
 [vars]
-results = "build/upp_top/orfs/results/asap7/upp_top/base"
+flow = "build/upp_top/orfs/results/asap7/upp_top"
+layout = "eco"
 abstract = "build/upp_shard/abstract_eco"
 shard_gds = "build/upp_shard/orfs/results/asap7/upp_shard/eco/6_final.gds"
 
 [files]
-synth = "$results/1_2_yosys.v"
-odb = "$results/6_final.odb"
-gds = "$results/6_final.gds"
+synth = "$flow/base/1_2_yosys.v"
+odb = "$flow/$layout/6_final.odb"
+gds = "$flow/$layout/6_final.gds"
 
 [[mode]]
 name = "func"

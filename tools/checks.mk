@@ -2,7 +2,7 @@
 # For a database before routing, give CHECK_ROUTED=0; before the clock tree, CHECK_TREE=0 too, and
 # CHECK_*_PARASITICS=placement to estimate the parasitics from placement.
 SHARD_RESULTS ?= build/upp_shard/orfs/results/asap7/upp_shard/eco
-TOP_RESULTS ?= build/upp_top/orfs/results/asap7/upp_top/base
+TOP_RESULTS ?= build/upp_top/orfs/results/asap7/upp_top/eco
 CHECK_SHARD_DB ?= $(SHARD_RESULTS)/6_final.odb
 CHECK_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
 CHECK_SHARD_NETLIST ?= $(SHARD_RESULTS)/6_final.v
@@ -29,11 +29,13 @@ SHARD_BUDGET_shift := 4000
 # and, for the top alone, the shard's abstract
 CHECK_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 corner_name_slow := SS
+corner_name_typical := TT
 corner_name_fast := FF
 kit_cells = $(foreach vt,L R SL,$(foreach group,AO_$(vt)VT_$(1)_nldm_211120.lib.gz INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
   OA_$(vt)VT_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz SEQ_$(vt)VT_$(1)_nldm_220123.lib,\
   $(CHECK_LIB_DIR)/asap7sc7p5t_$(group)))
 sensor_lib_slow := views/pvt_sensor_ss.lib
+sensor_lib_typical := views/pvt_sensor_tt.lib
 sensor_lib_fast := views/pvt_sensor_ff.lib
 shard_libs = $(call kit_cells,$(corner_name_$(1))) $(CHECK_LIB_DIR)/fakeram_256x128.lib
 top_libs = $(call kit_cells,$(corner_name_$(1))) $(sensor_lib_$(1)) $(CHECK_ABSTRACT)/upp_shard_$(1).lib
