@@ -122,6 +122,14 @@ upp_shard-picture:
 	klayout -zz -r tools/layout_image.py -rd design=build/upp_shard/$(PICTURE_STAGE).def \
 	  -rd lefs="$(PICTURE_LEFS)" -rd routed=$(ROUTED) -rd out=build/upp_shard/$(PICTURE_STAGE).png
 
+# The top's routed ECO layout for runs/, with its bump pins.
+.PHONY: upp_top-picture
+upp_top-picture:
+	DEF_DB=$(top_eco_results)/6_final.odb DEF_FILE=build/upp_top/eco.def $(OPENROAD) tools/write_def.tcl
+	klayout -zz -r tools/layout_image.py -rd design=build/upp_top/eco.def \
+	  -rd lefs="$(PICTURE_LEFS) $(SHARD_ABSTRACT)/upp_shard.lef views/pvt_sensor.lef" -rd routed=1 -rd grid=1 \
+	  -rd out=build/upp_top/eco.png
+
 # checks
 BAD_FLOORPLAN := build/upp_shard/bad_floorplan
 PLANTED_FAULTS := sram_orientation pin_edge scan_chains

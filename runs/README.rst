@@ -44,6 +44,8 @@ shard_r12_eco            sign-off       +12.7      0        +9.7                
 top_r06_route            clock tree     -18.5 (i)           +12.0
 top_r06_route            global route   -16.1 (g)                     0
 top_r06_route            detailed route                                         0
+top_r07_eco              ECO edits      -38.1 (j)           -7.7 (j)                                  36,766
+top_r07_eco              detailed route                                         924 (k)
 ======================== ============== ========== ======== ========= ========= ========== ========== ======
 
 (a) before hold repair, which follows the clock tree. (b) the global placer's weighted routing
@@ -52,7 +54,10 @@ congestion. (c) the detailed router's violations after its second pass, still ru
 (g) the flow's repair after global
 routing, less its 10 ps margin. (h) the detailed router's violations after its first pass; the run
 was stopped in its second. (i) the flow's repair after the tree, with its 10 ps margin.
-(e) global routing with 50 extra
+(j) the ECO session's own figures with the slow and fast corners loaded together and global-route
+parasitics, after the edits; the edits were chosen from sign-off-style sessions of one corner each.
+(k) after the router's second pass; it stopped at the start of its third (DRT-1231) and wrote no
+layout. (e) global routing with 50 extra
 iterations, after which the incremental route of the repair stopped on congestion (GRT-0232).
 shard_r07_grid measured static drop rather than timing: 2.73% with M5 straps every 5.4 um, 0.55%
 with straps every 1.35 um, against the shard's 0.5%, all estimates at 0.2 activity; sign-off's
@@ -65,7 +70,8 @@ the sign-off configuration stays on shard_r08.
 
 shard_r12_eco, the second ECO on shard_r10_route, is the partition's sign-off layout (SIGNOFF
 PASS); shard_r11_eco, the first, met the clock-pin slew but missed hold and port skew and is not
-used. top_r06_route is the first top routed to GDS; ``top_r06_route.png`` shows its spine and
+used. top_r07_eco, the first ECO on top_r06_route, stopped in its detailed route. top_r06_route is
+the first top routed to GDS; ``top_r06_route.png`` shows its spine and
 channels. ``shard_r10_route.png`` shows the routed shard
 of shard_r10, ``shard_r08_route.png`` the routed shard of shard_r08 and ``shard_r05_place.png`` the placed
 shard of shard_r05: the SRAMs in grey along the north edge, signal pins along the south edge.

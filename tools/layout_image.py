@@ -1,7 +1,7 @@
 # klayout -zz -r tools/layout_image.py -rd design=DEF -rd lefs="LEF ..." -rd out=PNG [-rd routed=1]
 # A small picture of a placed or routed DEF for runs/ and the README: cell outlines coloured by their
 # threshold implant, the SRAM blockages, signal pins and, for a routed design, M2 to M4 wires. The
-# M5 and M6 power straps are left out.
+# M5 and M6 power straps are left out; grid=1 draws the bump pins on M9.
 import pya
 
 options = pya.LoadLayoutOptions()
@@ -14,6 +14,9 @@ colours = {"M4.OBS": 0xd0d0d0, "LVTN.OBS": 0x2b6cb0, "RVTN.OBS": 0x38a169,
            "SLVTN.OBS": 0xe53e3e, "M5.PIN": 0x000000}
 if globals().get("routed", "0") == "1":
     colours.update({"M2": 0x805ad5, "M3": 0xd69e2e, "M4": 0x319795})
+# the top's bump pins
+if globals().get("grid", "0") == "1":
+    colours.update({"M9.PIN": 0xa0aec0})
 
 view = pya.LayoutView()
 view.load_layout(design, options, True)

@@ -64,9 +64,36 @@ report_state "placed"
 source flow/upp_top/eco_grid.tcl
 
 global_route -end_incremental
-
 file mkdir $::env(ECO_RESULTS)
-detailed_route -output_drc $::env(ECO_RESULTS)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+write_db $::env(ECO_RESULTS)/7_eco_edits.odb
+
+# The router can stop on a pin without an access point (DRT-1231), on a cell that the ECO did not
+# touch (top_r07_eco, after 1 h 40 min). The pin's name is read from this run's log; the wires of its
+# cell's nets are destroyed and the router runs again.
+set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(ECO_RESULTS)/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    break
+  }
+  set channel [open $log]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+  close $channel
+  if {$message ne "DRT-1231" || ![llength $pins] || $attempt == 3} {
+    error $message
+  }
+  set pin [lindex $pins end]
+  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  if {$inst eq "NULL"} {
+    error "$message: no instance for $pin"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::warn FLW 875 "$pin has no access point: the wires of [$inst getName]'s nets destroyed, routing again"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 

@@ -25,7 +25,14 @@ no verdict; it failed clock-pin slew (128.2 ps on 52 pins) and static drop
 port's inputs (setup -8.4 ps SS, hold -20.0 ps FF), and its LVS, routing,
 equivalence, bench, gate simulation, power, mutants and crossings passed.
 Flat timing across both levels misses setup by 29.6 ps and hold by 19.9 ps
-at SS in functional mode.
+at SS in functional mode. The top's ECO (`make upp_top-eco`,
+`runs/top_r07_eco.rst`) replaces the grid above M7 so that each shard's
+current, which the static analysis feeds in at the shard's centre, reaches
+the bumps (0.74% VDD and 1.02% VSS in a scratch analysis of the unrouted
+ECO), and mends the timing misses from per-corner slack. Its first run
+stopped in the detailed router's third pass (DRT-1231 on an untouched
+register's pin) after 1 h 49 min, and wrote no layout; the top's sign-off
+now reads the ECO's layout, which does not exist yet.
 
 ## Targets and measured results
 
@@ -64,7 +71,7 @@ and are estimates.
 | partition clocks | clock-pin slew 60 ps at TT, port-register skew 50 ps | slew 48.9 ps (207.1 ps before the ECO); port skew 41.8 ps | shard_r12_eco, sign-off |
 | top setup / hold WNS, sign-off (the top on the shard's views) | 0 | func SS -8.4 / -1.2 ps; TT 0.0 / -8.7 ps; FF +51.4 / -20.0 ps; shift setup SS +355.6 ps, hold as func; all misses on the event port's inputs | top_r06_route, sign-off (the run's slack reports) |
 | top global routing overflow | 0 | 0 after the first pass, 960,709 um; repair left -16.1 ps at SS (a merge output register) | top_r06_route |
-| top detailed routing | 0 violations | 0 after seven passes (15,689 after the first), 877,692 um, 2 h 48 min on 12 threads | top_r06_route |
+| top detailed routing | 0 violations | 0 after seven passes (15,689 after the first), 877,692 um, 2 h 48 min on 12 threads; the ECO's route: 1,162 and 924 after two passes, then stopped (DRT-1231) | top_r06_route; top_r07_eco |
 | SLVT share | at most 35% | partition 6.1%; top 11.6%, both routed | `own-check-vt-*` on shard_r12_eco and top_r06_route |
 | scan | every flop on a chain | partition: 2 chains, 5,471 flops; top: 16 core chains, each the shard chain, a lockup latch and 369 top flops, and a ref_clk chain of 118; shift simulation passes through every chain: 17 chains, 49,790 flops, 256 bits compared in each (top_r06's chains, 40 min of Icarus) | check_floorplan, `scan-sim-shard`, `scan-sim-top` |
 | four-state simulation after reset | no unknown control output | passes: 1,336 core_clk and 130 ref_clk samples | `own-check-reset-sim`, commit 238fcd8 |
@@ -72,7 +79,7 @@ and are estimates.
 | shard port budgets at each placement | 350 ps (func), 4,000 ps (shift) | func: 11 of 16 port groups over (worst 659.1 ps); shift: 16 of 16 over (worst 5,355.8 ps) and shard 0's scan inputs untimed | `own-check-budgets-*` on top_r06_route, extracted |
 | flat timing, both levels, both modes | met | func SS: setup -29.6 ps (TNS -117.3), hold -19.9 ps; func FF: setup +113.0, hold -15.1 ps; shift SS: hold -3.4 ps; shift FF: hold -19.1 ps (setup +838.1 / +917.0) | `own-check-flat-*` on top_r06_route and shard_r12_eco |
 | sensor keep-out | no cell, no signal shape below M7 | 0 cells inside it, no sensor pin below M7, 0 shapes below M7 over it on 37,097 routed nets | `own-check-top-floorplan` on top_r06_route |
-| top static IR drop | 1.5%, sensor rail included | VDD 5.98% (41.9 mV), VSS 7.04% (49.3 mV), both worst at south shards; VDD_SNS passes | top_r06_route, sign-off |
+| top static IR drop | 1.5%, sensor rail included | VDD 5.98% (41.9 mV), VSS 7.04% (49.3 mV), both worst at the shards' centres; VDD_SNS passes. With the ECO grid, unrouted: VDD 0.74%, VSS 1.02% (estimate, not sign-off) | top_r06_route, sign-off; the ECO grid in a scratch analysis (top_r07_eco) |
 | top DRC, LVS, sign-off | clean | LVS passes (metal traced; shards traced to their pins), routing 6 of 6; DRC not finished (the run was stopped after 67 minutes, in its DRC, with 295 of the deck's 673 windows done, to land within the session); no verdict | top_r06_route, `signoff run signoff/upp_top.toml -j 11 --record` |
 
 ## Use
@@ -93,6 +100,8 @@ partition's chains.
 | `make -f tests/formal/formal.mk formal-counters` | the k-induction proof of the 64-bit counter snapshot, and `formal-counters-bad` shows it failing on two mutants |
 | `make upp_shard-eco` | the ECO on the routed partition (`flow/upp_shard/eco.tcl`): clock leaves whose register pins see a slow edge are split onto copies of their buffer, sinks grouped within 20 um, changed nets routed again, final report and GDS as the variant `eco`, the partition's sign-off layout (shard_r12_eco; `-D layout=base` judges the flow's own) |
 | `make upp_shard-abstract-eco` | the ECO's LEF and Liberty for each corner, which time the top at sign-off and in the own checks |
+| `make ABSTRACT_SOURCE=6_final upp_top-eco` | the ECO on the routed top (`flow/upp_top/eco.tcl`): slack and clock arrivals from one session for each mode and corner (`upp_top-eco-endpoints`), hold and setup edits, clock leaves split, a port register moved, the grid above M7 rebuilt, changed nets routed again, final report and GDS as the variant `eco` (the top's sign-off layout; not yet built, top_r07_eco) |
+| `make upp_top-picture` | a picture of the top's ECO layout with its bump pins |
 | `make own-checks`, `make own-checks-fails` | the project's own checks beside the sign-off command (SLVT share, utilization, channels, pin edges, sensor keep-out, clock skew and insertion, the partition's budgets at each of its eight places, four-state simulation, flat timing), and each on a planted fault |
 | `make scan-sim-shard`, `make scan-sim-top`, `make scan-sim-fails` | shift simulation through every scan chain in Icarus, and a cut link that it must refuse |
 | `make signoff` | every level to GDS, the full sign-off run of both levels and the own checks (hours) |
