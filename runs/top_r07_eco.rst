@@ -90,8 +90,37 @@ the ECO's passes took as long as the flow's, so an ECO costs about as much as th
 detailed route (2 h 48 min). The pin belongs to a register that the ECO did not change. No database was written
 after the edits, so the run left nothing to restart from.
 
+The edits, timed before routing
+-------------------------------
+
+The edited database, written by a rehearsal of the same edits, was timed in func mode with one
+session for each corner, on top_r06_route's SPEF less the 120 nets whose pins changed, which got
+placement estimates like the 160 new ones (a scratch script that reproduces the sign-off run's
+figures exactly on the unedited layout)::
+
+    func, ps                      before (routed)            after (estimates)
+    SS worst setup                -8.4  evt_data[109]        +2.3 (a flop; a lockup latch reads 0.0, as before)
+    SS worst hold                 -1.2  evt_data[81]         +19.2
+    TT worst hold                 -8.7  evt_data[33]         +6.7
+    FF worst hold                 -20.0 evt_data[33]         -1.9  narrow_count[120] to narrow_count[184]/SI
+    event inputs, setup SS        -8.4                       +6.3
+    event inputs, hold FF / TT    -20.0 / -8.7               +12.0 / +24.4
+    FF hold endpoints below 0     24                         1
+    clock pins over 60 ps at TT   52 (worst 128.2)           0 (worst 39.8)
+    narrow_count[184] skew SS     -51.3                      -38.1
+    worst other port register SS  -45.2 (station 4 result)   -45.2
+
+Timing the unedited layout with the same 120 nets estimated moved the event inputs' slack by -2.7
+to +1.5 ps, and read the east leaves' slowest clock pins 11 to 16 ps low. The one new miss comes
+from the moved register: its clock now comes 10.9 ps later at the fast corner, and its scan input's
+hold fell by 23.9 ps, from +22.0 ps, since the launching register on its old leaf no longer shares
+that leaf's clock path with it.
+
 What changes for the next run
 -----------------------------
+
+* The port register is moved before the hold buffers are counted, and twice its clock's shift is
+  taken off the hold slack of its inputs, so that its scan input gets its buffers.
 
 * ``eco.tcl`` writes the edited database before routing (``7_eco_edits.odb``), so that a failed
   route can be run again without the edits.

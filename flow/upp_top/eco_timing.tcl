@@ -118,6 +118,79 @@ dict for {pin slack} $setup_slack {
 }
 utl::info FLW 890 "$removed hold buffers removed from paths short of setup"
 
+# Port registers far from the mean clock arrival at the slow corner, where the tree's spread is
+# widest, each register counted at the middle of its early and late arrival: each moves to the nearby
+# register net whose clock comes closest to the mean.
+set skew_limit 45.0
+set reach [expr {20 * $dbu}]
+set mean [dict get $means slow]
+set moves 0
+foreach row $clock_rows {
+  lassign $row pin late early
+  set register [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  if {![dict exists $port_registers $register] || ![finite $late] || ![finite $early]} {
+    continue
+  }
+  set offset [expr {($late + $early) / 2.0 - $mean}]
+  set sink [db_iterm $pin]
+  if {abs($offset) <= $skew_limit || $sink eq "NULL" || [[[$sink getInst] getMaster] isBlock]} {
+    continue
+  }
+  lassign [eco_timing_centre [$sink getInst]] register_x register_y
+  set best [$sink getNet]
+  set best_offset $offset
+  # only leaves of the same subtree, so that the register keeps its gate (or none) and its tap
+  set subtree [regsub {^clknet_leaf_[0-9]+_} [$best getName] {}]
+  foreach other $clock_rows {
+    lassign $other - other_late other_early x y
+    if {![finite $other_late] || ![finite $other_early]} {
+      continue
+    }
+    set other_iterm [db_iterm [lindex $other 0]]
+    if {$other_iterm eq "NULL"} {
+      continue
+    }
+    set other_net [$other_iterm getNet]
+    if {[regsub {^clknet_leaf_[0-9]+_} [$other_net getName] {}] ne $subtree} {
+      continue
+    }
+    set candidate [expr {($other_late + $other_early) / 2.0 - $mean}]
+    if {abs($x - $register_x) + abs($y - $register_y) <= $reach && abs($candidate) < abs($best_offset) - 10.0} {
+      set best $other_net
+      set best_offset $candidate
+    }
+  }
+  if {$best eq [$sink getNet]} {
+    utl::warn FLW 895 "$register: [format %.1f $offset] ps from the mean, no nearby net closer"
+    continue
+  }
+  eco_timing_touch [[[$sink getNet] getFirstOutput] getInst]
+  $sink disconnect
+  $sink connect $best
+
+  # A later clock takes from the hold slack of the register's inputs, and the launching registers on
+  # the old leaf no longer share its last stage, so twice the shift is counted (top_r07_eco's
+  # rehearsal: a shift of 10.9 ps took narrow_count[184]'s scan input from +22.0 to -1.9 ps at the
+  # fast corner).
+  set later [expr {2.0 * ($best_offset - $offset)}]
+  dict for {pin slack} $hold_slack {
+    if {[string first "$register/" $pin] == 0} {
+      dict set hold_slack $pin [expr {$slack - $later}]
+    }
+  }
+  foreach mterm {D SI} {
+    if {![dict exists $hold_slack $register/$mterm]} {
+      dict set hold_slack $register/$mterm [expr {30.0 - $later}]
+    }
+  }
+  eco_timing_touch [$sink getInst]
+  eco_timing_touch [[$best getFirstOutput] getInst]
+  utl::info FLW 893 "$register: [format %.1f $offset] ps from the mean, moved to [$best getName]\
+    ([format %.1f $best_offset] ps)"
+  incr moves
+}
+utl::info FLW 894 "$moves port registers moved to other nets"
+
 # Hold misses: buffers in front of the endpoint, as many as the target asks and setup allows.
 set delays 0
 set short 0
@@ -157,7 +230,6 @@ utl::info FLW 891 "$delays hold buffers added, $short endpoints short of room"
 # left onto copies of the leaf buffer, fed from the leaf buffer's input net so that every sink keeps
 # the same number of stages.
 set slew_limit 55
-set reach [expr {20 * $dbu}]
 
 proc eco_timing_slow_leaf {net limit} {
   set driver [$net getFirstOutput]
@@ -238,58 +310,3 @@ foreach net [$block getNets] {
 }
 utl::info FLW 897 "$leaves clock leaves split, $splits buffers added"
 
-# Port registers far from the mean clock arrival at the slow corner, where the tree's spread is
-# widest, each register counted at the middle of its early and late arrival: each moves to the nearby
-# register net whose clock comes closest to the mean.
-set skew_limit 45.0
-set mean [dict get $means slow]
-set moves 0
-foreach row $clock_rows {
-  lassign $row pin late early
-  set register [string range $pin 0 [expr {[string last / $pin] - 1}]]
-  if {![dict exists $port_registers $register] || ![finite $late] || ![finite $early]} {
-    continue
-  }
-  set offset [expr {($late + $early) / 2.0 - $mean}]
-  set sink [db_iterm $pin]
-  if {abs($offset) <= $skew_limit || $sink eq "NULL" || [[[$sink getInst] getMaster] isBlock]} {
-    continue
-  }
-  lassign [eco_timing_centre [$sink getInst]] register_x register_y
-  set best [$sink getNet]
-  set best_offset $offset
-  # only leaves of the same subtree, so that the register keeps its gate (or none) and its tap
-  set subtree [regsub {^clknet_leaf_[0-9]+_} [$best getName] {}]
-  foreach other $clock_rows {
-    lassign $other - other_late other_early x y
-    if {![finite $other_late] || ![finite $other_early]} {
-      continue
-    }
-    set other_iterm [db_iterm [lindex $other 0]]
-    if {$other_iterm eq "NULL"} {
-      continue
-    }
-    set other_net [$other_iterm getNet]
-    if {[regsub {^clknet_leaf_[0-9]+_} [$other_net getName] {}] ne $subtree} {
-      continue
-    }
-    set candidate [expr {($other_late + $other_early) / 2.0 - $mean}]
-    if {abs($x - $register_x) + abs($y - $register_y) <= $reach && abs($candidate) < abs($best_offset) - 10.0} {
-      set best $other_net
-      set best_offset $candidate
-    }
-  }
-  if {$best eq [$sink getNet]} {
-    utl::warn FLW 895 "$register: [format %.1f $offset] ps from the mean, no nearby net closer"
-    continue
-  }
-  eco_timing_touch [[[$sink getNet] getFirstOutput] getInst]
-  $sink disconnect
-  $sink connect $best
-  eco_timing_touch [$sink getInst]
-  eco_timing_touch [[$best getFirstOutput] getInst]
-  utl::info FLW 893 "$register: [format %.1f $offset] ps from the mean, moved to [$best getName]\
-    ([format %.1f $best_offset] ps)"
-  incr moves
-}
-utl::info FLW 894 "$moves port registers moved to other nets"
