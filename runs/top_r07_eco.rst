@@ -48,7 +48,20 @@ ECO grid with V6 arrays filled out and
 the bottom bump rows (317 + 61 bumps)     0.74%      1.02%
 ========================================= ========== ==========
 
-These are estimates on the unrouted ECO, not sign-off figures. The ECO's grid builds in 12 s.
+The sign-off command's own drop check on the same database (top_r06_route's routing with the ECO
+grid, in a scratch results folder: ``signoff run signoff/upp_top.toml -D flow=build/top_eco/gridflow
+-D layout=grid --only ir -j 6 --out build/so_top_grid``, 31 min with the workload's power) passes
+all three rails::
+
+    drop/VDD      0.74057 % (at most 1.5), 5.18 mV at u_shard7 (718.2, 70.923)
+    drop/VSS      1.2283 % (at most 1.5), 8.6 mV at u_sensor (411.216, 200.69)
+    drop/VDD_SNS  0.75614 % (at most 1.5), 5.29 mV at u_sensor (406.416, 200.69)
+    note: static, with ideal supplies: VDD over its 600 pin shapes on M9; VSS over its 534 pin shapes on M9
+
+VSS is now worst at the sensor, whose own M8 grid meets the core's VSS only through the M7 straps
+that cross it, and where the centre VSS bump gives way to the two VDD_SNS bumps. That database is
+not a sign-off layout (the grid's M7 pads are not routed around), so the figures are not recorded.
+The ECO's grid builds in 12 s.
 
 Timing
 ^^^^^^

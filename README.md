@@ -28,8 +28,8 @@ Flat timing across both levels misses setup by 29.6 ps and hold by 19.9 ps
 at SS in functional mode. The top's ECO (`make upp_top-eco`,
 `runs/top_r07_eco.rst`) replaces the grid above M7 so that each shard's
 current, which the static analysis feeds in at the shard's centre, reaches
-the bumps (0.74% VDD and 1.02% VSS in a scratch analysis of the unrouted
-ECO), and mends the timing misses from per-corner slack. Its first run
+the bumps (the sign-off's drop check passes it on top_r06's routing: VDD
+0.74%, VSS 1.23%, VDD_SNS 0.76%), and mends the timing misses from per-corner slack. Its first run
 stopped in the detailed router's third pass (DRT-1231 on an untouched
 register's pin) after 1 h 49 min, and wrote no layout; the top's sign-off
 now reads the ECO's layout, which does not exist yet.
@@ -79,7 +79,7 @@ and are estimates.
 | shard port budgets at each placement | 350 ps (func), 4,000 ps (shift) | func: 11 of 16 port groups over (worst 659.1 ps); shift: 16 of 16 over (worst 5,355.8 ps) and shard 0's scan inputs untimed | `own-check-budgets-*` on top_r06_route, extracted |
 | flat timing, both levels, both modes | met | func SS: setup -29.6 ps (TNS -117.3), hold -19.9 ps; func FF: setup +113.0, hold -15.1 ps; shift SS: hold -3.4 ps; shift FF: hold -19.1 ps (setup +838.1 / +917.0) | `own-check-flat-*` on top_r06_route and shard_r12_eco |
 | sensor keep-out | no cell, no signal shape below M7 | 0 cells inside it, no sensor pin below M7, 0 shapes below M7 over it on 37,097 routed nets | `own-check-top-floorplan` on top_r06_route |
-| top static IR drop | 1.5%, sensor rail included | VDD 5.98% (41.9 mV), VSS 7.04% (49.3 mV), both worst at the shards' centres; VDD_SNS passes. With the ECO grid, unrouted: VDD 0.74%, VSS 1.02% (estimate, not sign-off) | top_r06_route, sign-off; the ECO grid in a scratch analysis (top_r07_eco) |
+| top static IR drop | 1.5%, sensor rail included | VDD 5.98% (41.9 mV), VSS 7.04% (49.3 mV), both worst at the shards' centres; VDD_SNS passes. With the ECO grid on top_r06's routing (not a sign-off layout): VDD 0.74%, VSS 1.23% (at the sensor), VDD_SNS 0.76%, all passing | top_r06_route, sign-off; the ECO grid, `signoff run --only ir` (top_r07_eco) |
 | top DRC, LVS, sign-off | clean | LVS passes (metal traced; shards traced to their pins), routing 6 of 6; DRC not finished (the run was stopped after 67 minutes, in its DRC, with 295 of the deck's 673 windows done, to land within the session); no verdict | top_r06_route, `signoff run signoff/upp_top.toml -j 11 --record` |
 
 ## Use
