@@ -415,16 +415,38 @@ all, shift      4.0 ns    5.7 ns     40% of the 10 ns shift period outside, and 
 =============== ========= ========== ==================================================
 
 The inside figure is the period less the outside budget and the setup
-uncertainty. The shard's own budgets are 350 ps each way on every port in
-func mode (4.0 ns in shift mode), from the mean arrival of core_clk. A
-shard input leaves a register of the top one spine segment away, that is a
-clock-to-output and up to about 150 um of buffered wire, and a shard output
-is captured by a top register as far away. That leaves the shard 620 ps
-between a pin and its first or last register. The top delivers core_clk to
-each shard's clock pin earlier than to its own flops by the shard's
-insertion delay, as the shard's timing view gives it. One set of shard
-budgets serves all eight placements, and the flat timing run checks it
-against each.
+uncertainty.
+
+The shard's budgets are given below, from the mean arrival of core_clk at
+its registers. The top delivers core_clk to each shard's clock pin earlier
+than to its own flops by the shard's insertion delay, as the shard's timing
+view gives it, so the same reference holds on both sides. One set serves all
+eight placements. The top's own check measures what each placement uses
+outside, and the partition's sign-off holds its routed layout to the inside
+figure.
+
+============================================= ========= ========== =========================================
+shard ports                                   outside   inside     what limits it
+============================================= ========= ========== =========================================
+``lkp_valid``, ``lkp_data``                   480 ps    490 ps     inside, the repeat-key compare behind
+                                                                   each lookup lane's input
+``op_valid``, ``op_data``, ``core_rst_n``,    590 ps    380 ps     inside, ``op_valid`` into the operation
+``scan_in``, ``scan_en``                                           queue's enables
+every output                                  690 ps    280 ps     outside, ``ret_valid`` of the east
+                                                                   shards to the merge stations
+every port, shift mode                        6.0 ns    3.97 ns    outside, a chain that leaves a shard
+                                                                   through a lockup latch, which opens
+                                                                   half a period later
+============================================= ========= ========== =========================================
+
+The first budgets gave each side 350 ps, for a register one spine segment
+away. The routed top (top_r06_route) needed up to 659 ps outside for the
+outputs of shards 6 and 7 and 540 ps for their lookup inputs, while the routed
+shard (shard_r12_eco) needs at most 264 ps inside for an output and 472 ps for
+a lookup input, so the budgets were split again from those figures. The flow
+still builds the shard with 350 ps outside on every port, which left it more
+room inside than sign-off now allows. The lookup inputs of shards 6 and 7
+still miss their 480 ps at the routed top, which the flat timing run confirms.
 
 Model checking
 --------------

@@ -15,24 +15,29 @@ gds = "$flow/$layout/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["flow/upp_shard/upp_shard.sdc", "flow/upp_shard/upp_shard_drivers.sdc"]
+sdc = ["flow/upp_shard/upp_shard.sdc", "flow/upp_shard/upp_shard_drivers.sdc", "flow/upp_shard/upp_shard_budgets.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["flow/upp_shard/upp_shard.sdc", "flow/upp_shard/upp_shard_drivers.sdc"]
+sdc = ["flow/upp_shard/upp_shard.sdc", "flow/upp_shard/upp_shard_drivers.sdc", "flow/upp_shard/upp_shard_budgets.sdc"]
 
-# port budgets, derived in flow/upp_shard/upp_shard.sdc
+# port budgets as the top is given them (flow/upp_shard/upp_shard_budgets.sdc)
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.02, 0.35]
-output_ns = [0.0, 0.35]
+input_ns = [0.02, 0.48]
+output_ns = [0.0, 0.69]
+
+[[timing.port]]
+name = ["op_valid", "op_data*", "core_rst_n", "scan_in*", "scan_en"]
+modes = ["func"]
+input_ns = [0.02, 0.59]
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.02, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [0.02, 6.0]
+output_ns = [0.0, 6.0]
 
 [[timing.port]]
 name = ["*"]

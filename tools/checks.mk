@@ -22,8 +22,9 @@ CHECK_OPENROAD := openroad -no_init -threads $(CHECK_THREADS) -exit
 # each shard's registers to that of core_clk from the top's.
 CLOCK_SKEW_LIMITS ?= core_clk 30 ref_clk 300
 SHARD_INSERTION_WINDOW ?= 30
-SHARD_BUDGET_func := 350
-SHARD_BUDGET_shift := 4000
+# the shard's budgets (flow/upp_shard/upp_shard_budgets.sdc): direction, pin pattern, ps
+SHARD_BUDGETS_func := into lkp_* 480 into * 590 out_of * 690
+SHARD_BUDGETS_shift := into * 6000 out_of * 6000
 
 # Liberty for each corner: the kit's cells in three thresholds, the SRAM's typical view, the sensor
 # and, for the top alone, the shard's abstract
@@ -109,7 +110,7 @@ $(foreach corner,$(CHECK_CORNERS),$(eval $(call clock_check,$(corner))))
 define budget_check
 own-check-budgets-$(1): $(if $(filter 1,$(CHECK_TREE)),$(call shard_insertion,slow))
 	mkdir -p $(CHECK_DIR)
-	$(call top_timing,slow,$(1)) CHECK_BUDGET=$(SHARD_BUDGET_$(1)) \
+	$(call top_timing,slow,$(1)) CHECK_BUDGETS="$(SHARD_BUDGETS_$(1))" \
 	  CHECK_SHARD_INSERTION="$$$$(cat $(call shard_insertion,slow) 2>/dev/null)" \
 	  $(CHECK_OPENROAD) tools/check_budgets.tcl | tee $(CHECK_DIR)/budgets_$(1).log
 endef
@@ -177,7 +178,7 @@ own-checks-fails: $(if $(filter 1,$(CHECK_TREE)),$(call shard_insertion,slow))
 	  $(CHECK_OPENROAD) tools/check_clocks.tcl,$(BAD_CHECKS)/clocks_top.log,\
 	  "^FAIL $(if $(filter 1,$(CHECK_TREE)),insertion_u_shard6:,clock_tree:)")
 	$(call refused,$(call top_timing,slow,func) CHECK_DB=$(BAD_CHECKS)/top.odb \
-	  CHECK_SHARD_INSERTION="$$(cat $(call shard_insertion,slow) 2>/dev/null)" CHECK_BUDGET=350 \
+	  CHECK_SHARD_INSERTION="$$(cat $(call shard_insertion,slow) 2>/dev/null)" CHECK_BUDGETS="$(SHARD_BUDGETS_func)" \
 	  $(CHECK_OPENROAD) tools/check_budgets.tcl,$(BAD_CHECKS)/budgets.log,\
 	  "^FAIL budget_u_shard3_into:.*lkp_valid.0." "^FAIL budget_u_shard5_out_of:.*ret_valid.0.")
 	tclsh tests/cases/bad_reset_rtl.tcl rtl $(BAD_CHECKS)/rtl

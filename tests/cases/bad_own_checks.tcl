@@ -129,7 +129,11 @@ if {[$block getName] eq "upp_shard"} {
     -pin_size {0.024 0.240} -force_to_die_boundary
 
   # an M3 wire across the sensor
+  # a routed net's own wire is replaced, since a net holds one
   set net [[[$block findInst u_shard0] findITerm lkp_valid[0]] getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
   set wire [odb::dbWire_create $net]
   set encoder [odb::dbWireEncoder]
   $encoder begin $wire
