@@ -585,3 +585,88 @@ of its subtable to that bucket", which is a version compare without wrap.
 Reset, the table clear and the outcome codes are not modelled. The engine's
 SRAM read returns in the next cycle, and any longer engine pipeline is
 covered because the engine may wait any number of cycles between steps.
+
+Surviving mutants
+-----------------
+
+The sign-off command's mutant check leaves three survivors, partition mutant
+91 and top mutants 94 and 98. No test can catch them, because each changes
+state that the design overwrites before it reads it. ``make -f
+tests/formal/formal.mk formal-survivors`` proves this with abc pdr and fails
+on any other verdict, on an error and on a time-out of 600 s. The sign-off
+command does not read these proofs and still counts all three as survivors.
+Its bars are met with them, because the partition catches 19 of 20 control
+mutants and the top 18 of 20, against 14 of 20 required.
+
+====== ========= =============================== ========================== =====
+mutant level     change                          proof                      time
+====== ========= =============================== ========================== =====
+91     partition ``shard_ingress.sv`` line 192,  ``formal-survivors``,      5 s
+                 queue entry 12 written when     ``ingress.sby``
+                 nothing is stored
+94     top       ``shard_engine.sv`` line 690,   ``formal-survivors``,      4 s
+                 bit 5 of ``moves`` set by a     ``engine.sby`` (with 98)
+                 delete's write
+98     top       ``shard_engine.sv`` line 687,   ``formal-survivors``,      4 s
+                 bit 1 of ``read_mask`` set in   ``engine.sby`` (with 94)
+                 the write state
+====== ========= =============================== ========================== =====
+
+Mutant 94 (``u_shard1.u_engine``) sets bit 5 of the move count when a delete
+writes its bucket. The count is read only when a walk plans its next move,
+and every walk, the retry of a parked entry included, starts with an
+evaluation in the search or retry phase that clears it. After a delete's
+write the engine places a parked entry or picks one to retry, and neither
+plans a move, so the bit is cleared before it is read. ``engine_props.sv``
+asserts that no move is planned between a delete's write and the next
+evaluation in the search or retry phase.
+
+Mutant 98 (``u_shard4.u_engine``) sets bit 1 of the read mask that the write
+state loads. This changes only the re-read after a version guard mismatch in
+subtable 0, which then reads both subtables. The extra read loads image 1 of
+the engine, and ``engine_props.sv`` asserts that image 1 is not used before
+the design's own next read of subtable 1 loads it again. The property file
+keeps the mutant's mask bit in a register of its own, so the proof runs on
+the unmutated engine. The extra read also changes the read data of the four
+subtable 1 SRAMs in a cycle without a lookup read. That data reaches the
+shard's ``ret_data`` only while ``ret_valid`` is low, and the top's return
+station loads ``ret_data`` only with ``ret_valid``. This part of the argument
+rests on ``shard_lookup.sv`` and ``upp_merge.sv`` and is not proved.
+
+The engine proof assumes only that ``scan_en`` is low. Every other input of
+``shard_engine`` is free, its reset included, and the proof starts from any
+state. Under k-induction with smtbmc and z3 at depth 40 the engine
+properties did not finish within 600 s, so only the pdr proof is kept.
+
+Mutant 91 (``u_ingress.g_storage[12]`` of the partition) writes entry 12 of
+the shard's lookup queue whenever the write pointer stands at 12, also in a
+cycle that stores nothing. The entry at the write pointer is free unless the
+queue holds 16 lookups. A full queue issues its head in every cycle while
+``ready`` is high, so that entry is read before the edge that overwrites it
+and is free after that edge. ``ingress_props.sv`` asserts that a rewritten
+entry is never among the queued lookups until a real write replaces it.
+
+The queue proof assumes the top's rules for the shard's lookup port. The
+shard starts in reset and receives no more lookups than it holds credits,
+which start at 16 and come back through ``lkp_credit``. No lookup arrives
+while ``ready`` is low, and ``ready`` falls only in the cycle after a reset
+cycle, as ``clear_done`` does. ``scan_en`` is low. A credit returns one cycle
+after ``lkp_credit``, sooner than the top's stations return it, so the model
+covers the top's dispatch. Mutant 91 is unobservable only under these credit
+rules. The partition's own ports do not enforce them, and at the partition
+level it remains a survivor. The proof also asserts the queue's bookkeeping,
+which relates the pointers to the count and the credits to the queued and
+returning lookups. With it the proof took 3 to 5 s in three runs. Without it
+one run took 132 s, and an equivalent form of the property did not finish in
+1800 s.
+
+``formal-survivors-bad`` weakens one condition of each proof and fails
+unless every variant gives a counterexample, which shows that the proofs are
+not vacuous. ``search`` lets only an evaluation in the search phase clear
+the mark of a delete's write, and pdr finds a retry walk that plans a move
+at step 8. ``reread`` counts the evaluation after a re-read as a use of
+image 1 and fails at step 3, so the extra read of mutant 98 is reachable.
+``sticky`` never clears the mark of a rewritten queue entry, and a bounded
+check of depth 22 with smtbmc and z3 finds the entry queued again at step 9.
+The three variants take 38 s together. The times in the table and this one
+are from one run on a shared machine, whose load changes them.
