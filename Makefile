@@ -72,8 +72,8 @@ upp_top-eco-endpoints: upp_top-final
 
 upp_top-eco: upp_top-eco-endpoints
 	ECO_ENDPOINTS="$(ECO_ENDPOINT_FILES)" $(STAGE) upp_top eco final $(top_eco_results)/6_final.gds \
-	  "run RUN_SCRIPT=flow/upp_top/eco.tcl RUN_LOG_NAME_STEM=7_eco ECO_RESULTS=$(top_eco_results),do-6_report FLOW_VARIANT=eco,do-gds FLOW_VARIANT=eco" \
-	  flow/upp_top/eco.tcl flow/upp_top/eco_timing.tcl flow/upp_top/eco_grid.tcl flow/upp_shard/eco_common.tcl \
+	  "run RUN_SCRIPT=flow/upp_top/eco.tcl RUN_LOG_NAME_STEM=7_1_eco ECO_RESULTS=$(top_eco_results),run RUN_SCRIPT=flow/upp_top/eco_route.tcl RUN_LOG_NAME_STEM=7_2_eco_route FLOW_VARIANT=eco,do-6_report FLOW_VARIANT=eco,do-gds FLOW_VARIANT=eco" \
+	  flow/upp_top/eco.tcl flow/upp_top/eco_route.tcl flow/upp_top/eco_timing.tcl flow/upp_top/eco_grid.tcl flow/upp_shard/eco_common.tcl \
 	  flow/common/clock_layers.tcl $(ECO_ENDPOINT_FILES)
 
 .PHONY: synth floorplan place cts route final

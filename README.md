@@ -16,23 +16,24 @@ The design is not signed off. The RTL is frozen (commit 709fecc; one later
 change for a failing test, commit 238fcd8). The partition is signed off:
 shard_r12_eco (`runs/shard_r12_eco.rst`), an ECO on shard_r10's routed layout
 that splits six slow clock leaves onto copies of their buffers, gives
-SIGNOFF PASS (27 checks; setup +12.7 ps, hold +9.7 ps, clock-pin slew
-48.9 ps, port skew 41.8 ps, DRC, LVS, IR 0.22%, power 67.8 mW). The top
-(`runs/top_r06_route.rst`) is routed with 0 router violations and streamed
-with the eight shard copies. Its sign-off run was stopped in its DRC and has
-no verdict; it failed clock-pin slew (128.2 ps on 52 pins) and static drop
-(VDD 5.98%, VSS 7.04% against 1.5%), its timing reports miss on the event
-port's inputs (setup -8.4 ps SS, hold -20.0 ps FF), and its LVS, routing,
-equivalence, bench, gate simulation, power, mutants and crossings passed.
-Flat timing across both levels misses setup by 29.6 ps and hold by 19.9 ps
-at SS in functional mode. The top's ECO (`make upp_top-eco`,
-`runs/top_r07_eco.rst`) replaces the grid above M7 so that each shard's
-current, which the static analysis feeds in at the shard's centre, reaches
-the bumps (the sign-off's drop check passes it on top_r06's routing: VDD
-0.74%, VSS 1.23%, VDD_SNS 0.76%), and mends the timing misses from per-corner slack. Its first run
-stopped in the detailed router's third pass (DRT-1231 on an untouched
-register's pin) after 1 h 49 min, and wrote no layout; the top's sign-off
-now reads the ECO's layout, which does not exist yet.
+SIGNOFF PASS (setup +12.7 ps, hold +9.7 ps, clock-pin slew 48.9 ps, port
+skew 41.8 ps, DRC, LVS, IR 0.22%, power 67.8 mW). With the port budgets
+split again from the routed placements, the sign-off's slack and constraint
+checks pass on the same layout (output setup +17.5 ps at SS). The
+top (`runs/top_r06_route.rst`) is routed with 0 router violations and
+streamed with the eight shard copies, but fails sign-off on clock-pin slew
+(128.2 ps on 52 pins), static drop (VDD 5.98%, VSS 7.04% against 1.5%) and
+the event port's inputs (setup -8.4 ps SS, hold -20.0 ps FF). Flat timing
+across both levels misses setup by 29.6 ps and hold by 19.9 ps at SS in
+functional mode, and the lookup inputs of shards 6 and 7 miss their port
+budget. The top's ECO (`make upp_top-eco`, `runs/top_r07_eco.rst`,
+`runs/top_r08_eco.rst`) replaces the grid above M7 (the sign-off's drop
+check passes it on top_r06's routing: VDD 0.74%, VSS 1.23%, VDD_SNS 0.76%)
+and mends the timing misses from per-corner slack. Its detailed route, with
+the untouched nets' wires kept, stopped on a pin without an access point three
+times in two runs (DRT-1231), and no ECO layout exists yet. The ECO now routes every
+signal wire again in a session of its own (`flow/upp_top/eco_route.tcl`),
+which has not run.
 
 ## Targets and measured results
 
@@ -56,7 +57,7 @@ and are estimates.
 | present key always found, no duplicates | always | no miss in twelve runs; Murphi shard model passes (122,942 and 2,238,441 states) | bench; `make model` |
 | event and dispatch credits | no loss, no deadlock | Murphi event_link 1,675,256 and dispatch 2,921,323 states pass | `make model` |
 | 64-bit counter read through the 32-bit port | one value | proved by k-induction, depth 2, smtbmc z3 | `formal-counters` |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 of 30 / 18 of 20 (survivors 94 and 98); partition 30 of 30 / 19 of 20 | sign-off runs of top_r06_route and shard_r12_eco |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 of 30 / 18 of 20 (survivors 94 and 98); partition 30 of 30 / 19 of 20 (survivor 91); all three proved unable to change an output (91 under the top's credit rules) | sign-off runs of top_r06_route and shard_r12_eco; `formal-survivors` (11 s) |
 | RTL coverage, lines and branches | 90% | partition 99.3% / 98.6%; top: the coverage check passes (3 of 3) | sign-off runs of shard_r12_eco and top_r06_route |
 | partition cells | about 24,000 (ceiling 48,000) | 23,936 at synthesis, 27,503 routed | shard_r12_eco |
 | top cells | about 16,000 (ceiling 32,000) | 36,606 routed (its reorder buffers take most), shards and SRAMs as macros | top_r06_route, `own-check-vt-top` |
@@ -76,7 +77,7 @@ and are estimates.
 | scan | every flop on a chain | partition: 2 chains, 5,471 flops; top: 16 core chains, each the shard chain, a lockup latch and 369 top flops, and a ref_clk chain of 118; shift simulation passes through every chain: 17 chains, 49,790 flops, 256 bits compared in each (top_r06's chains, 40 min of Icarus) | check_floorplan, `scan-sim-shard`, `scan-sim-top` |
 | four-state simulation after reset | no unknown control output | passes: 1,336 core_clk and 130 ref_clk samples | `own-check-reset-sim`, commit 238fcd8 |
 | clock skew, own check | 30 ps (the setup uncertainty; the requirements give no figure) | partition 134.2 ps SS / 106.5 ps FF; top 112.9 ps SS / 93.6 ps FF; west shards' registers 62 to 68 ps after the top's mean at SS, east shards' 22 to 23 ps | own checks on shard_r12_eco and top_r06_route, extracted |
-| shard port budgets at each placement | 350 ps (func), 4,000 ps (shift) | func: 11 of 16 port groups over (worst 659.1 ps); shift: 16 of 16 over (worst 5,355.8 ps) and shard 0's scan inputs untimed | `own-check-budgets-*` on top_r06_route, extracted |
+| shard port budgets at each placement | outside 480 ps for lookup inputs, 590 ps for other inputs, 690 ps for outputs, 6.0 ns in shift mode (specification, "Port budgets") | func: 2 of 16 over, the lookup inputs of shards 6 and 7 (535.6 and 539.5 ps of 480); worst output 659.1 of 690 ps; shift: 0 of 16 over (worst 5,355.8 of 6,000 ps) | `own-check-budgets-*` on top_r06_route, extracted (build/budget_probe) |
 | flat timing, both levels, both modes | met | func SS: setup -29.6 ps (TNS -117.3), hold -19.9 ps; func FF: setup +113.0, hold -15.1 ps; shift SS: hold -3.4 ps; shift FF: hold -19.1 ps (setup +838.1 / +917.0) | `own-check-flat-*` on top_r06_route and shard_r12_eco |
 | sensor keep-out | no cell, no signal shape below M7 | 0 cells inside it, no sensor pin below M7, 0 shapes below M7 over it on 37,097 routed nets | `own-check-top-floorplan` on top_r06_route |
 | top static IR drop | 1.5%, sensor rail included | VDD 5.98% (41.9 mV), VSS 7.04% (49.3 mV), both worst at the shards' centres; VDD_SNS passes. With the ECO grid on top_r06's routing (not a sign-off layout): VDD 0.74%, VSS 1.23% (at the sensor), VDD_SNS 0.76%, all passing | top_r06_route, sign-off; the ECO grid, `signoff run --only ir` (top_r07_eco) |
@@ -98,9 +99,10 @@ partition's chains.
 | `make upp_shard-abstract` | the partition's LEF and Liberty for each corner, each in a session of its own |
 | `make model` | the Murphi models (outside CI; about 5 minutes) |
 | `make -f tests/formal/formal.mk formal-counters` | the k-induction proof of the 64-bit counter snapshot, and `formal-counters-bad` shows it failing on two mutants |
+| `make -f tests/formal/formal.mk formal-survivors` | the pdr proofs that the three surviving mutants change no output, and `formal-survivors-bad` shows each property failing when weakened |
 | `make upp_shard-eco` | the ECO on the routed partition (`flow/upp_shard/eco.tcl`): clock leaves whose register pins see a slow edge are split onto copies of their buffer, sinks grouped within 20 um, changed nets routed again, final report and GDS as the variant `eco`, the partition's sign-off layout (shard_r12_eco; `-D layout=base` judges the flow's own) |
 | `make upp_shard-abstract-eco` | the ECO's LEF and Liberty for each corner, which time the top at sign-off and in the own checks |
-| `make ABSTRACT_SOURCE=6_final upp_top-eco` | the ECO on the routed top (`flow/upp_top/eco.tcl`): slack and clock arrivals from one session for each mode and corner (`upp_top-eco-endpoints`), hold and setup edits, clock leaves split, a port register moved, the grid above M7 rebuilt, changed nets routed again, final report and GDS as the variant `eco` (the top's sign-off layout; not yet built, top_r07_eco) |
+| `make ABSTRACT_SOURCE=6_final upp_top-eco` | the ECO on the routed top (`flow/upp_top/eco.tcl`): slack and clock arrivals from one session for each mode and corner (`upp_top-eco-endpoints`), hold and setup edits, clock leaves split, a port register moved, the grid above M7 rebuilt; then, in a session of its own (`flow/upp_top/eco_route.tcl`), every signal wire routed again from the global route's guides; final report and GDS as the variant `eco` (the top's sign-off layout; not yet built: top_r07_eco and top_r08_eco stopped in their detailed route) |
 | `make upp_top-picture` | a picture of the top's ECO layout with its bump pins |
 | `make own-checks`, `make own-checks-fails` | the project's own checks beside the sign-off command (SLVT share, utilization, channels, pin edges, sensor keep-out, clock skew and insertion, the partition's budgets at each of its eight places, four-state simulation, flat timing), and each on a planted fault |
 | `make scan-sim-shard`, `make scan-sim-top`, `make scan-sim-fails` | shift simulation through every scan chain in Icarus, and a cut link that it must refuse |
@@ -146,21 +148,38 @@ The rows of `signoff/pending` and these:
 - Flat timing of both levels misses setup by 29.6 ps at SS: from the
   dispatch's east lane registers, clocked at 754 ps behind their clock
   gate's subtree (the trunk aims at 710.5 ps), over 378 ps of buffered wire
-  into shard 6. The top's own repair saw -16.1 ps with its margin at global
-  routing and was not run again on the routed top.
+  (two of its four buffers are BUFx2 and BUFx3 at 110 ps each) into the
+  lookup inputs of shards 6 and 7. The top's sign-off does not see it,
+  because the shard's timing views carry no on-chip variation:
+  `write_timing_model` wrote the same setup and hold values for
+  `lkp_data[18]` with the constraints' 5% derates, with the clock's late
+  derate set to its early one, and with no derates at all (13.7 ps setup),
+  while the derated path inside the shard needs about 44 ps. The views are
+  about 30 ps optimistic on such paths, so flat timing is the check that
+  counts for them. Neither the views nor the path is fixed.
 - The top's clock-pin slew (128.2 ps at TT on 52 pins) is the partition's
   old fault at the top: leaves with far sinks. The partition's ECO
   (`flow/upp_shard/eco.tcl`) was not run on the top.
 - The top's trunk balances its delay chains against the top's registers,
   not its west branch against its east one: the west shards' clock pins
   arrive 40 ps after the east ones' at SS, so their registers stand 62 to
-  68 ps after the top's mean, and the shard port budgets miss at 11 of 16
-  groups.
-- The top's static drop is 5.98% on VDD and 7.04% on VSS against 1.5%,
-  worst in the south shards, with the bumps as the only sources. The grid
-  (M7 straps every 10 um over the shards, M8 and M9 every 40 um for each
-  rail) was sized on an estimate from top_r01's placement (1.94%). Not
-  diagnosed further (which layer or via carries the drop).
+  68 ps after the top's mean.
+- The shard's port budgets were split again from the routed placements
+  (specification, "Port budgets"). The flow still builds the shard with the
+  first budgets, 350 ps each way, and only sign-off applies the new ones
+  (`flow/upp_shard/upp_shard_budgets.sdc`). The lookup inputs of shards 6
+  and 7 miss their 480 ps at top_r06_route (535.6 and 539.5 ps).
+- The top's static drop is 5.98% on VDD and 7.04% on VSS against 1.5% on
+  top_r06_route. The cause is diagnosed (runs/top_r07_eco.rst: each shard's
+  current enters the top grid at the shard's centre, far from the M8 and M9
+  straps), and the ECO's grid passes on top_r06's routing, but no routed
+  layout with that grid exists.
+- The ECO's detailed route with the untouched wires kept stopped three times
+  on a pin without an access point (DRT-1231, runs/top_r08_eco.rst), each
+  time on a scan flop pin that has an M2 shape, and a second router call in
+  the same session counted every violation twice. The cause inside the
+  router is not known. The ECO now removes every signal wire and routes the
+  top again from the global route's guides; that route has not run.
 - The ECO's data repairs did not run on the routed database: in one session
   the resizer refuses nets made in the database (EST-0104), and a global
   route built from the existing wires fails in a second (RSZ-0074). The
@@ -179,18 +198,16 @@ The rows of `signoff/pending` and these:
 - The sensor's maximum conversion time (128 `ref_clk` cycles) is assumed,
   because its data sheet gives none. The hold-off after a `ref_clk` reset
   rests on it.
-- Surviving mutants (sign-off runs of top_r06_route and shard_r12_eco): the top's control mutants
-  94 (bit 5 of the engine's move count stuck at 1 on a delete's write) and
-  98 (a re-read mask bit in the engine, equivalent: the extra bucket image
-  it reads is reloaded before any use), and the partition's control mutant
-  91 (an ingress queue entry rewritten while the queue is full and nothing
-  arrives), which the top's bench cannot reach because the top sends no
-  lookup before every shard reports `clear_done`. Mutant 94 has no test. By
-  reading `shard_engine.sv` (not proved): the move count is read only when
-  planning a later move of a walk (`plan_park` for `KIND_MOVE`), and every
-  walk, a parked entry's retry included, starts with an evaluation in the
-  search or retry phase that clears the count, so the bit that the mutant
-  sets after a delete's write is cleared before it is read.
+- Surviving mutants: the top's control mutants 94 (bit 5 of the engine's
+  move count stuck at 1 on a delete's write) and 98 (bit 1 of the engine's
+  read mask stuck at 1 in its write state), and the partition's control
+  mutant 91 (an ingress queue entry rewritten while nothing arrives). No
+  test can catch them, since each changes state that the design overwrites
+  before reading it. `make -f tests/formal/formal.mk formal-survivors`
+  proves this with abc pdr (specification, "Surviving mutants"): 94 and 98
+  on the engine with free inputs, 91 only under the top's credit rules. For
+  98 the step from the engine to the top's ports is reasoned, not proved.
+  The sign-off command still counts all three as survivors.
 - The scan stitch at the top is repeated in part from the partition's
   (`chain_tail` in both scripts).
 - The cell counts differ from the plan: the partition has 23,936 cells at
