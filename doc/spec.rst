@@ -448,6 +448,14 @@ still builds the shard with 350 ps outside on every port, which left it more
 room inside than sign-off now allows. The lookup inputs of shards 6 and 7
 still miss their 480 ps at the routed top, which the flat timing run confirms.
 
+At the top's sign-off a shard is timed by its timing views, which
+``write_timing_model`` writes from nominal delays. The constraints' 5% derates
+do not reach the views: the setup of ``lkp_data[18]`` is 13.7 ps in the slow
+view with or without them, while the derated path inside the shard needs
+44 ps. Paths through a shard pin are therefore about 30 ps better in the
+top's sign-off than they are, and the flat timing run, which reads both
+levels' netlists and parasitics, is the check that counts for them.
+
 Model checking
 --------------
 

@@ -46,6 +46,7 @@ top_r06_route            global route   -16.1 (g)                     0
 top_r06_route            detailed route                                         0
 top_r07_eco              ECO edits      -38.1 (j)           -7.7 (j)                                  36,766
 top_r07_eco              detailed route                                         924 (k)
+top_r08_eco              detailed route                                         924 (l)
 ======================== ============== ========== ======== ========= ========= ========== ========== ======
 
 (a) before hold repair, which follows the clock tree. (b) the global placer's weighted routing
@@ -57,7 +58,8 @@ was stopped in its second. (i) the flow's repair after the tree, with its 10 ps 
 (j) the ECO session's own figures with the slow and fast corners loaded together and global-route
 parasitics, after the edits; the edits were chosen from sign-off-style sessions of one corner each.
 (k) after the router's second pass; it stopped at the start of its third (DRT-1231) and wrote no
-layout. (e) global routing with 50 extra
+layout. (l) after the router's second pass; it stopped in its third on the same pin as top_r07_eco,
+and an in-session retry stopped again (runs/top_r08_eco.rst). (e) global routing with 50 extra
 iterations, after which the incremental route of the repair stopped on congestion (GRT-0232).
 shard_r07_grid measured static drop rather than timing: 2.73% with M5 straps every 5.4 um, 0.55%
 with straps every 1.35 um, against the shard's 0.5%, all estimates at 0.2 activity; sign-off's
@@ -70,7 +72,8 @@ the sign-off configuration stays on shard_r08.
 
 shard_r12_eco, the second ECO on shard_r10_route, is the partition's sign-off layout (SIGNOFF
 PASS); shard_r11_eco, the first, met the clock-pin slew but missed hold and port skew and is not
-used. top_r07_eco, the first ECO on top_r06_route, stopped in its detailed route. top_r06_route is
+used. top_r07_eco and top_r08_eco, the ECO on top_r06_route, stopped in their detailed routes, and
+the ECO now routes every wire again in a session of its own. top_r06_route is
 the first top routed to GDS; ``top_r06_route.png`` shows its spine and
 channels. ``shard_r10_route.png`` shows the routed shard
 of shard_r10, ``shard_r08_route.png`` the routed shard of shard_r08 and ``shard_r05_place.png`` the placed
