@@ -41,6 +41,7 @@ top_r05_route            clock tree     0.0        0        +12.0
 top_r05_route            global route   -27.3 (g)                     0
 top_r05_route            detailed route                                         21,271 (h) 
 shard_r12_eco            sign-off       +12.7      0        +9.7                0          57.3%
+shard_r13_budgets        sign-off       +12.7      0        +9.7                0          57.3%
 top_r06_route            clock tree     -18.5 (i)           +12.0
 top_r06_route            global route   -16.1 (g)                     0
 top_r06_route            detailed route                                         0
@@ -72,7 +73,8 @@ the sign-off configuration stays on shard_r08.
 
 shard_r12_eco, the second ECO on shard_r10_route, is the partition's sign-off layout (SIGNOFF
 PASS); shard_r11_eco, the first, met the clock-pin slew but missed hold and port skew and is not
-used. top_r07_eco and top_r08_eco, the ECO on top_r06_route, stopped in their detailed routes, and
+used. shard_r13_budgets is shard_r12_eco's layout signed off again with the port budgets split from
+the routed placements (SIGNOFF PASS). top_r07_eco and top_r08_eco, the ECO on top_r06_route, stopped in their detailed routes, and
 the ECO now routes every wire again in a session of its own. top_r06_route is
 the first top routed to GDS; ``top_r06_route.png`` shows its spine and
 channels. ``shard_r10_route.png`` shows the routed shard

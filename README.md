@@ -17,9 +17,9 @@ change for a failing test, commit 238fcd8). The partition is signed off:
 shard_r12_eco (`runs/shard_r12_eco.rst`), an ECO on shard_r10's routed layout
 that splits six slow clock leaves onto copies of their buffers, gives
 SIGNOFF PASS (setup +12.7 ps, hold +9.7 ps, clock-pin slew 48.9 ps, port
-skew 41.8 ps, DRC, LVS, IR 0.22%, power 67.8 mW). With the port budgets
-split again from the routed placements, the sign-off's slack and constraint
-checks pass on the same layout (output setup +17.5 ps at SS). The
+skew 41.8 ps, DRC, LVS, IR 0.22%, power 67.8 mW), and again as
+shard_r13_budgets with the port budgets split from the routed placements
+(`runs/shard_r13_budgets.rst`: SIGNOFF PASS, output setup +17.5 ps at SS). The
 top (`runs/top_r06_route.rst`) is routed with 0 router violations and
 streamed with the eight shard copies, but fails sign-off on clock-pin slew
 (128.2 ps on 52 pins), static drop (VDD 5.98%, VSS 7.04% against 1.5%) and
