@@ -58,3 +58,41 @@ through a via; this is an observation and not a proven cause. The flow's own rou
 placement, with no wires to keep, converged to 0 violations in seven passes and never stopped on
 a pin.
 
+The violations that stay
+------------------------
+
+The edited database was routed again in a fresh session for two passes, with the same router
+settings, to read the markers (``detailed_route -droute_end_iter 1`` on ``7_eco_edits.odb``,
+14 threads, a scratch run). It gave the same counts as the ECO's first attempt, 1,132 and 924, so
+the router is deterministic here. Of the 898 metal spacing markers on M1 and M2 after the second
+pass, 882 name a clock net and 741 a supply rail, and 753 lie among the merge stations' tag clock
+gates (``u_merge.g_stream[*].g_entry[*].u_tag_gate``), for example::
+
+    Metal Spacing  net:VDD net:u_merge.g_stream\[0\].g_entry\[23\].u_tag_gate.gated_clk  M1
+    Metal Spacing  inst:u_merge.g_stream\[0\].g_entry\[17\].u_tag_gate.u_icg net:...gated_clk  M1
+
+Only 21 markers name a net or cell of the ECO. The router rips up every net in its first pass, the
+clock nets included, and these are the access of the clock gates' outputs next to the rails,
+which the flow's own route also had to clear (15,689, 2,719, 1,970, then 28 after its fourth
+pass). The ECO's routes never reached a fourth pass.
+
+What changes for the next run
+-----------------------------
+
+``eco.tcl`` now ends with the edited database and its constraints. ``eco_route.tcl`` loads them in
+a session of its own, removes every signal wire (36,975 in a trial of its load) and routes the top
+from the global route's guides, as the flow's own route did. The ECO's route took as long as a
+full route in any case. No retry is made in the session.
+
+Also run
+--------
+
+``make own-checks-fails`` on the routed top_r06_route and shard_r12_eco (``build/checks_fails_r06``),
+after the planted-fault generator was mended (it called ``dbWire_create`` on a routed net, which
+already has a wire, and crashed): every own check refused its planted fault.
+
+Not run
+-------
+
+A routed ECO layout, its final report and GDS, its sign-off and own checks. The new route step has
+run only as far as its load and wire removal.
