@@ -158,8 +158,9 @@ The rows of `signoff/pending` and these:
   about 30 ps optimistic on such paths, so flat timing is the check that
   counts for them. Neither the views nor the path is fixed.
 - The top's clock-pin slew (128.2 ps at TT on 52 pins) is the partition's
-  old fault at the top: leaves with far sinks. The partition's ECO
-  (`flow/upp_shard/eco.tcl`) was not run on the top.
+  old fault at the top: leaves with far sinks. The top's ECO splits those
+  leaves (no pin over 60 ps in its estimate before routing, top_r07_eco), but
+  has no routed layout yet.
 - The top's trunk balances its delay chains against the top's registers,
   not its west branch against its east one: the west shards' clock pins
   arrive 40 ps after the east ones' at SS, so their registers stand 62 to
