@@ -60,14 +60,21 @@ upp_top-final: upp_shard-eco
 # sign-off times them (tools/eco_endpoints.tcl).
 top_eco_results = build/upp_top/orfs/results/asap7/upp_top/eco
 ECO_ENDPOINT_DIR := build/upp_top/eco_endpoints
-ECO_ENDPOINT_FILES := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(ECO_ENDPOINT_DIR)/$(mode)_$(corner).tsv))
+# Flat timing of both levels (the routed top with the shard's sign-off layout in each copy) adds the
+# top's endpoints as the shards' own paths and derates see them, and the setup paths into the shards.
+ECO_ENDPOINT_FILES := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(ECO_ENDPOINT_DIR)/$(mode)_$(corner).tsv)) \
+  $(foreach mode,func shift,$(foreach corner,slow fast,$(ECO_ENDPOINT_DIR)/flat_$(mode)_$(corner).tsv))
 .PHONY: upp_top-eco upp_top-eco-endpoints
-upp_top-eco-endpoints: upp_top-final
+upp_top-eco-endpoints: upp_top-final upp_shard-eco
 	mkdir -p $(ECO_ENDPOINT_DIR)
 	$(foreach mode,func shift,$(foreach corner,slow typical fast,$(call top_timing,$(corner),$(mode)) \
 	  CHECK_DB=$(call results,upp_top)/6_final.odb CHECK_PARASITICS=$(call results,upp_top)/6_final.spef \
 	  ECO_ENDPOINTS_OUT=$(ECO_ENDPOINT_DIR)/$(mode)_$(corner).tsv $(CHECK_OPENROAD) tools/eco_endpoints.tcl \
 	  > $(ECO_ENDPOINT_DIR)/$(mode)_$(corner).log 2>&1 &)) \
+	$(foreach mode,func shift,$(foreach corner,slow fast,$(call flat_timing,$(mode),$(corner)) \
+	  FLAT_TOP_NETLIST=$(call results,upp_top)/6_final.v FLAT_TOP_SPEF=$(call results,upp_top)/6_final.spef \
+	  ECO_ENDPOINTS_OUT=$(ECO_ENDPOINT_DIR)/flat_$(mode)_$(corner).tsv sta -no_init -exit tools/eco_endpoints.tcl \
+	  > $(ECO_ENDPOINT_DIR)/flat_$(mode)_$(corner).log 2>&1 &)) \
 	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status
 
 upp_top-eco: upp_top-eco-endpoints
@@ -105,6 +112,19 @@ upp_shard-abstract-eco: upp_shard-eco
 	$(STAGE) upp_shard abstract_eco eco $(SHARD_ABSTRACT_ECO)/upp_shard_fast.lib \
 	  "$(call abstract_runs,$(eco_results)/6_final.odb,$(SHARD_ABSTRACT_ECO),abstract_eco)" \
 	  flow/common/abstract.tcl flow/upp_shard/upp_shard.sdc
+
+# The shard's views for the top's sign-off: the ECO's views with each input's setup and hold
+# constraints raised by what the on-chip derates cost it inside the shard, which write_timing_model
+# leaves out (tools/view_margins.tcl). The LEF is the ECO's. The top's flow and ECO read the views above.
+SHARD_ABSTRACT_SIGNOFF := build/upp_shard/abstract_signoff
+view_margins_run = run RUN_SCRIPT=tools/view_margins.tcl RUN_LOG_NAME_STEM=view_margins_$(1) VIEW_CORNER=$(1) \
+  VIEW_DB=$(eco_results)/6_final.odb VIEW_SDC=flow/upp_shard/upp_shard.sdc \
+  VIEW_IN=$(SHARD_ABSTRACT_ECO)/upp_shard_$(1).lib VIEW_OUT=$(SHARD_ABSTRACT_SIGNOFF)/upp_shard_$(1).lib
+.PHONY: upp_shard-abstract-signoff
+upp_shard-abstract-signoff: upp_shard-abstract-eco
+	$(STAGE) upp_shard abstract_signoff abstract_eco $(SHARD_ABSTRACT_SIGNOFF)/upp_shard_fast.lib \
+	  "$(call view_margins_run,slow),$(call view_margins_run,typical),$(call view_margins_run,fast)" \
+	  tools/view_margins.tcl flow/upp_shard/upp_shard.sdc $(foreach corner,slow typical fast,$(SHARD_ABSTRACT_ECO)/upp_shard_$(corner).lib)
 
 # A picture of one of the shard's stages for runs/: PICTURE_STAGE=5_route ROUTED=1 for wires, and
 # PICTURE_RESULTS=$(eco_results) for the ECO's layout.
@@ -174,7 +194,7 @@ signoff-early: upp_shard-place upp_top-synth
 .PHONY: signoff
 signoff:
 	$(MAKE) ABSTRACT_SOURCE=6_final upp_shard-final upp_shard-abstract upp_shard-eco upp_shard-abstract-eco \
-	  upp_top-final upp_top-eco check-floorplan
+	  upp_shard-abstract-signoff upp_top-final upp_top-eco check-floorplan
 	status=0; \
 	signoff run signoff/upp_shard.toml || status=1; \
 	signoff run signoff/upp_top.toml || status=1; \

@@ -5,11 +5,14 @@ patience = 4
 # The flow's results: the synthesized netlist of the variant base, the layout of the variant that
 # -D layout=NAME gives (eco, the sign-off layout: the ECO on the routed database, make upp_top-eco;
 # base: the flow's own, before the ECO), and the partition's abstract and GDS (-D abstract=FOLDER,
-# -D shard_gds=FILE for others).
+# -D shard_gds=FILE for others). The partition's timing views are its ECO's with each input's setup
+# and hold constraints raised by what the on-chip derates cost it inside the partition
+# (make upp_shard-abstract-signoff; -D views=FOLDER for others).
 [vars]
 flow = "build/upp_top/orfs/results/asap7/upp_top"
 layout = "eco"
 abstract = "build/upp_shard/abstract_eco"
+views = "build/upp_shard/abstract_signoff"
 shard_gds = "build/upp_shard/orfs/results/asap7/upp_shard/eco/6_final.gds"
 
 [files]
@@ -38,7 +41,7 @@ output_ns = [0.0, 0.2]
 name = "upp_shard"
 lef = "$abstract/upp_shard.lef"
 gds = "$shard_gds"
-lib = { slow = "$abstract/upp_shard_slow.lib", typical = "$abstract/upp_shard_typical.lib", fast = "$abstract/upp_shard_fast.lib" }
+lib = { slow = "$views/upp_shard_slow.lib", typical = "$views/upp_shard_typical.lib", fast = "$views/upp_shard_fast.lib" }
 
 [[macro]]
 name = "pvt_sensor"

@@ -1,19 +1,59 @@
-source [file join [file dirname [info script]] load_timing.tcl]
-
 # Endpoints near a miss, and the clock arrival at each register of a port path, for the top's ECO
 # (flow/upp_top/eco_timing.tcl), which reads them from each mode and corner. Times in ps.
+# With FLAT_MODE set, the session times both levels flat (load_flat.tcl) and writes only the top's own
+# endpoints, and for each setup path that ends inside a shard, the top's buffers on it.
+set flat [info exists ::env(FLAT_MODE)]
+if {$flat} {
+  source [file join [file dirname [info script]] load_flat.tcl]
+  set ::env(CHECK_CORNER) $::env(FLAT_CORNER)
+  set ::env(CHECK_MODE) $::env(FLAT_MODE)
+} else {
+  source [file join [file dirname [info script]] load_timing.tcl]
+}
 set out [open $::env(ECO_ENDPOINTS_OUT) w]
 proc ps {value} {
   format %.1f [expr {$value * 1e12}]
 }
 puts $out "corner\t$::env(CHECK_CORNER)\t$::env(CHECK_MODE)"
+proc in_shard {name} {
+  string match {u_shard[0-7]/*} $name
+}
 
 # hold within 30 ps of a miss, setup within 300 ps (the units of the Liberty, ps)
 foreach {side check limit} {min hold 30 max setup 300} {
   foreach path [sta::find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 \
     -slack_max $limit] {
-    puts $out "$check\t[get_full_name [$path pin]]\t[ps [$path slack]]"
+    set name [get_full_name [$path pin]]
+    if {!$flat || ![in_shard $name]} {
+      puts $out "$check\t$name\t[ps [$path slack]]"
+    }
   }
+}
+
+if {$flat} {
+  # setup paths from the top into a shard, near a miss: each top buffer's stage delay
+  foreach path [sta::find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+    -slack_max 40] {
+    if {![in_shard [get_full_name [$path pin]]]} {
+      continue
+    }
+    # a stage runs from the last output pin to this one: the wire into the buffer and the buffer
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set arrival [get_property $point arrival]
+      set inst [get_cells -of_objects $pin]
+      if {$previous ne "" && ![in_shard [get_full_name $inst]] && [string match BUF* [get_property $inst ref_name]]} {
+        puts $out "stage\t[get_full_name $inst]\t[format %.1f [expr {$arrival - $previous}]]\t[ps [$path slack]]"
+      }
+      set previous $arrival
+    }
+  }
+  close $out
+  exit
 }
 
 # clock pins of the core_clk registers: arrival, place and net

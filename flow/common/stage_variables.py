@@ -21,6 +21,7 @@ STAGES = {
     "final": {"final"},
     "abstract": {"generate_abstract"},
     "abstract_eco": {"generate_abstract"},
+    "abstract_signoff": {"generate_abstract"},
     "eco": {"route", "final"},
 }
 UNREAD = {"NUM_CORES"}

@@ -20,6 +20,7 @@ set setup_slack [dict create]
 set clock_rows {}
 set port_registers [dict create]
 set means [dict create]
+set stages [dict create]
 foreach file $::env(ECO_ENDPOINTS) {
   set channel [open $file]
   while {[gets $channel line] >= 0} {
@@ -52,6 +53,12 @@ foreach file $::env(ECO_ENDPOINTS) {
       }
       port {
         dict set port_registers [lindex $fields 1] 1
+      }
+      stage {
+        lassign $fields - inst delay slack
+        if {$corner eq "slow" && (![dict exists $stages $inst] || $slack < [lindex [dict get $stages $inst] 1])} {
+          dict set stages $inst [list $delay $slack]
+        }
       }
     }
   }
@@ -223,6 +230,39 @@ dict for {pin slack} $hold_slack {
   eco_timing_touch $register
 }
 utl::info FLW 891 "$delays hold buffers added, $short endpoints short of room"
+
+# Setup misses from the top into a shard, which only flat timing of both levels shows (the shard's
+# timing view leaves out the on-chip derates): top_r06_route's dispatch east lane registers, clocked
+# late behind their gate, reach the lookup inputs of shards 6 and 7 through repeater chains whose last
+# stages, a BUFx3 and a BUFx2 on long wires, take 110 to 135 ps each at the slow corner. A buffer on
+# such a path whose stage (the wire into it and the cell) takes over 90 ps is upsized in its own
+# threshold flavour, and the wider cell is legalised with the other edits.
+set stage_limit 90.0
+set upsize {BUFx2 BUFx6f BUFx3 BUFx8 BUFx4 BUFx10 BUFx4f BUFx10 BUFx5 BUFx10 BUFx6f BUFx12f}
+set resized 0
+dict for {name row} $stages {
+  lassign $row delay slack
+  set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL" || $slack >= $setup_target || $delay <= $stage_limit} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_.*)$} $master - size flavour] || ![dict exists $upsize $size]} {
+    utl::warn FLW 898 "$name ($master): [format %.1f $delay] ps on a path at [format %.1f $slack] ps, no larger size"
+    continue
+  }
+  set stronger [[ord::get_db] findMaster [dict get $upsize $size]$flavour]
+  if {$stronger eq "NULL"} {
+    utl::warn FLW 898 "$name ($master): no master [dict get $upsize $size]$flavour"
+    continue
+  }
+  $inst swapMaster $stronger
+  eco_timing_touch $inst
+  utl::info FLW 899 "$name: $master to [$stronger getName] ([format %.1f $delay] ps on a path at\
+    [format %.1f $slack] ps)"
+  incr resized
+}
+utl::info FLW 900 "$resized buffers upsized on flat setup paths into the shards"
 
 # clock leaves with a slow edge at a register
 # As in the partition, a leaf whose register or latch clock pins see an edge slower than the limit at
