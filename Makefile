@@ -83,6 +83,26 @@ upp_top-eco: upp_top-eco-endpoints
 	  flow/upp_top/eco.tcl flow/upp_top/eco_route.tcl flow/upp_top/eco_timing.tcl flow/upp_top/eco_grid.tcl flow/upp_shard/eco_common.tcl \
 	  flow/common/clock_layers.tcl $(ECO_ENDPOINT_FILES)
 
+# The top's last ECO, on the ECO's routed layout, with no new wiring (flow/upp_top/eco_vt.tcl): top
+# cells on flat setup paths into the shards near a miss take their SLVT twins. Its layout, the variant
+# eco_vt, is the top's sign-off layout.
+top_eco_vt_results = build/upp_top/orfs/results/asap7/upp_top/eco_vt
+ECO_VT_ENDPOINT_DIR := build/upp_top/eco_vt_endpoints
+ECO_VT_ENDPOINT_FILES := $(foreach mode,func shift,$(ECO_VT_ENDPOINT_DIR)/flat_$(mode)_slow.tsv)
+.PHONY: upp_top-eco-vt upp_top-eco-vt-endpoints
+upp_top-eco-vt-endpoints: upp_top-eco
+	mkdir -p $(ECO_VT_ENDPOINT_DIR)
+	$(foreach mode,func shift,$(call flat_timing,$(mode),slow) ECO_PATHS=all \
+	  FLAT_TOP_NETLIST=$(top_eco_results)/6_final.v FLAT_TOP_SPEF=$(top_eco_results)/6_final.spef \
+	  ECO_ENDPOINTS_OUT=$(ECO_VT_ENDPOINT_DIR)/flat_$(mode)_slow.tsv sta -no_init -exit tools/eco_endpoints.tcl \
+	  > $(ECO_VT_ENDPOINT_DIR)/flat_$(mode)_slow.log 2>&1 &) \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status
+
+upp_top-eco-vt: upp_top-eco-vt-endpoints
+	ECO_ENDPOINTS="$(ECO_VT_ENDPOINT_FILES)" $(STAGE) upp_top eco_vt eco $(top_eco_vt_results)/6_final.gds \
+	  "run RUN_SCRIPT=flow/upp_top/eco_vt.tcl RUN_LOG_NAME_STEM=8_eco_vt ECO_SOURCE_DIR=$(top_eco_results) FLOW_VARIANT=eco_vt,do-6_report FLOW_VARIANT=eco_vt,do-gds FLOW_VARIANT=eco_vt" \
+	  flow/upp_top/eco_vt.tcl $(ECO_VT_ENDPOINT_FILES)
+
 .PHONY: synth floorplan place cts route final
 synth floorplan place cts route final: %: upp_shard-% upp_top-%
 
@@ -142,10 +162,10 @@ upp_shard-picture:
 	klayout -zz -r tools/layout_image.py -rd design=build/upp_shard/$(PICTURE_STAGE).def \
 	  -rd lefs="$(PICTURE_LEFS)" -rd routed=$(ROUTED) -rd out=build/upp_shard/$(PICTURE_STAGE).png
 
-# The top's routed ECO layout for runs/, with its bump pins.
+# The top's sign-off layout (the variant eco_vt) for runs/, with its bump pins.
 .PHONY: upp_top-picture
 upp_top-picture:
-	DEF_DB=$(top_eco_results)/6_final.odb DEF_FILE=build/upp_top/eco.def $(OPENROAD) tools/write_def.tcl
+	DEF_DB=$(top_eco_vt_results)/6_final.odb DEF_FILE=build/upp_top/eco.def $(OPENROAD) tools/write_def.tcl
 	klayout -zz -r tools/layout_image.py -rd design=build/upp_top/eco.def \
 	  -rd lefs="$(PICTURE_LEFS) $(SHARD_ABSTRACT)/upp_shard.lef views/pvt_sensor.lef" -rd routed=1 -rd grid=1 \
 	  -rd out=build/upp_top/eco.png
@@ -194,7 +214,7 @@ signoff-early: upp_shard-place upp_top-synth
 .PHONY: signoff
 signoff:
 	$(MAKE) ABSTRACT_SOURCE=6_final upp_shard-final upp_shard-abstract upp_shard-eco upp_shard-abstract-eco \
-	  upp_shard-abstract-signoff upp_top-final upp_top-eco check-floorplan
+	  upp_shard-abstract-signoff upp_top-final upp_top-eco upp_top-eco-vt check-floorplan
 	status=0; \
 	signoff run signoff/upp_shard.toml || status=1; \
 	signoff run signoff/upp_top.toml || status=1; \

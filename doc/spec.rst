@@ -450,11 +450,21 @@ still miss their 480 ps at the routed top, which the flat timing run confirms.
 
 At the top's sign-off a shard is timed by its timing views, which
 ``write_timing_model`` writes from nominal delays. The constraints' 5% derates
-do not reach the views: the setup of ``lkp_data[18]`` is 13.7 ps in the slow
-view with or without them, while the derated path inside the shard needs
-44 ps. Paths through a shard pin are therefore about 30 ps better in the
-top's sign-off than they are, and the flat timing run, which reads both
-levels' netlists and parasitics, is the check that counts for them.
+do not reach them: the setup of ``lkp_data[18]`` is 13.7 ps in the slow view
+with or without them. The views that sign-off reads (``make
+upp_shard-abstract-signoff``, ``tools/view_margins.tcl``) are therefore the
+ECO's views with each input's setup and hold constraints raised by what the
+derates cost that input inside the shard: the worst slack of the paths from
+the pin without derates, less that with them, in a session of one corner
+loaded as the view's was. In the slow view the margins reach 51.4 ps of setup
+on ``lkp_data`` (48.8 ps on ``lkp_data[18]``), 84.9 ps on ``scan_en`` and 45.1
+ps of hold on ``op_data``; the typical view's reach 61.6 and 32.7 ps, the fast
+view's 49.9 and 25.9 ps. The delay arcs of the outputs are unchanged, since
+the top derates them as it derates every cell. The top's flow, its ECO and the
+own checks that time the top alone read the plain views. Each pin's constraint
+thus becomes that of its worst derated path; its rise and fall values take the
+same margin. Flat timing of both levels, which reads both netlists and their
+parasitics, remains the check that needs no view.
 
 Model checking
 --------------

@@ -3,14 +3,14 @@ design = "designs/upp_top.json"
 patience = 4
 
 # The flow's results: the synthesized netlist of the variant base, the layout of the variant that
-# -D layout=NAME gives (eco, the sign-off layout: the ECO on the routed database, make upp_top-eco;
-# base: the flow's own, before the ECO), and the partition's abstract and GDS (-D abstract=FOLDER,
-# -D shard_gds=FILE for others). The partition's timing views are its ECO's with each input's setup
-# and hold constraints raised by what the on-chip derates cost it inside the partition
-# (make upp_shard-abstract-signoff; -D views=FOLDER for others).
+# -D layout=NAME gives (eco_vt, the sign-off layout: the ECO on the routed database, make upp_top-eco,
+# and its threshold swaps, make upp_top-eco-vt; eco: the ECO alone; base: the flow's own), and the
+# partition's abstract and GDS (-D abstract=FOLDER, -D shard_gds=FILE for others). The partition's
+# timing views are its ECO's with each input's setup and hold constraints raised by what the on-chip
+# derates cost it inside the partition (make upp_shard-abstract-signoff; -D views=FOLDER for others).
 [vars]
 flow = "build/upp_top/orfs/results/asap7/upp_top"
-layout = "eco"
+layout = "eco_vt"
 abstract = "build/upp_shard/abstract_eco"
 views = "build/upp_shard/abstract_signoff"
 shard_gds = "build/upp_shard/orfs/results/asap7/upp_shard/eco/6_final.gds"

@@ -5,7 +5,8 @@
 # paths into the shards about 30 ps better than flat timing of both levels.
 #
 # Each pin's margin is the worst slack of the paths from it without derates less that with the
-# constraints' derates, in a session loaded as the view's was (flow/common/abstract.tcl). Only constraint
+# constraints' derates, in a session loaded as the view's was (flow/common/abstract.tcl) but with the
+# input delays taken from the clock's ideal edge. Only constraint
 # arcs change; the top derates the view's delay arcs, as every other cell's.
 set corner $::env(VIEW_CORNER)
 set ::env(SIGNOFF_ROLE) $corner
@@ -35,6 +36,14 @@ if {![file readable $spef]} {
 }
 read_spef $spef
 set_clock_latency -source 0 [all_clocks]
+
+# The constraints give each input's delay from a register inside the shard at the clock's mean
+# arrival (-reference_pin), and the derates reach that register's clock path too; at the top the
+# launching register is the top's own, timed there. So the margins are taken with every input's delay
+# from the clock's ideal edge, and only the paths inside the shard from the pin count (with the
+# reference, scan_in[0]'s hold margin read 36.7 ps, of which 17 ps were the reference's clock path).
+unset_input_delay [all_inputs -no_clocks]
+set_input_delay -clock core_clk 0 [all_inputs -no_clocks]
 
 # worst setup and hold slack of the paths from each input, in ps
 proc worst_slacks {} {

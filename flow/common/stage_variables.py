@@ -23,6 +23,7 @@ STAGES = {
     "abstract_eco": {"generate_abstract"},
     "abstract_signoff": {"generate_abstract"},
     "eco": {"route", "final"},
+    "eco_vt": {"route", "final"},
 }
 UNREAD = {"NUM_CORES"}
 

@@ -102,8 +102,10 @@ partition's chains.
 | `make -f tests/formal/formal.mk formal-survivors` | the pdr proofs that the three surviving mutants change no output, and `formal-survivors-bad` shows each property failing when weakened |
 | `make upp_shard-eco` | the ECO on the routed partition (`flow/upp_shard/eco.tcl`): clock leaves whose register pins see a slow edge are split onto copies of their buffer, sinks grouped within 20 um, changed nets routed again, final report and GDS as the variant `eco`, the partition's sign-off layout (shard_r12_eco; `-D layout=base` judges the flow's own) |
 | `make upp_shard-abstract-eco` | the ECO's LEF and Liberty for each corner, which time the top at sign-off and in the own checks |
-| `make ABSTRACT_SOURCE=6_final upp_top-eco` | the ECO on the routed top (`flow/upp_top/eco.tcl`): slack and clock arrivals from one session for each mode and corner (`upp_top-eco-endpoints`), hold and setup edits, clock leaves split, a port register moved, the grid above M7 rebuilt; then, in a session of its own (`flow/upp_top/eco_route.tcl`), every signal wire routed again from the global route's guides; final report and GDS as the variant `eco` (the top's sign-off layout; not yet built: top_r07_eco and top_r08_eco stopped in their detailed route) |
-| `make upp_top-picture` | a picture of the top's ECO layout with its bump pins |
+| `make ABSTRACT_SOURCE=6_final upp_top-eco` | the ECO on the routed top (`flow/upp_top/eco.tcl`): slack and clock arrivals from one session for each mode and corner, and from flat timing of both levels (`upp_top-eco-endpoints`), hold and setup edits, buffers upsized on flat setup paths into the shards, clock leaves split, a port register moved, the grid above M7 rebuilt; then, in a session of its own (`flow/upp_top/eco_route.tcl`), every signal wire routed again from the global route's guides; final report and GDS as the variant `eco`, on which `upp_top-eco-vt` builds |
+| `make upp_shard-abstract-signoff` | the partition's views for the top's sign-off: the ECO's views with each input's setup and hold constraints raised by what the on-chip derates cost it inside the partition (`tools/view_margins.tcl`; `write_timing_model` leaves the derates out) |
+| `make ABSTRACT_SOURCE=6_final upp_top-eco-vt` | the top's last ECO, on the ECO's routed layout, with no new wiring (`flow/upp_top/eco_vt.tcl`): top cells on setup paths into the shards that flat timing of both levels finds near a miss take their SLVT twins; final report and GDS as the variant `eco_vt`, the top's sign-off layout |
+| `make upp_top-picture` | a picture of the top's sign-off layout with its bump pins |
 | `make own-checks`, `make own-checks-fails` | the project's own checks beside the sign-off command (SLVT share, utilization, channels, pin edges, sensor keep-out, clock skew and insertion, the partition's budgets at each of its eight places, four-state simulation, flat timing), and each on a planted fault |
 | `make scan-sim-shard`, `make scan-sim-top`, `make scan-sim-fails` | shift simulation through every scan chain in Icarus, and a cut link that it must refuse |
 | `make signoff` | every level to GDS, the full sign-off run of both levels and the own checks (hours) |
