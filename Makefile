@@ -88,14 +88,23 @@ upp_top-eco: upp_top-eco-endpoints
 # eco_vt, is the top's sign-off layout.
 top_eco_vt_results = build/upp_top/orfs/results/asap7/upp_top/eco_vt
 ECO_VT_ENDPOINT_DIR := build/upp_top/eco_vt_endpoints
-ECO_VT_ENDPOINT_FILES := $(foreach mode,func shift,$(ECO_VT_ENDPOINT_DIR)/flat_$(mode)_slow.tsv)
+# Paths into the shards are listed from flat timing and from the top alone on the sign-off's views:
+# flat timing leaves the top's part of a net into a shard pin partly unannotated (top_r09_eco: the
+# wire to u_shard7/lkp_data[62] took 102.8 ps on the views and next to nothing flat).
+ECO_VT_ENDPOINT_FILES := $(foreach mode,func shift,$(ECO_VT_ENDPOINT_DIR)/flat_$(mode)_slow.tsv) \
+  $(foreach mode,func shift,$(ECO_VT_ENDPOINT_DIR)/alone_$(mode)_slow.tsv)
 .PHONY: upp_top-eco-vt upp_top-eco-vt-endpoints
-upp_top-eco-vt-endpoints: upp_top-eco
+upp_top-eco-vt-endpoints: upp_top-eco upp_shard-abstract-signoff
 	mkdir -p $(ECO_VT_ENDPOINT_DIR)
 	$(foreach mode,func shift,$(call flat_timing,$(mode),slow) ECO_PATHS=all \
 	  FLAT_TOP_NETLIST=$(top_eco_results)/6_final.v FLAT_TOP_SPEF=$(top_eco_results)/6_final.spef \
 	  ECO_ENDPOINTS_OUT=$(ECO_VT_ENDPOINT_DIR)/flat_$(mode)_slow.tsv sta -no_init -exit tools/eco_endpoints.tcl \
 	  > $(ECO_VT_ENDPOINT_DIR)/flat_$(mode)_slow.log 2>&1 &) \
+	$(foreach mode,func shift,$(call top_timing,slow,$(mode)) ECO_PATHS=all \
+	  CHECK_LIBERTY="$(call kit_cells,SS) $(sensor_lib_slow) $(SHARD_ABSTRACT_SIGNOFF)/upp_shard_slow.lib" \
+	  CHECK_DB=$(top_eco_results)/6_final.odb CHECK_PARASITICS=$(top_eco_results)/6_final.spef \
+	  ECO_ENDPOINTS_OUT=$(ECO_VT_ENDPOINT_DIR)/alone_$(mode)_slow.tsv $(CHECK_OPENROAD) tools/eco_endpoints.tcl \
+	  > $(ECO_VT_ENDPOINT_DIR)/alone_$(mode)_slow.log 2>&1 &) \
 	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status
 
 upp_top-eco-vt: upp_top-eco-vt-endpoints

@@ -30,41 +30,44 @@ foreach {side check limit} {min hold 30 max setup 300} {
   }
 }
 
-if {$flat} {
-  if {[info exists ::env(ECO_PATHS)] && $::env(ECO_PATHS) eq "all"} {
-    # Setup paths from the top's registers into a shard, near a miss: each top buffer's stage delay.
-    # Every such path to an endpoint is listed, not only its worst: lkp_data_east[38] reaches shard 7's
-    # lane 0 compare at -16.3 ps in top_r06_route, behind lane bit 18 at -29.6 ps.
-    set top_registers {}
-    foreach cell [all_registers] {
-      if {![in_shard [get_full_name $cell]]} {
-        lappend top_registers $cell
-      }
+# Setup paths from the top's registers into a shard near a miss, with ECO_PATHS=all (the last
+# ECO, flow/upp_top/eco_vt.tcl): flat, through the shards; alone, to the shards' pins on the views.
+if {[info exists ::env(ECO_PATHS)] && $::env(ECO_PATHS) eq "all"} {
+  # Every such path to an endpoint is listed, not only its worst: lkp_data_east[38] reaches shard 7's
+  # lane 0 compare at -16.3 ps in top_r06_route, behind lane bit 18 at -29.6 ps.
+  set top_registers {}
+  foreach cell [all_registers] {
+    if {![in_shard [get_full_name $cell]]} {
+      lappend top_registers $cell
     }
-    set shard_inputs [get_pins -of_objects [get_cells -filter "ref_name == upp_shard" *] -filter "direction == input"]
-    foreach path [sta::find_timing_paths -from $top_registers -through $shard_inputs -path_delay max \
-      -group_path_count 1000000 -endpoint_path_count 1000 -unique_paths_to_endpoint -slack_max 40] {
-      # A stage runs from the last output pin (or the launching clock pin) to this one: the wire into
-      # the cell and the cell. Each of the top's cells is listed with its master.
-      set previous ""
-      foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        set arrival [get_property $point arrival]
-        if {$previous eq ""} {
-          set previous $arrival
-          continue
-        }
-        if {[get_property $pin direction] ne "output"} {
-          continue
-        }
-        set inst [get_cells -of_objects $pin]
-        if {![in_shard [get_full_name $inst]]} {
-          puts $out "stage\t[get_full_name $inst]\t[format %.1f [expr {$arrival - $previous}]]\t[ps [$path slack]]\t[get_property $inst ref_name]"
-        }
+  }
+  set shard_inputs [get_pins -of_objects [get_cells -filter "ref_name == upp_shard" *] -filter "direction == input"]
+  foreach path [sta::find_timing_paths -from $top_registers -through $shard_inputs -path_delay max \
+    -group_path_count 1000000 -endpoint_path_count 1000 -unique_paths_to_endpoint -slack_max 40] {
+    # A stage runs from the last output pin (or the launching clock pin) to this one: the wire into
+    # the cell and the cell. Each of the top's cells is listed with its master.
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous eq ""} {
         set previous $arrival
+        continue
       }
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [get_cells -of_objects $pin]
+      if {![in_shard [get_full_name $inst]]} {
+        puts $out "stage\t[get_full_name $inst]\t[format %.1f [expr {$arrival - $previous}]]\t[ps [$path slack]]\t[get_property $inst ref_name]"
+      }
+      set previous $arrival
     }
-  } else {
+  }
+}
+
+if {$flat} {
+  if {![info exists ::env(ECO_PATHS)] || $::env(ECO_PATHS) ne "all"} {
     # setup paths into a shard, near a miss, the worst to each endpoint: each top buffer's stage delay
     foreach path [sta::find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
       -slack_max 40] {

@@ -71,5 +71,20 @@ dict for {name row} $worst {
 }
 utl::info FLW 910 "$swapped cells swapped to SLVT, $kept on such paths already SLVT or without a twin"
 
+# The ECO's legalisation (legalize_new in flow/upp_shard/eco_common.tcl) held every placed cell
+# LOCKED and then set every LOCKED cell PLACED, so the macros and tap cells, which the flow had
+# LOCKED, came out PLACED; the sign-off's check_placement then refused the mirrored shards' padding
+# (DPL-0011 on u_shard1, 3, 5 and 7; top_r06_route's database passes). Neither moved: they were LOCKED
+# while the ECO legalised. They are LOCKED again here.
+set relocked 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {([$master isBlock] || [string match TAPCELL* [$master getName]]) && [$inst getPlacementStatus] ne "LOCKED"} {
+    $inst setPlacementStatus LOCKED
+    incr relocked
+  }
+}
+utl::info FLW 911 "$relocked macros and tap cells LOCKED again"
+
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
