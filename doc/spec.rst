@@ -456,15 +456,27 @@ upp_shard-abstract-signoff``, ``tools/view_margins.tcl``) are therefore the
 ECO's views with each input's setup and hold constraints raised by what the
 derates cost that input inside the shard: the worst slack of the paths from
 the pin without derates, less that with them, in a session of one corner
-loaded as the view's was. In the slow view the margins reach 51.4 ps of setup
-on ``lkp_data`` (48.8 ps on ``lkp_data[18]``), 84.9 ps on ``scan_en`` and 45.1
-ps of hold on ``op_data``; the typical view's reach 61.6 and 32.7 ps, the fast
-view's 49.9 and 25.9 ps. The delay arcs of the outputs are unchanged, since
-the top derates them as it derates every cell. The top's flow, its ECO and the
-own checks that time the top alone read the plain views. Each pin's constraint
-thus becomes that of its worst derated path; its rise and fall values take the
-same margin. Flat timing of both levels, which reads both netlists and their
-parasitics, remains the check that needs no view.
+loaded as the view's was, but with every input delay taken from the clock's
+ideal edge. The constraints give the input delays from a register inside the
+shard, whose clock path the derates would otherwise also charge: with it,
+``scan_in[0]``'s hold margin read 36.7 ps instead of 19.2 ps, and the top's
+sign-off missed a hold that flat timing meets by 16.7 ps. In the slow view the
+margins reach 33.2 ps of setup on ``lkp_data`` (30.6 ps on ``lkp_data[18]``),
+66.7 ps on ``scan_en`` and 27.6 ps of hold on ``op_data``; the typical view's
+reach 48.5 and 20.1 ps, the fast view's 39.4 and 15.7 ps. The delay arcs of
+the outputs are unchanged, since the top derates them as it derates every
+cell. The top's flow, its ECO and the own checks that time the top alone read
+the plain views. Each pin's constraint thus becomes that of its worst derated
+path; its rise and fall values take the same margin. The views stay scalar, so
+a slow edge at a shard pin does not reach the shard's first cell. Flat timing
+of both levels is not exact at the pins either. The top's SPEF ends at each
+shard pin and each copy's SPEF starts at its port, and OpenSTA reports 6,043
+drivers unannotated and 2,063 partly annotated in the flat session; which
+drivers these are was not listed. On top_r09_eco's ECO layout the wire from
+the last repeater to ``u_shard7/lkp_data[62]`` took 102.8 ps (35.9 fF, 5.5
+kOhm in seven segments, 312.6 ps edge at the pin) in the sign-off run, and the
+path read +46.8 ps flat against -17.2 ps at sign-off. The top's last ECO
+(``make upp_top-eco-vt``) therefore takes the paths into the shards from both.
 
 Model checking
 --------------

@@ -48,6 +48,8 @@ top_r06_route            detailed route                                         
 top_r07_eco              ECO edits      -38.1 (j)           -7.7 (j)                                  36,766
 top_r07_eco              detailed route                                         924 (k)
 top_r08_eco              detailed route                                         924 (l)
+top_r09_eco              detailed route                                         0
+top_r09_eco              sign-off (m)   -1.7       -1.7     +1.3                0 (o)                 36,775
 ======================== ============== ========== ======== ========= ========= ========== ========== ======
 
 (a) before hold repair, which follows the clock tree. (b) the global placer's weighted routing
@@ -60,7 +62,9 @@ was stopped in its second. (i) the flow's repair after the tree, with its 10 ps 
 parasitics, after the edits; the edits were chosen from sign-off-style sessions of one corner each.
 (k) after the router's second pass; it stopped at the start of its third (DRT-1231) and wrote no
 layout. (l) after the router's second pass; it stopped in its third on the same pin as top_r07_eco,
-and an in-session retry stopped again (runs/top_r08_eco.rst). (e) global routing with 50 extra
+and an in-session retry stopped again (runs/top_r08_eco.rst). (m) the sign-off run of top_r09_eco
+without its DRC group, on the partition's views with the derates (build/so_top_r09v2). (o) the
+DRC group alone on the ECO layout before the threshold swaps (build/so_top_drc_eco). (e) global routing with 50 extra
 iterations, after which the incremental route of the repair stopped on congestion (GRT-0232).
 shard_r07_grid measured static drop rather than timing: 2.73% with M5 straps every 5.4 um, 0.55%
 with straps every 1.35 um, against the shard's 0.5%, all estimates at 0.2 activity; sign-off's
@@ -74,10 +78,11 @@ the sign-off configuration stays on shard_r08.
 shard_r12_eco, the second ECO on shard_r10_route, is the partition's sign-off layout (SIGNOFF
 PASS); shard_r11_eco, the first, met the clock-pin slew but missed hold and port skew and is not
 used. shard_r13_budgets is shard_r12_eco's layout signed off again with the port budgets split from
-the routed placements (SIGNOFF PASS). top_r07_eco and top_r08_eco, the ECO on top_r06_route, stopped in their detailed routes, and
-the ECO now routes every wire again in a session of its own. top_r06_route is
-the first top routed to GDS; ``top_r06_route.png`` shows its spine and
-channels. ``shard_r10_route.png`` shows the routed shard
+the routed placements (SIGNOFF PASS). top_r07_eco and top_r08_eco, the ECO on top_r06_route, stopped
+in their detailed routes. top_r09_eco routed every wire again in a session of its own, and with its
+threshold swaps is the top's sign-off layout; ``top_r09_eco.png`` shows its spine, channels, sensor
+and bump pads. top_r06_route is the first top routed to GDS; ``top_r06_route.png`` shows its spine
+and channels. ``shard_r10_route.png`` shows the routed shard
 of shard_r10, ``shard_r08_route.png`` the routed shard of shard_r08 and ``shard_r05_place.png`` the placed
 shard of shard_r05: the SRAMs in grey along the north edge, signal pins along the south edge.
 ``top_r01_place.png`` shows the first placed top.

@@ -10,7 +10,7 @@ every 16 cycles. It is built in ASAP7 for 1.0 GHz at the SS corner (0.63 V,
 
 ![Routed partition (shard_r10, the layout under shard_r12_eco): SRAMs in grey along the north edge, the logic band's wiring below](runs/shard_r10_route.png)
 
-![Routed top (top_r06_route): the spine's and channels' wiring; the eight shard copies and the sensor are left blank](runs/top_r06_route.png)
+![The top's sign-off layout (top_r09_eco): the spine's and channels' wiring, the sensor at the centre and the bump pads in grey; the eight shard copies are left blank](runs/top_r09_eco.png)
 
 The design is not signed off. The RTL is frozen (commit 709fecc; one later
 change for a failing test, commit 238fcd8). The partition is signed off:
@@ -19,29 +19,39 @@ that splits six slow clock leaves onto copies of their buffers, gives
 SIGNOFF PASS (setup +12.7 ps, hold +9.7 ps, clock-pin slew 48.9 ps, port
 skew 41.8 ps, DRC, LVS, IR 0.22%, power 67.8 mW), and again as
 shard_r13_budgets with the port budgets split from the routed placements
-(`runs/shard_r13_budgets.rst`: SIGNOFF PASS, output setup +17.5 ps at SS). The
-top (`runs/top_r06_route.rst`) is routed with 0 router violations and
-streamed with the eight shard copies, but fails sign-off on clock-pin slew
-(128.2 ps on 52 pins), static drop (VDD 5.98%, VSS 7.04% against 1.5%) and
-the event port's inputs (setup -8.4 ps SS, hold -20.0 ps FF). Flat timing
-across both levels misses setup by 29.6 ps and hold by 19.9 ps at SS in
-functional mode, and the lookup inputs of shards 6 and 7 miss their port
-budget. The top's ECO (`make upp_top-eco`, `runs/top_r07_eco.rst`,
-`runs/top_r08_eco.rst`) replaces the grid above M7 (the sign-off's drop
-check passes it on top_r06's routing: VDD 0.74%, VSS 1.23%, VDD_SNS 0.76%)
-and mends the timing misses from per-corner slack. Its detailed route, with
-the untouched nets' wires kept, stopped on a pin without an access point three
-times in two runs (DRT-1231), and no ECO layout exists yet. The ECO now routes every
-signal wire again in a session of its own (`flow/upp_top/eco_route.tcl`),
-which has not run.
+(`runs/shard_r13_budgets.rst`: SIGNOFF PASS, output setup +17.5 ps at SS).
+
+The top's sign-off layout is top_r09_eco (`runs/top_r09_eco.rst`): the ECO on
+top_r06_route's routed database (`make upp_top-eco`: hold buffers, upsized
+repeaters, split clock leaves, a moved port register and a new grid above M7,
+then every signal wire routed again, 0 router violations), and its threshold
+swaps (`make upp_top-eco-vt`: 57 cells on paths into the shards take their
+SLVT twins, no new wiring). Its sign-off run without the DRC group (`signoff
+run signoff/upp_top.toml --only ...`, build/so_top_r09v2) passes placement,
+LVS, every item of IR (VDD 0.74%, VSS 1.23%, VDD_SNS 0.76% against 1.5%) and
+of clocks (the clock-pin slew and port skew that failed at top_r06_route; both
+groups failed in this run only on their pending rows, which nothing failed
+under and which are now removed), equivalence, gate-level simulation (24 of
+24), bench, coverage, mutants, power and every timing check but two: setup
+misses by 1.7 ps at SS on one endpoint (`res1_ready` into a merge output
+register; hold passes at every corner), and 17 pins are over the 320 ps slew
+limit at SS (worst 413.7 ps), as they already were at top_r06_route. The DRC
+group ran on its own on the ECO layout before the swaps
+(build/so_top_drc_eco): it passes on 673 of the die's 3,362 windows, with
+662,438 markers in 16 rules that stock blocks break too, which the check does
+not judge. No complete top sign-off run exists yet. The partition's timing
+views for the top's sign-off now carry the on-chip derates (`make
+upp_shard-abstract-signoff`; specification, "Port budgets").
 
 ## Targets and measured results
 
 Each figure names the run that gave it. The partition's layout figures are
 from shard_r12_eco's sign-off run (shard_r10's layout on the frozen RTL,
 commit 9d00383 for the partition, with the ECO of commit 580562c), the top's
-from top_r06_route on commit 709fecc's RTL, its sign-off run and the own
-checks in `build/checks_r06`. Bench figures are from `signoff run ... --only bench`
+from top_r09_eco (the ECO on top_r06_route, commits dd547e3 and ddead23, on
+commit 709fecc's RTL), its sign-off run without the DRC group
+(`build/so_top_r09v2`) and the own checks in `build/checks_r09v2`, unless a
+row names top_r06_route. Bench figures are from `signoff run ... --only bench`
 on commit 238fcd8 (16 of 16 tests) and the partition's sign-off run; the
 mutant and coverage figures from the sign-off runs named. Figures on SRAM
 paths rest on the typical-only SRAM view scaled by the constraints' derates
@@ -57,12 +67,12 @@ and are estimates.
 | present key always found, no duplicates | always | no miss in twelve runs; Murphi shard model passes (122,942 and 2,238,441 states) | bench; `make model` |
 | event and dispatch credits | no loss, no deadlock | Murphi event_link 1,675,256 and dispatch 2,921,323 states pass | `make model` |
 | 64-bit counter read through the 32-bit port | one value | proved by k-induction, depth 2, smtbmc z3 | `formal-counters` |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 of 30 / 18 of 20 (survivors 94 and 98); partition 30 of 30 / 19 of 20 (survivor 91); all three proved unable to change an output (91 under the top's credit rules) | sign-off runs of top_r06_route and shard_r12_eco; `formal-survivors` (11 s) |
-| RTL coverage, lines and branches | 90% | partition 99.3% / 98.6%; top: the coverage check passes (3 of 3) | sign-off runs of shard_r12_eco and top_r06_route |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 of 30 / 18 of 20 (survivors 94 and 98); partition 30 of 30 / 19 of 20 (survivor 91); all three proved unable to change an output (91 under the top's credit rules) | sign-off runs of top_r09_eco (build/so_top_r09v2) and shard_r12_eco; `formal-survivors` (11 s) |
+| RTL coverage, lines and branches | 90% | partition 99.3% / 98.6%; top: the coverage check passes (3 of 3) | sign-off runs of shard_r12_eco and top_r09_eco (build/so_top_r09v2) |
 | partition cells | about 24,000 (ceiling 48,000) | 23,936 at synthesis, 27,503 routed | shard_r12_eco |
-| top cells | about 16,000 (ceiling 32,000) | 36,606 routed (its reorder buffers take most), shards and SRAMs as macros | top_r06_route, `own-check-vt-top` |
+| top cells | about 16,000 (ceiling 32,000) | 36,775 routed (its reorder buffers take most), shards and SRAMs as macros | top_r09_eco, `own-check-vt-top` |
 | partition outline, utilization | 56% | 196.56 x 140.40 um; 56% placed, 57.3% routed | shard_r12_eco, sign-off |
-| top outline | about 2:1 | 817.56 x 403.38 um (2.03:1), channels 9.70 to 9.74 um | top_r06_route, `own-check-top-floorplan` |
+| top outline | about 2:1 | 817.56 x 403.38 um (2.03:1), channels 9.70 to 9.74 um | top_r09_eco, `own-check-top-floorplan` |
 | partition setup / hold WNS, func | 0 | SS +12.7 / +11.5 ps; TT +251.9 / +14.7 ps; FF +379.2 / +9.7 ps; TNS 0; extracted | shard_r12_eco, sign-off |
 | partition setup / hold WNS, shift | 0 | SS +5,498.4 / +11.5 ps; FF +5,729.2 / +9.7 ps | shard_r12_eco, sign-off |
 | partition transition, capacitance | cells' limits | 0 over | shard_r12_eco, sign-off |
@@ -70,18 +80,18 @@ and are estimates.
 | partition static IR drop | 0.5% | VDD 0.18%, VSS 0.22% (1.5 mV), at the workload's power, supplies ideal at the M6 pins | shard_r12_eco, sign-off |
 | partition power | none given | 67.8 mW at TT, workload (SRAMs 63.6 mW as stated for IR) | shard_r12_eco, sign-off |
 | partition clocks | clock-pin slew 60 ps at TT, port-register skew 50 ps | slew 48.9 ps (207.1 ps before the ECO); port skew 41.8 ps | shard_r12_eco, sign-off |
-| top setup / hold WNS, sign-off (the top on the shard's views) | 0 | func SS -8.4 / -1.2 ps; TT 0.0 / -8.7 ps; FF +51.4 / -20.0 ps; shift setup SS +355.6 ps, hold as func; all misses on the event port's inputs | top_r06_route, sign-off (the run's slack reports) |
-| top global routing overflow | 0 | 0 after the first pass, 960,709 um; repair left -16.1 ps at SS (a merge output register) | top_r06_route |
-| top detailed routing | 0 violations | 0 after seven passes (15,689 after the first), 877,692 um, 2 h 48 min on 12 threads; the ECO's route: 1,162 and 924 after two passes, then stopped (DRT-1231) | top_r06_route; top_r07_eco |
-| SLVT share | at most 35% | partition 6.1%; top 11.6%, both routed | `own-check-vt-*` on shard_r12_eco and top_r06_route |
+| top setup / hold WNS, sign-off (the top on the shard's views, which carry the derates) | 0 | func: setup SS -1.7 ps on one endpoint (`res1_ready` into a merge output register, TNS -1.7 ps), TT 0.0, FF +52.2 ps; hold SS +4.3, TT +4.0, FF +1.3 ps. Shift: setup SS +354.2, FF +629.8 ps, hold as func | top_r09_eco, `signoff run --only` without DRC (build/so_top_r09v2) |
+| top global routing overflow | 0 | 0 after the first pass, 960,709 um; repair left -16.1 ps at SS (a merge output register) | top_r06_route (the ECO kept its global route) |
+| top detailed routing | 0 violations | 0 after eight passes (15,719 after the first), 877,548 um, 2 h 51 min on 14 threads, every signal wire routed again | top_r09_eco |
+| SLVT share | at most 35% | partition 6.1%; top 11.7%, both routed | `own-check-vt-*` on shard_r12_eco and top_r09_eco |
 | scan | every flop on a chain | partition: 2 chains, 5,471 flops; top: 16 core chains, each the shard chain, a lockup latch and 369 top flops, and a ref_clk chain of 118; shift simulation passes through every chain: 17 chains, 49,790 flops, 256 bits compared in each (top_r06's chains, 40 min of Icarus) | check_floorplan, `scan-sim-shard`, `scan-sim-top` |
 | four-state simulation after reset | no unknown control output | passes: 1,336 core_clk and 130 ref_clk samples | `own-check-reset-sim`, commit 238fcd8 |
-| clock skew, own check | 30 ps (the setup uncertainty; the requirements give no figure) | partition 134.2 ps SS / 106.5 ps FF; top 112.9 ps SS / 93.6 ps FF; west shards' registers 62 to 68 ps after the top's mean at SS, east shards' 22 to 23 ps | own checks on shard_r12_eco and top_r06_route, extracted |
-| shard port budgets at each placement | outside 480 ps for lookup inputs, 590 ps for other inputs, 690 ps for outputs, 6.0 ns in shift mode (specification, "Port budgets") | func: 2 of 16 over, the lookup inputs of shards 6 and 7 (535.6 and 539.5 ps of 480); worst output 659.1 of 690 ps; shift: 0 of 16 over (worst 5,355.8 of 6,000 ps) | `own-check-budgets-*` on top_r06_route, extracted (build/budget_probe) |
-| flat timing, both levels, both modes | met | func SS: setup -29.6 ps (TNS -117.3), hold -19.9 ps; func FF: setup +113.0, hold -15.1 ps; shift SS: hold -3.4 ps; shift FF: hold -19.1 ps (setup +838.1 / +917.0) | `own-check-flat-*` on top_r06_route and shard_r12_eco |
-| sensor keep-out | no cell, no signal shape below M7 | 0 cells inside it, no sensor pin below M7, 0 shapes below M7 over it on 37,097 routed nets | `own-check-top-floorplan` on top_r06_route |
-| top static IR drop | 1.5%, sensor rail included | VDD 5.98% (41.9 mV), VSS 7.04% (49.3 mV), both worst at the shards' centres; VDD_SNS passes. With the ECO grid on top_r06's routing (not a sign-off layout): VDD 0.74%, VSS 1.23% (at the sensor), VDD_SNS 0.76%, all passing | top_r06_route, sign-off; the ECO grid, `signoff run --only ir` (top_r07_eco) |
-| top DRC, LVS, sign-off | clean | LVS passes (metal traced; shards traced to their pins), routing 6 of 6; DRC not finished (the run was stopped after 67 minutes, in its DRC, with 295 of the deck's 673 windows done, to land within the session); no verdict | top_r06_route, `signoff run signoff/upp_top.toml -j 11 --record` |
+| clock skew, own check | 30 ps (the setup uncertainty; the requirements give no figure) | partition 134.2 ps SS / 106.5 ps FF; top 104.9 ps SS / 77.7 ps FF; west shards' registers 62.0 to 68.0 ps after the top's mean at SS, east shards' 20.6 to 21.6 ps | own checks on shard_r12_eco and top_r09_eco, extracted |
+| shard port budgets at each placement | outside 480 ps for lookup inputs, 590 ps for other inputs, 690 ps for outputs, 6.0 ns in shift mode (specification, "Port budgets") | func: 2 of 16 over, the lookup inputs of shards 6 and 7 (539.8 and 521.8 ps of 480); worst output 632.6 of 690 ps; shift: 0 of 16 over | `own-check-budgets-*` on top_r09_eco, extracted (build/checks_r09v2) |
+| flat timing, both levels, both modes | met | func SS: setup 0.0 ps (a latch), TNS 0, hold -5.4 ps (one input); func FF: setup +113.9, hold +5.7 ps; shift SS: +837.8 / +10.2 ps; shift FF: +913.5 / +4.2 ps. Flat timing leaves 2,063 drivers partly annotated and read one path into shard 7 64 ps better than sign-off | `own-check-flat-*` on top_r09_eco and shard_r12_eco (build/checks_r09v2) |
+| sensor keep-out | no cell, no signal shape below M7 | 0 cells inside it, no sensor pin below M7, 0 shapes below M7 over it on 37,263 routed nets | `own-check-top-floorplan` on top_r09_eco |
+| top static IR drop | 1.5%, sensor rail included | VDD 0.74% (5.18 mV), VSS 1.23% (8.60 mV), VDD_SNS 0.76% (5.29 mV), all passing (top_r06_route, before the ECO's grid: 5.98% / 7.04%) | top_r09_eco, sign-off without DRC (build/so_top_r09v2) |
+| top DRC, LVS, sign-off | clean | LVS passes (metal traced; shards traced to their pins), routing not finished in this run (its tile checks were still running when the session landed; top_r06_route passed 6 of 6); DRC passes on the ECO layout before the threshold swaps (673 of 3,362 windows; 662,438 markers in 16 rules that stock blocks break too, not judged; 1 h 50 min on 8 cores); no complete run and no verdict | top_r09_eco `--only` without DRC; DRC alone on the layout `eco` (build/so_top_drc_eco) |
 
 ## Use
 
@@ -142,47 +152,43 @@ The rows of `signoff/pending` and these:
 - Capacity misses the requirement. The fill run rejects its first insert at
   15,682 random keys (seed 1) against the required 16,384. No design change
   within 64 SRAMs of 256 words adds slots.
-- The top's event port inputs miss both setup (-8.4 ps at SS) and hold
-  (-20.0 ps at FF) into their first registers, in sign-off and in flat
-  timing: the input window that the constraints give, against a shard
-  register's clock, is narrower than the spread of the capture clock across
-  corners. Not diagnosed further.
-- Flat timing of both levels misses setup by 29.6 ps at SS: from the
-  dispatch's east lane registers, clocked at 754 ps behind their clock
-  gate's subtree (the trunk aims at 710.5 ps), over 378 ps of buffered wire
-  (two of its four buffers are BUFx2 and BUFx3 at 110 ps each) into the
-  lookup inputs of shards 6 and 7. The top's sign-off does not see it,
-  because the shard's timing views carry no on-chip variation:
-  `write_timing_model` wrote the same setup and hold values for
-  `lkp_data[18]` with the constraints' 5% derates, with the clock's late
-  derate set to its early one, and with no derates at all (13.7 ps setup),
-  while the derated path inside the shard needs about 44 ps. The views are
-  about 30 ps optimistic on such paths, so flat timing is the check that
-  counts for them. Neither the views nor the path is fixed.
-- The top's clock-pin slew (128.2 ps at TT on 52 pins) is the partition's
-  old fault at the top: leaves with far sinks. The top's ECO splits those
-  leaves (no pin over 60 ps in its estimate before routing, top_r07_eco), but
-  has no routed layout yet.
+- The top's sign-off misses setup by 1.7 ps at SS on one endpoint,
+  `res1_ready` into `u_merge.g_stream[1].out_register[21]`, whose cells are
+  all SLVT already (top_r09_eco). The event port's inputs, which missed
+  both ways at top_r06_route, pass after the ECO's hold buffers.
+- Flat timing reads paths into the shards too well: the top's SPEF ends at
+  each shard pin and each copy's starts at its port, the flat session
+  reports 6,043 drivers unannotated and 2,063 partly annotated, and
+  `lkp_data_east[62]` into shard 7 read +46.8 ps flat and -17.2 ps at
+  sign-off (a 102.8 ps wire to the pin). Which drivers are left
+  unannotated was not listed. The partition's views for the top's sign-off
+  now carry the on-chip derates (specification, "Port budgets"); they stay
+  scalar, so a slow edge at a shard pin is not carried in. Flat timing also
+  misses hold by 5.4 ps at SS on `evt_data[82]`, which the sign-off meets.
+- Slew: 17 pins over the 320 ps limit at SS (input and hold buffers on long
+  wires, worst `input53/A` 413.7 ps), already in top_r06_route; they need
+  stronger drivers or shorter wires, so a routed ECO.
 - The top's trunk balances its delay chains against the top's registers,
-  not its west branch against its east one: the west shards' clock pins
-  arrive 40 ps after the east ones' at SS, so their registers stand 62 to
-  68 ps after the top's mean.
+  not its west branch against its east one: the west shards' registers
+  stand 62.0 to 68.0 ps after the top's mean at SS, the east ones' 20.6 to
+  21.6 ps (top_r09_eco).
 - The shard's port budgets were split again from the routed placements
   (specification, "Port budgets"). The flow still builds the shard with the
   first budgets, 350 ps each way, and only sign-off applies the new ones
   (`flow/upp_shard/upp_shard_budgets.sdc`). The lookup inputs of shards 6
-  and 7 miss their 480 ps at top_r06_route (535.6 and 539.5 ps).
-- The top's static drop is 5.98% on VDD and 7.04% on VSS against 1.5% on
-  top_r06_route. The cause is diagnosed (runs/top_r07_eco.rst: each shard's
-  current enters the top grid at the shard's centre, far from the M8 and M9
-  straps), and the ECO's grid passes on top_r06's routing, but no routed
-  layout with that grid exists.
+  and 7 use 539.8 and 521.8 ps of their 480 ps at top_r09_eco.
 - The ECO's detailed route with the untouched wires kept stopped three times
-  on a pin without an access point (DRT-1231, runs/top_r08_eco.rst), each
-  time on a scan flop pin that has an M2 shape, and a second router call in
-  the same session counted every violation twice. The cause inside the
-  router is not known. The ECO now removes every signal wire and routes the
-  top again from the global route's guides; that route has not run.
+  on a pin without an access point (DRT-1231, runs/top_r08_eco.rst); the
+  cause inside the router is not known. The ECO now removes every signal
+  wire and routes the top again from the global route's guides (2 h 51 min
+  on 14 threads, 0 violations, top_r09_eco).
+- The ECO's legalisation (`legalize_new`, shared with the partition's ECO)
+  leaves every cell that was LOCKED before it PLACED; the top's last ECO
+  locks the macros and tap cells again. The partition's ECO was not
+  checked for the same effect beyond its passing placement check.
+- The top's DRC passed on the ECO layout before the threshold swaps, which
+  change only the threshold of 57 cells; no complete sign-off run of the
+  top exists, so the top has no verdict.
 - The ECO's data repairs did not run on the routed database: in one session
   the resizer refuses nets made in the database (EST-0104), and a global
   route built from the existing wires fails in a second (RSZ-0074). The
@@ -194,7 +200,7 @@ The rows of `signoff/pending` and these:
   instance.
 - The own clock check holds skew to 30 ps, the setup uncertainty, since the
   requirements give no figure; the partition's tree has 134.2 ps at SS and
-  the top's 112.9 ps (extracted, shard_r12_eco and top_r06_route).
+  the top's 104.9 ps (extracted, shard_r12_eco and top_r09_eco).
 - The partition's abstract carries M6 only as supply pins: the global router
   takes a macro's obstruction as blocking the layer above too (runs/top_r02),
   so the top blocks M6 over each shard itself.
@@ -214,5 +220,5 @@ The rows of `signoff/pending` and these:
 - The scan stitch at the top is repeated in part from the partition's
   (`chain_tail` in both scripts).
 - The cell counts differ from the plan: the partition has 23,936 cells at
-  synthesis against 24,000 planned, the top 36,606 routed (top_r06_route)
+  synthesis against 24,000 planned, the top 36,775 routed (top_r09_eco)
   against 16,000.
