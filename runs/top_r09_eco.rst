@@ -113,7 +113,13 @@ lines::
     PASS  gatesim      24 of 24 items passed
 
 and lock, size, structure, design, coverage, crossings, bench (16 of 16), grid, equiv, parasitics,
-corners, rtl, power, macros, constrained, exceptions and sdc passed; the routing group and the project groups after it (levels, goals, faults, record) had not finished when the session landed: the routing check had split two of its tiles with markers near their edges into sub-tiles and was still checking them. The two pending
+corners, rtl, power, macros, constrained, exceptions and sdc passed; routing passed 6 of 6 (after splitting two tiles whose markers lay near their edges into
+sub-tiles; 3,038 s), levels and goals passed, faults N/A, and record erred (runs/signoff.csv has
+no row of the top until a run with --record). Verdict line: ``SIGNOFF FAIL upp_top (not signed
+off): 24 passed; failed: ir, clocks, electrical, record; open: slack; not applicable: frozen,
+antenna, rebuilt, faults; not run: drc``. Clock-pin slew 41.6 ps at TT (limit 60), port skew
+46.7 ps at SS (limit 50, u_merge.g_station[4].result[29]); power 556.2 mW; setup -1.7 ps, hold
++1.3 ps. The two pending
 rows that nothing failed under (clocks, ir) are removed. Slack from the run's reports (worst of the
 paths listed per group), func: setup SS -1.7 / TT 0.0 / FF +52.2 ps, hold SS +4.3 / TT +4.0 / FF
 +1.3 ps; shift: setup SS +354.2 / FF +629.8 ps, hold as func. Static drop (the run's own analysis,

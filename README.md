@@ -28,20 +28,22 @@ then every signal wire routed again, 0 router violations), and its threshold
 swaps (`make upp_top-eco-vt`: 57 cells on paths into the shards take their
 SLVT twins, no new wiring). Its sign-off run without the DRC group (`signoff
 run signoff/upp_top.toml --only ...`, build/so_top_r09v2) passes placement,
-LVS, every item of IR (VDD 0.74%, VSS 1.23%, VDD_SNS 0.76% against 1.5%) and
-of clocks (the clock-pin slew and port skew that failed at top_r06_route; both
-groups failed in this run only on their pending rows, which nothing failed
-under and which are now removed), equivalence, gate-level simulation (24 of
-24), bench, coverage, mutants, power and every timing check but two: setup
-misses by 1.7 ps at SS on one endpoint (`res1_ready` into a merge output
-register; hold passes at every corner), and 17 pins are over the 320 ps slew
-limit at SS (worst 413.7 ps), as they already were at top_r06_route. The DRC
-group ran on its own on the ECO layout before the swaps
-(build/so_top_drc_eco): it passes on 673 of the die's 3,362 windows, with
-662,438 markers in 16 rules that stock blocks break too, which the check does
-not judge. No complete top sign-off run exists yet. The partition's timing
-views for the top's sign-off now carry the on-chip derates (`make
-upp_shard-abstract-signoff`; specification, "Port budgets").
+routing (6 of 6), LVS, every item of IR (VDD 0.74%, VSS 1.23%, VDD_SNS 0.76%
+against 1.5%) and of clocks (clock-pin slew 41.6 ps at TT against 60, port
+skew 46.7 ps at SS against 50, which failed at top_r06_route; both groups
+failed in this run only on their pending rows, which nothing failed under and
+which are now removed), equivalence, gate-level simulation (24 of 24), bench,
+coverage, mutants, power (556.2 mW), levels and goals, and every timing check
+but two: setup misses by 1.7 ps at SS on one endpoint (`res1_ready` into a
+merge output register; hold passes at every corner), and 17 pins are over the
+320 ps slew limit at SS (worst 413.7 ps), as they already were at
+top_r06_route. Its record group errs, since runs/signoff.csv holds no row of
+the top until a run with --record. The DRC group ran on its own on the ECO
+layout before the swaps (build/so_top_drc_eco): it passes on 673 of the die's
+3,362 windows, with 662,438 markers in 16 rules that stock blocks break too,
+which the check does not judge. No complete top sign-off run exists yet. The
+partition's timing views for the top's sign-off now carry the on-chip derates
+(`make upp_shard-abstract-signoff`; specification, "Port budgets").
 
 ## Targets and measured results
 
@@ -91,7 +93,7 @@ and are estimates.
 | flat timing, both levels, both modes | met | func SS: setup 0.0 ps (a latch), TNS 0, hold -5.4 ps (one input); func FF: setup +113.9, hold +5.7 ps; shift SS: +837.8 / +10.2 ps; shift FF: +913.5 / +4.2 ps. Flat timing leaves 2,063 drivers partly annotated and read one path into shard 7 64 ps better than sign-off | `own-check-flat-*` on top_r09_eco and shard_r12_eco (build/checks_r09v2) |
 | sensor keep-out | no cell, no signal shape below M7 | 0 cells inside it, no sensor pin below M7, 0 shapes below M7 over it on 37,263 routed nets | `own-check-top-floorplan` on top_r09_eco |
 | top static IR drop | 1.5%, sensor rail included | VDD 0.74% (5.18 mV), VSS 1.23% (8.60 mV), VDD_SNS 0.76% (5.29 mV), all passing (top_r06_route, before the ECO's grid: 5.98% / 7.04%) | top_r09_eco, sign-off without DRC (build/so_top_r09v2) |
-| top DRC, LVS, sign-off | clean | LVS passes (metal traced; shards traced to their pins), routing not finished in this run (its tile checks were still running when the session landed; top_r06_route passed 6 of 6); DRC passes on the ECO layout before the threshold swaps (673 of 3,362 windows; 662,438 markers in 16 rules that stock blocks break too, not judged; 1 h 50 min on 8 cores); no complete run and no verdict | top_r09_eco `--only` without DRC; DRC alone on the layout `eco` (build/so_top_drc_eco) |
+| top DRC, LVS, sign-off | clean | LVS passes (metal traced; shards traced to their pins), routing 6 of 6; DRC passes on the ECO layout before the threshold swaps (673 of 3,362 windows; 662,438 markers in 16 rules that stock blocks break too, not judged; 1 h 50 min on 8 cores); no complete run and no verdict | top_r09_eco `--only` without DRC; DRC alone on the layout `eco` (build/so_top_drc_eco) |
 
 ## Use
 
