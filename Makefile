@@ -85,7 +85,7 @@ upp_top-eco: upp_top-eco-endpoints
 
 # The top's last ECO, on the ECO's routed layout, with no new wiring (flow/upp_top/eco_vt.tcl): top
 # cells on flat setup paths into the shards near a miss take their SLVT twins. Its layout, the variant
-# eco_vt, is the top's sign-off layout.
+# eco_vt, is the wire ECO's starting point.
 top_eco_vt_results = build/upp_top/orfs/results/asap7/upp_top/eco_vt
 ECO_VT_ENDPOINT_DIR := build/upp_top/eco_vt_endpoints
 # Paths into the shards are listed from flat timing and from the top alone on the sign-off's views:
@@ -111,6 +111,43 @@ upp_top-eco-vt: upp_top-eco-vt-endpoints
 	ECO_ENDPOINTS="$(ECO_VT_ENDPOINT_FILES)" $(STAGE) upp_top eco_vt eco $(top_eco_vt_results)/6_final.gds \
 	  "run RUN_SCRIPT=flow/upp_top/eco_vt.tcl RUN_LOG_NAME_STEM=8_eco_vt ECO_SOURCE_DIR=$(top_eco_results) FLOW_VARIANT=eco_vt,do-6_report FLOW_VARIANT=eco_vt,do-gds FLOW_VARIANT=eco_vt" \
 	  flow/upp_top/eco_vt.tcl $(ECO_VT_ENDPOINT_FILES)
+
+# The top's last ECO, on the threshold-swap layout, with no new wiring (flow/upp_top/eco_swap.tcl):
+# registers just short of setup and the drivers of nets with slow edges take SLVT twins. The lists
+# come from the top alone on the sign-off views, in each mode at the slow corner
+# (tools/eco_misses.tcl). Its layout, the variant eco_swap, is the top's sign-off layout.
+top_eco_swap_results = build/upp_top/orfs/results/asap7/upp_top/eco_swap
+ECO_MISSES_DIR := build/upp_top/eco_misses
+ECO_MISSES := $(foreach mode,func shift,$(ECO_MISSES_DIR)/$(mode)_slow.tsv)
+# nets with an edge slower than this (ps) are listed: the limit, 320 ps, less what a new neighbour
+# may add to a wire routed again
+ECO_SLEW_PS := 280
+# a cell-driven net slower than this (ps) has its driver swapped: the limit less 5 ps
+ECO_SWAP_SLEW_PS := 315
+# register setup slack under this (ps) takes an SLVT twin
+ECO_SETUP_PS := 3
+.PHONY: upp_top-eco-swap upp_top-eco-misses upp_top-eco-rewire
+upp_top-eco-misses: upp_top-eco-vt upp_shard-abstract-signoff
+	mkdir -p $(ECO_MISSES_DIR)
+	$(foreach mode,func shift,$(call top_timing,slow,$(mode)) ECO_SLEW_PS=$(ECO_SLEW_PS) ECO_SETUP_PS=$(ECO_SETUP_PS) \
+	  CHECK_LIBERTY="$(call kit_cells,SS) $(sensor_lib_slow) $(SHARD_ABSTRACT_SIGNOFF)/upp_shard_slow.lib" \
+	  CHECK_DB=$(top_eco_vt_results)/6_final.odb CHECK_PARASITICS=$(top_eco_vt_results)/6_final.spef \
+	  ECO_MISSES_OUT=$(ECO_MISSES_DIR)/$(mode)_slow.tsv $(CHECK_OPENROAD) tools/eco_misses.tcl \
+	  > $(ECO_MISSES_DIR)/$(mode)_slow.log 2>&1 &) \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status
+
+upp_top-eco-swap: upp_top-eco-misses
+	ECO_MISSES="$(ECO_MISSES)" $(STAGE) upp_top eco_swap eco_vt $(top_eco_swap_results)/6_final.gds \
+	  "run RUN_SCRIPT=flow/upp_top/eco_swap.tcl RUN_LOG_NAME_STEM=9_eco_swap ECO_SOURCE_DIR=$(top_eco_vt_results) ECO_SETUP_PS=$(ECO_SETUP_PS) ECO_SWAP_SLEW_PS=$(ECO_SWAP_SLEW_PS) FLOW_VARIANT=eco_swap,do-6_report FLOW_VARIANT=eco_swap,do-gds FLOW_VARIANT=eco_swap" \
+	  flow/upp_top/eco_swap.tcl flow/upp_top/eco_lists.tcl $(ECO_MISSES)
+
+# The port nets with slow edges routed again on M7 and M6 (flow/upp_top/eco_rewire.tcl), a variant of
+# its own after eco_swap. Not part of make signoff: its router did not converge (top_r10_swap).
+top_eco_rewire_results = build/upp_top/orfs/results/asap7/upp_top/eco_rewire
+upp_top-eco-rewire: upp_top-eco-swap
+	ECO_MISSES="$(ECO_MISSES)" $(STAGE) upp_top eco_rewire eco_swap $(top_eco_rewire_results)/6_final.gds \
+	  "run RUN_SCRIPT=flow/upp_top/eco_rewire.tcl RUN_LOG_NAME_STEM=10_eco_rewire ECO_SOURCE_DIR=$(top_eco_swap_results) ECO_SLEW_PS=$(ECO_SLEW_PS) FLOW_VARIANT=eco_rewire,do-6_report FLOW_VARIANT=eco_rewire,do-gds FLOW_VARIANT=eco_rewire" \
+	  flow/upp_top/eco_rewire.tcl flow/upp_top/eco_lists.tcl $(ECO_MISSES)
 
 .PHONY: synth floorplan place cts route final
 synth floorplan place cts route final: %: upp_shard-% upp_top-%
@@ -171,10 +208,10 @@ upp_shard-picture:
 	klayout -zz -r tools/layout_image.py -rd design=build/upp_shard/$(PICTURE_STAGE).def \
 	  -rd lefs="$(PICTURE_LEFS)" -rd routed=$(ROUTED) -rd out=build/upp_shard/$(PICTURE_STAGE).png
 
-# The top's sign-off layout (the variant eco_vt) for runs/, with its bump pins.
+# The top's sign-off layout (the variant eco_swap) for runs/, with its bump pins.
 .PHONY: upp_top-picture
 upp_top-picture:
-	DEF_DB=$(top_eco_vt_results)/6_final.odb DEF_FILE=build/upp_top/eco.def $(OPENROAD) tools/write_def.tcl
+	DEF_DB=$(top_eco_swap_results)/6_final.odb DEF_FILE=build/upp_top/eco.def $(OPENROAD) tools/write_def.tcl
 	klayout -zz -r tools/layout_image.py -rd design=build/upp_top/eco.def \
 	  -rd lefs="$(PICTURE_LEFS) $(SHARD_ABSTRACT)/upp_shard.lef views/pvt_sensor.lef" -rd routed=1 -rd grid=1 \
 	  -rd out=build/upp_top/eco.png
@@ -223,7 +260,7 @@ signoff-early: upp_shard-place upp_top-synth
 .PHONY: signoff
 signoff:
 	$(MAKE) ABSTRACT_SOURCE=6_final upp_shard-final upp_shard-abstract upp_shard-eco upp_shard-abstract-eco \
-	  upp_shard-abstract-signoff upp_top-final upp_top-eco upp_top-eco-vt check-floorplan
+	  upp_shard-abstract-signoff upp_top-final upp_top-eco upp_top-eco-vt upp_top-eco-swap check-floorplan
 	status=0; \
 	signoff run signoff/upp_shard.toml || status=1; \
 	signoff run signoff/upp_top.toml || status=1; \

@@ -24,6 +24,8 @@ STAGES = {
     "abstract_signoff": {"generate_abstract"},
     "eco": {"route", "final"},
     "eco_vt": {"route", "final"},
+    "eco_swap": {"route", "final"},
+    "eco_rewire": {"route", "final"},
 }
 UNREAD = {"NUM_CORES"}
 
