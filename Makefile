@@ -142,7 +142,8 @@ upp_top-eco-swap: upp_top-eco-misses
 	  flow/upp_top/eco_swap.tcl flow/upp_top/eco_lists.tcl $(ECO_MISSES)
 
 # The port nets with slow edges routed again on M7 and M6 (flow/upp_top/eco_rewire.tcl), a variant of
-# its own after eco_swap. Not part of make signoff: its router did not converge (top_r10_swap).
+# its own after eco_swap, with every signal wire routed again. Not part of make signoff and not run in
+# this form: its one run, which kept the other wires, did not converge (runs/top_r10_swap.rst).
 top_eco_rewire_results = build/upp_top/orfs/results/asap7/upp_top/eco_rewire
 upp_top-eco-rewire: upp_top-eco-swap
 	ECO_MISSES="$(ECO_MISSES)" $(STAGE) upp_top eco_rewire eco_swap $(top_eco_rewire_results)/6_final.gds \
@@ -254,6 +255,11 @@ signoff-early: upp_shard-place upp_top-synth
 	signoff run signoff/upp_shard.toml --early $(call results,upp_shard)/3_place.odb
 	signoff run signoff/upp_top.toml --early $(call results,upp_top)/1_2_yosys.v
 
+# The scan shift simulation of both levels' sign-off netlists, on the chains that the flow stitched.
+SCAN_FINAL = SCAN_SIM=build/scan_sim_final SCAN_SHARD_DB=$(eco_results)/6_final.odb \
+  SCAN_TOP_DB=$(top_eco_swap_results)/6_final.odb SCAN_SHARD_CHAINS=$(call results,upp_shard)/scan_chains.txt \
+  SCAN_TOP_CHAINS=$(call results,upp_top)/scan_chains.txt SCAN_SHARD_STAGE= SCAN_TOP_STAGE=
+
 # Both levels to GDS, the top on the routed shard's views, then the sign-off and the own checks. Each
 # level's sign-off layout is its ECO (make upp_shard-eco and upp_top-eco); the shard's ECO views time
 # the top at sign-off, and its GDS is in the top's. -D layout=base judges a level's own layout.
@@ -264,7 +270,8 @@ signoff:
 	status=0; \
 	signoff run signoff/upp_shard.toml || status=1; \
 	signoff run signoff/upp_top.toml || status=1; \
-	$(MAKE) -k own-checks own-checks-fails scan-sim-shard scan-sim-top scan-sim-fails || status=1; \
+	$(MAKE) -k own-checks own-checks-fails scan-sim-shard scan-sim-fails || status=1; \
+	$(MAKE) scan-sim-top $(SCAN_FINAL) || status=1; \
 	exit $$status
 
 # the landing test

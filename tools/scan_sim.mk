@@ -4,6 +4,9 @@ SCAN_SHARD_DB ?= $(call results,upp_shard)/3_place.odb
 SCAN_TOP_DB ?= $(call results,upp_top)/3_place.odb
 SCAN_SHARD_STAGE ?= upp_shard-place
 SCAN_TOP_STAGE ?= upp_top-place
+# the chains as the flow stitched them; an ECO's database keeps its level's chains
+SCAN_SHARD_CHAINS ?= $(dir $(SCAN_SHARD_DB))scan_chains.txt
+SCAN_TOP_CHAINS ?= $(dir $(SCAN_TOP_DB))scan_chains.txt
 
 # Icarus runs the kit's cell models as they are. Verilator, given the same models, returned about half
 # the shifted bits wrong.
@@ -33,14 +36,14 @@ scan_run = iverilog -g2012 -o $(SCAN_SIM)/$(4).vvp -s $(1) $(2) > $(SCAN_SIM)/$(
 scan-sim-shard: $(SCAN_SHARD_STAGE) $(SCAN_SIM)/cells.v
 	$(call scan_netlist,upp_shard,$(SCAN_SHARD_DB))
 	$(call scan_run,shard_scan_tb,$(SCAN_SIM)/upp_shard.v $(SCAN_SHARD_FILES),\
-	  $$(tools/scan_sim/plusargs.sh $(dir $(SCAN_SHARD_DB))scan_chains.txt $(SCAN_SIM)/upp_shard.v),shard)
+	  $$(tools/scan_sim/plusargs.sh $(SCAN_SHARD_CHAINS) $(SCAN_SIM)/upp_shard.v),shard)
 
 scan-sim-top: $(SCAN_SHARD_STAGE) $(SCAN_TOP_STAGE) $(SCAN_SIM)/cells.v
 	$(call scan_netlist,upp_shard,$(SCAN_SHARD_DB))
 	$(call scan_netlist,upp_top,$(SCAN_TOP_DB))
 	$(call scan_run,top_scan_tb,$(SCAN_SIM)/upp_shard.v $(SCAN_SIM)/upp_top.v $(SCAN_TOP_FILES),\
-	  $$(tools/scan_sim/plusargs.sh $(dir $(SCAN_SHARD_DB))scan_chains.txt $(SCAN_SIM)/upp_shard.v \
-	  $(dir $(SCAN_TOP_DB))scan_chains.txt $(SCAN_SIM)/upp_top.v),top)
+	  $$(tools/scan_sim/plusargs.sh $(SCAN_SHARD_CHAINS) $(SCAN_SIM)/upp_shard.v \
+	  $(SCAN_TOP_CHAINS) $(SCAN_SIM)/upp_top.v),top)
 
 # The shard with one link cut must fail on compared bits, in exactly one chain.
 scan-sim-fails: $(SCAN_SHARD_STAGE) $(SCAN_SIM)/cells.v
@@ -48,7 +51,7 @@ scan-sim-fails: $(SCAN_SHARD_STAGE) $(SCAN_SIM)/cells.v
 	sed -f tests/cases/scan_broken_link.sed $(SCAN_SIM)/upp_shard.v > $(SCAN_SIM)/upp_shard_broken.v
 	if cmp -s $(SCAN_SIM)/upp_shard.v $(SCAN_SIM)/upp_shard_broken.v; then echo "no link was cut"; exit 1; fi
 	if $(call scan_run,shard_scan_tb,$(SCAN_SIM)/upp_shard_broken.v $(SCAN_SHARD_FILES),\
-	  $$(tools/scan_sim/plusargs.sh $(dir $(SCAN_SHARD_DB))scan_chains.txt $(SCAN_SIM)/upp_shard.v),broken); then \
+	  $$(tools/scan_sim/plusargs.sh $(SCAN_SHARD_CHAINS) $(SCAN_SIM)/upp_shard.v),broken); then \
 	  echo "the scan simulation passed a cut chain"; exit 1; fi
 	grep -q '^SCAN FAIL: 1 of 2 chains' $(SCAN_SIM)/broken.log
 	echo "the scan simulation refused the cut chain"

@@ -1,6 +1,9 @@
 # Port nets with slow edges routed again (variant eco_rewire, from the sign-off layout eco_swap). Not
-# part of make signoff: its one run (top_r10_swap's record) was stopped after the router's second
-# pass began with 914 violations.
+# part of make signoff, and not run in this form. Its one run (runs/top_r10_swap.rst), which kept
+# every other wire, left 914 violations after the router's first pass (42 min on 14 threads), 902 of
+# them M1 and M2 spacing, as the ECO routes top_r07_eco and top_r08_eco did before they stopped on
+# DRT-1231; it was stopped in the second pass. So, as in eco_route.tcl, every signal wire is now
+# routed again, the other nets from their stored guides (about 3 h on 14 threads in top_r09_eco).
 #
 # In top_r09_eco, 17 pins were over the 320 ps slew limit at SS, each on a port net of about 145 um
 # from a north-edge pin down to the spine, or of 134 um from a west-edge pin into it. The global route
@@ -8,7 +11,7 @@
 # extracted) where the same run on M7 (12.5 ohm/um) stays under 290 ps. Each two-pin port net over
 # ECO_SLEW_PS at SS (tools/eco_misses.tcl) loses its wire and its guides and gets new guides: its long
 # run on the top vertical or horizontal layer (M7, M6), the short run on the other, and the via
-# stacks at its pins. The detailed router then routes them; it keeps every other wire.
+# stacks at its pins.
 source $::env(SCRIPTS_DIR)/load.tcl
 source flow/upp_top/eco_lists.tcl
 file mkdir $::env(RESULTS_DIR)
@@ -129,6 +132,15 @@ utl::info FLW 928 "$rewired nets rewired on M6 and M7"
 
 # The fillers come out for the router, as in the flow's own route and the ECO's, and go back after it.
 remove_fillers
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr destroyed
+}
+utl::info FLW 876 "$destroyed signal wires removed"
 detailed_route -output_drc $::env(REPORTS_DIR)/10_eco_rewire_drc.rpt -droute_end_iter 64 -verbose 1 \
   -drc_report_iter_step 5
 filler_placement $::env(FILL_CELLS)
