@@ -475,8 +475,10 @@ drivers unannotated and 2,063 partly annotated in the flat session; which
 drivers these are was not listed. On top_r09_eco's ECO layout the wire from
 the last repeater to ``u_shard7/lkp_data[62]`` took 102.8 ps (35.9 fF, 5.5
 kOhm in seven segments, 312.6 ps edge at the pin) in the sign-off run, and the
-path read +46.8 ps flat against -17.2 ps at sign-off. The top's last ECO
-(``make upp_top-eco-vt``) therefore takes the paths into the shards from both.
+path read +46.8 ps flat against -17.2 ps at sign-off. The top's threshold
+swaps (``make upp_top-eco-vt``) therefore take the paths into the shards from
+both, and its last swaps (``make upp_top-eco-swap``) take their lists from the
+top alone on these views.
 
 Model checking
 --------------

@@ -50,6 +50,7 @@ top_r07_eco              detailed route                                         
 top_r08_eco              detailed route                                         924 (l)
 top_r09_eco              detailed route                                         0
 top_r09_eco              sign-off (m)   -1.7       -1.7     +1.3                0 (o)                 36,775
+top_r10_swap             sign-off (p)   0.0        0        +1.3                0                     36,775
 ======================== ============== ========== ======== ========= ========= ========== ========== ======
 
 (a) before hold repair, which follows the clock tree. (b) the global placer's weighted routing
@@ -64,7 +65,10 @@ parasitics, after the edits; the edits were chosen from sign-off-style sessions 
 layout. (l) after the router's second pass; it stopped in its third on the same pin as top_r07_eco,
 and an in-session retry stopped again (runs/top_r08_eco.rst). (m) the sign-off run of top_r09_eco
 without its DRC group, on the partition's views with the derates (build/so_top_r09v2). (o) the
-DRC group alone on the ECO layout before the threshold swaps (build/so_top_drc_eco). (e) global routing with 50 extra
+DRC group alone on the ECO layout before the threshold swaps (build/so_top_drc_eco). (p) the first
+complete sign-off run of the top (build/so_top_r10_swap): SIGNOFF OPEN, 28 groups pass, electrical
+open on 15 pins over the slew limit at SS; func setup WNS 0.0 ps is a latch, the worst register
++0.7 ps. (e) global routing with 50 extra
 iterations, after which the incremental route of the repair stopped on congestion (GRT-0232).
 shard_r07_grid measured static drop rather than timing: 2.73% with M5 straps every 5.4 um, 0.55%
 with straps every 1.35 um, against the shard's 0.5%, all estimates at 0.2 activity; sign-off's
