@@ -39,9 +39,9 @@ IR (VDD 0.74%, VSS 1.23%, VDD_SNS 0.76% against 1.5%), clocks (clock-pin
 slew 41.6 ps at TT, port skew 46.7 ps), power (556.2 mW), equivalence,
 gate-level simulation, bench, coverage and mutants pass. The one open group
 is electrical: 15 pins over the 320 ps slew limit at SS, each the first cell
-of a port net whose 145 um run the router put on M3 or M5; they need a new
-route, which has not converged in this session (open items below). The top
-is therefore not signed off.
+of a port net whose 134 to 146 um run the router put on M2, M3 or M5; they
+need a new route, whose one run in this session did not converge (open
+items below). The top is therefore not signed off.
 
 ## Targets and measured results
 
