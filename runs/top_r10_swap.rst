@@ -83,7 +83,23 @@ DRT-1231; the nets behind them were not listed, since the router writes its repo
 fifth pass. The run was stopped in its second pass: at that rate it would have needed more than the
 session's time before a sign-off run. An earlier start of the same stage with 7 threads and the
 fillers in place gave the same counts at 10% and 20% of its first pass (319, 432) and was stopped
-to run on 14 threads. ``eco_rewire.tcl`` now routes every signal wire again, the other nets from
+to run on 14 threads.
+
+A probe then ran the same router on the sign-off layout with no edit at all (``tools/drt_eco_probe.tcl``
+on eco_swap's 6_1_fill.odb, fillers removed, 14 threads; build/drt_probe)::
+
+    [INFO DRT-0199]   Number of violations = 905.
+    Viol/Layer          M1     M2     M3
+    Metal Spacing      299    603      3
+    [INFO DRT-0267] cpu time = 09:17:11, elapsed time = 00:44:49, memory = 19995.13 (MB), peak = 23783.71 (MB)
+    Total wire length = 877548 um.
+
+So the 902 M1 and M2 spacing markers are the router's own reading of wires that its earlier session
+finished with 0 violations and that the sign-off's DRC and routing groups pass; the rewiring added
+only the nine shorts. Which nets carry them was not listed: the router writes its report only when
+it ends, and the probe was stopped in its second pass for lack of time. The sign-off's routing
+group notes that nets with a non-default rule were held to the LEF's spacing, not to that rule's;
+whether the markers lie on such nets is not known. ``eco_rewire.tcl`` now routes every signal wire again, the other nets from
 their stored guides, as ``eco_route.tcl`` did for top_r09_eco (0 violations in 2 h 51 min); that
 form has not run.
 
@@ -186,4 +202,5 @@ Not run
 -------
 
 ``eco_rewire.tcl`` in its present form (every signal wire routed again, about 3 h before its
-report and GDS); a sign-off run of DRC on windows other than the drawn 673.
+report and GDS); a sign-off run of DRC on windows other than the drawn 673; the probe's second
+pass and its marker report.

@@ -194,7 +194,10 @@ The rows of `signoff/pending` and these:
   wire and routes the top again from the global route's guides (2 h 51 min
   on 14 threads, 0 violations, top_r09_eco). A rewiring of 41 port nets
   that kept the other wires left 914 violations after its first pass, 902
-  of them M1 and M2 spacing, as those routes had (top_r10_swap).
+  of them M1 and M2 spacing; the same router on the sign-off layout with
+  no edit finds the same 902 (and 3 on M3) in its first pass
+  (`tools/drt_eco_probe.tcl`, top_r10_swap), in wires that its own earlier
+  session finished clean. Which nets carry them was not listed.
 - The ECO's legalisation (`legalize_new`, shared with the partition's ECO)
   leaves every cell that was LOCKED before it PLACED; the top's last ECO
   locks the macros and tap cells again. The partition's ECO was not
