@@ -28,8 +28,9 @@ pin at SS (the sign-off's SPEF and libraries) gave, for the nets over 130 um::
     M7                        78   28 to 290 ps
 
 The six worst nets (``evt_data[123]``, ``[119]``, ``[116]``, ``[11]``, ``[95]``, ``[106]``, 378 to
-414 ps) run 145 um on M3 down the channel between shards 0 and 2 after an M4 jog along the top edge,
-about 3 kohm extracted; ``evt_data[123]``'s pin is on M7 over shard 2, whose M7 column is free
+414 ps) run 145 um on M3 down the channel between shards 0 and 2, most after an M4 jog of up to
+12 um along the top edge; six M5 nets of the list summed 2.9 to 3.2 kohm in the sign-off's SPEF (the
+M3 nets were not summed). ``evt_data[123]``'s pin is on M7 over shard 2, whose M7 column is free
 between the top's straps. The kit's layer table gives M3 36.3, M5 19.3 and M7 12.5 ohm/um. The
 global route chose these layers; nothing in the flow asks for the upper layers on long port nets.
 The two output nets (``reg_rdata[29]``, ``[31]``, 320.6 and 325.6 ps) are driven by BUFx2 output
@@ -54,7 +55,7 @@ and pins)::
     [INFO FLW-0931] output404: BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_SL (drives reg_rdata[29], 320.6 ps)
     [INFO FLW-0932] 6 cells swapped to SLVT
 
-and warned for the 22 port-driven nets over 315 ps. A probe before the run (the sign-off's SPEF and
+and warned for the 18 port-driven nets over 315 ps. A probe before the run (the sign-off's SPEF and
 its written-out SDC, in a session that did not reproduce the sign-off's absolute slacks; the flop
 swapped with ``replace_cell``) moved the register's setup slack by +3.9 ps and its hold slack at D
 by -21.9 ps. The register ports' output hold margins at FF were 173 ps and more before the swap. The stage took 20 min 32 s with the final report and GDS (``upp_top eco_swap:

@@ -7,8 +7,9 @@
 #
 # In top_r09_eco, 17 pins were over the 320 ps slew limit at SS, each on a port net of about 145 um
 # from a north-edge pin down to the spine, or of 134 um from a west-edge pin into it. The global route
-# had put their long runs on M3 or M5 (up to 36 ohm/um in the kit's layer table, 2.9 to 3.2 kohm
-# extracted) where the same run on M7 (12.5 ohm/um) stays under 290 ps. Each two-pin port net over
+# had put their long runs on M3 or M5 (36.3 and 19.3 ohm/um in the kit's layer table; six M5 nets
+# summed 2.9 to 3.2 kohm extracted), where port nets of that length on M7 (12.5 ohm/um) stay under
+# 290 ps. Each two-pin port net over
 # ECO_SLEW_PS at SS (tools/eco_misses.tcl) loses its wire and its guides and gets new guides: its long
 # run on the top vertical or horizontal layer (M7, M6), the short run on the other, and the via
 # stacks at its pins.
