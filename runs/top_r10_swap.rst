@@ -65,8 +65,8 @@ which is not the sign-off's (below).
 Rewiring the port nets (stopped)
 --------------------------------
 
-``eco_rewire.tcl``, in its first form (the router kept every other wire), removed the wires and
-guides of the 41 two-pin port nets over 280 ps and gave each new guides: the long run on M7 in its
+``eco_rewire.tcl``, in its first form (then one script with the register swap, run on eco_vt's
+database; the router kept every other wire), removed the wires and guides of the 41 two-pin port nets over 280 ps and gave each new guides: the long run on M7 in its
 port's column, three gcells wide, an M6 run along the far pin's row, and via stacks at both pins
 (``[INFO FLW-0928] 41 nets rewired on M6 and M7``; 11 listed nets that are not two-pin port nets
 were left). The detailed router, 14 threads, fillers removed::
@@ -96,7 +96,8 @@ on eco_swap's 6_1_fill.odb, fillers removed, 14 threads; build/drt_probe)::
     Total wire length = 877548 um.
 
 So the 902 M1 and M2 spacing markers are the router's own reading of wires that its earlier session
-finished with 0 violations and that the sign-off's DRC and routing groups pass; the rewiring added
+finished with 0 violations and that the sign-off's routing group, and its DRC on the 673 windows
+drawn, pass; the rewiring added
 only the nine shorts. Which nets carry them was not listed: the router writes its report only when
 it ends, and the probe was stopped in its second pass for lack of time. The sign-off's routing
 group notes that nets with a non-default rule were held to the LEF's spacing, not to that rule's;
