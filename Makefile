@@ -142,8 +142,10 @@ upp_top-eco-swap: upp_top-eco-misses
 	  flow/upp_top/eco_swap.tcl flow/upp_top/eco_lists.tcl $(ECO_MISSES)
 
 # The port nets with slow edges routed again on M7 and M6 (flow/upp_top/eco_rewire.tcl), a variant of
-# its own after eco_swap, with every signal wire routed again. Not part of make signoff and not run in
-# this form: its one run, which kept the other wires, did not converge (runs/top_r10_swap.rst).
+# its own after eco_swap, with every signal wire routed again. Not part of make signoff: it routed
+# clean, but three of the rewired inputs then miss hold at FF, one register misses setup at SS and
+# four other port nets are over the slew limit (runs/top_r11_rewire.rst). A first form, which kept
+# the other wires, did not converge (runs/top_r10_swap.rst).
 top_eco_rewire_results = build/upp_top/orfs/results/asap7/upp_top/eco_rewire
 upp_top-eco-rewire: upp_top-eco-swap
 	ECO_MISSES="$(ECO_MISSES)" $(STAGE) upp_top eco_rewire eco_swap $(top_eco_rewire_results)/6_final.gds \

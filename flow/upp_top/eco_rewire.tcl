@@ -1,9 +1,11 @@
 # Port nets with slow edges routed again (variant eco_rewire, from the sign-off layout eco_swap). Not
-# part of make signoff, and not run in this form. Its one run (runs/top_r10_swap.rst), which kept
-# every other wire, left 914 violations after the router's first pass (42 min on 14 threads), 902 of
-# them M1 and M2 spacing, as the ECO routes top_r07_eco and top_r08_eco did before they stopped on
-# DRT-1231; it was stopped in the second pass. So, as in eco_route.tcl, every signal wire is now
-# routed again, the other nets from their stored guides (about 3 h on 14 threads in top_r09_eco).
+# part of make signoff: its run (runs/top_r11_rewire.rst) routed clean and mended the listed nets,
+# but three of them then miss hold at FF, and the new route of the other nets put four port nets
+# over the slew limit and one register 2.8 ps short of setup at SS. Its first form kept every other
+# wire and left 914 violations after the router's first pass (42 min on 14 threads), 902 of them M1
+# and M2 spacing, as the ECO routes top_r07_eco and top_r08_eco did before they stopped on DRT-1231;
+# it was stopped in the second pass (runs/top_r10_swap.rst). So, as in eco_route.tcl, every signal
+# wire is routed again, the other nets from their stored guides.
 #
 # In top_r09_eco, 17 pins were over the 320 ps slew limit at SS, each on a port net of about 145 um
 # from a north-edge pin down to the spine, or of 134 um from a west-edge pin into it. The global route

@@ -39,9 +39,13 @@ IR (VDD 0.74%, VSS 1.23%, VDD_SNS 0.76% against 1.5%), clocks (clock-pin
 slew 41.6 ps at TT, port skew 46.7 ps), power (556.2 mW), equivalence,
 gate-level simulation, bench, coverage and mutants pass. The one open group
 is electrical: 15 pins over the 320 ps slew limit at SS, each the first cell
-of a port net whose 134 to 146 um run the router put on M2, M3 or M5; they
-need a new route, whose one run in this session did not converge (open
-items below). The top is therefore not signed off.
+of a port net whose 134 to 146 um run the router put on M2, M3 or M5. A new
+route of those nets on M7 and M6 with every other wire routed again
+(top_r11_rewire, `runs/top_r11_rewire.rst`) routed clean and mended them,
+but the rewired inputs then miss hold at FF (-9.8 ps), one event input
+misses setup at SS (-2.8 ps) and four other port nets came out over the
+slew limit; it is not used (open items below). The top is therefore not
+signed off.
 
 ## Targets and measured results
 
@@ -119,7 +123,7 @@ partition's chains.
 | `make upp_shard-abstract-signoff` | the partition's views for the top's sign-off: the ECO's views with each input's setup and hold constraints raised by what the on-chip derates cost it inside the partition (`tools/view_margins.tcl`; `write_timing_model` leaves the derates out) |
 | `make ABSTRACT_SOURCE=6_final upp_top-eco-vt` | the top's threshold swaps, on the ECO's routed layout, with no new wiring (`flow/upp_top/eco_vt.tcl`): top cells on setup paths into the shards that flat timing of both levels or the top alone on the sign-off views finds near a miss take their SLVT twins; final report and GDS as the variant `eco_vt`, on which `upp_top-eco-swap` builds |
 | `make ABSTRACT_SOURCE=6_final upp_top-eco-swap` | the top's last swaps, with no new wiring (`flow/upp_top/eco_swap.tcl`): from the top alone on the sign-off views at SS (`tools/eco_misses.tcl`, `upp_top-eco-misses`), each register under 3 ps of setup slack and the driver of each cell-driven net slower than 315 ps take their SLVT twins; final report and GDS as the variant `eco_swap`, the top's sign-off layout |
-| `make ABSTRACT_SOURCE=6_final upp_top-eco-rewire` | port nets slower than 280 ps at SS routed again with their long runs on M7 or M6 (`flow/upp_top/eco_rewire.tcl`, hand-made guides), every other signal wire routed again from its stored guides; not part of `make signoff` and not run in this form (its one run, which kept the other wires, did not converge; runs/top_r10_swap.rst) |
+| `make ABSTRACT_SOURCE=6_final upp_top-eco-rewire` | port nets slower than 280 ps at SS routed again with their long runs on M7 or M6 (`flow/upp_top/eco_rewire.tcl`, hand-made guides), every other signal wire routed again from its stored guides (3 h 06 min on 14 threads, 0 router violations, top_r11_rewire); not part of `make signoff`, since that layout misses hold, setup and slew elsewhere (runs/top_r11_rewire.rst) |
 | `make upp_top-picture` | a picture of the top's sign-off layout with its bump pins |
 | `make own-checks`, `make own-checks-fails` | the project's own checks beside the sign-off command (SLVT share, utilization, channels, pin edges, sensor keep-out, clock skew and insertion, the partition's budgets at each of its eight places, four-state simulation, flat timing), and each on a planted fault |
 | `make scan-sim-shard`, `make scan-sim-top`, `make scan-sim-fails` | shift simulation through every scan chain in Icarus (the placed netlists by default; `make signoff` gives the sign-off netlists and the flow's chain lists, `SCAN_FINAL` in the Makefile), and a cut link that it must refuse |
@@ -176,9 +180,18 @@ The rows of `signoff/pending` and these:
   global route put on M3, M5 or M2; the constraints' driving cell (BUFx4)
   sets the rest. The same runs on M7 stay under 290 ps. The rewiring
   (`make upp_top-eco-rewire`) left 914 router violations after its first
-  pass when it kept the other wires, and was stopped; in its present form it
-  routes every wire again (about 3 h) and has not run. The output nets of
-  the same kind (`reg_rdata[29]`, `[31]`) pass with SLVT buffers.
+  pass when it kept the other wires, and was stopped. Routing every wire
+  again (top_r11_rewire) put the 41 listed nets at 86 to 260 ps, but on
+  that layout (the top alone on the sign-off views, not a sign-off run)
+  three rewired inputs miss hold at FF by up to 9.8 ps (11.6 ps in shift
+  mode), since their slow edges had been part of their delay;
+  `evt_data[107]` misses setup at SS by 2.8 ps; and the new global-route
+  layers of other nets put `scan_in[3]`, `[10]`, `[15]` (M5, 322 to 324 ps)
+  and `evt_data[109]` (M3, 386 ps) over the limit. A next round needs
+  guides on M7 or M6 for every long port net, delay buffers on the inputs
+  that this speeds past their hold margin, and a wider window for the event
+  inputs between setup at SS and hold at FF. The output nets of the same
+  kind (`reg_rdata[29]`, `[31]`) pass with SLVT buffers.
 - The top's trunk balances its delay chains against the top's registers,
   not its west branch against its east one: the west shards' registers
   stand 62.0 to 68.0 ps after the top's mean at SS, the east ones' 20.6 to
