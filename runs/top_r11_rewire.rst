@@ -111,6 +111,31 @@ What the next round needs, from these figures:
 Each round of this kind costs a full route (about 3 h on 14 threads) and a sign-off run (about
 1 h 35 min on 12 cores).
 
+Router probe without the clock tree's rule
+------------------------------------------
+
+The ECO routes that kept the finished wires (top_r07_eco, top_r08_eco, the first form of the
+rewiring) and the probe on the sign-off layout with no edit all met about 900 M1 and M2 spacing
+markers in their first pass, 882 of them on clock nets in top_r08_eco's count. The clock tree's
+nets carry the tree builder's non-default rules (329 nets, CTS_NDR_*, M2 width 18 nm and spacing
+36 nm, twice the LEF's). ``tools/drt_eco_probe.tcl`` now takes those rules off every net when
+PROBE_CLEAR_NDR=1, and ran so on the same database as before (eco_swap's 6_1_fill.odb, fillers
+removed, every wire kept, 14 threads; build/drt_probe_ndr)::
+
+    probe: non-default rule taken off 329 nets
+        Completing 10% with 0 violations.          (with the rule: 279)
+        Completing 50% with 0 violations.          (with the rule: 571)
+    [INFO DRT-0199]   Number of violations = 0.    (with the rule: 905)
+    [INFO DRT-0267] cpu time = 04:40:37, elapsed time = 00:26:34, memory = 17551.28 (MB), peak = 21277.17 (MB)
+    Total wire length = 877548 um.
+
+Its marker report is empty. So the markers of every ECO route so far came from the router holding
+the finished clock wires and their neighbours to the rule's double spacing, which the wires as
+routed do not keep everywhere, as a router in a fresh session reads them; they keep the LEF's
+spacing, which sign-off's routing and DRC groups judge. Why the first session's own route left them
+so was not found. A session that takes the rule off can route an ECO and keep every other wire, at
+the cost of the rule's spacing around the new wires only (eco_port.tcl, top_r12_port).
+
 Not run
 -------
 
