@@ -152,6 +152,33 @@ upp_top-eco-rewire: upp_top-eco-swap
 	  "run RUN_SCRIPT=flow/upp_top/eco_rewire.tcl RUN_LOG_NAME_STEM=10_eco_rewire ECO_SOURCE_DIR=$(top_eco_swap_results) ECO_SLEW_PS=$(ECO_SLEW_PS) FLOW_VARIANT=eco_rewire,do-6_report FLOW_VARIANT=eco_rewire,do-gds FLOW_VARIANT=eco_rewire" \
 	  flow/upp_top/eco_rewire.tcl flow/upp_top/eco_lists.tcl $(ECO_MISSES)
 
+# The same nets routed again on M7 and M6 with every other wire kept, and delay buffers in front of
+# the pins that the rewired inputs reach, from their slack on eco_rewire's layout
+# (flow/upp_top/eco_port.tcl): the variant eco_port (runs/top_r12_port.rst). Not part of make signoff.
+top_eco_port_results = build/upp_top/orfs/results/asap7/upp_top/eco_port
+ECO_PORT_ENDPOINT_DIR := build/upp_top/eco_port_endpoints
+ECO_PORT_ENDPOINT_FILES := $(foreach mode,func shift,$(foreach corner,slow fast,$(ECO_PORT_ENDPOINT_DIR)/$(mode)_$(corner).tsv))
+# hold slack (ps) at FF that a rewired input's pin is given: the eco_rewire layout's figures, with the
+# clock wires routed again there and kept here
+ECO_HOLD_TARGET_PS := 12
+kit_corner_slow := SS
+kit_corner_fast := FF
+.PHONY: upp_top-eco-port upp_top-eco-port-endpoints
+upp_top-eco-port-endpoints: upp_top-eco-rewire upp_shard-abstract-signoff
+	mkdir -p $(ECO_PORT_ENDPOINT_DIR)
+	$(foreach mode,func shift,$(foreach corner,slow fast,$(call top_timing,$(corner),$(mode)) \
+	  CHECK_LIBERTY="$(call kit_cells,$(kit_corner_$(corner))) $(sensor_lib_$(corner)) $(SHARD_ABSTRACT_SIGNOFF)/upp_shard_$(corner).lib" \
+	  CHECK_DB=$(top_eco_rewire_results)/6_final.odb CHECK_PARASITICS=$(top_eco_rewire_results)/6_final.spef \
+	  ECO_ENDPOINTS_OUT=$(ECO_PORT_ENDPOINT_DIR)/$(mode)_$(corner).tsv $(CHECK_OPENROAD) tools/eco_endpoints.tcl \
+	  > $(ECO_PORT_ENDPOINT_DIR)/$(mode)_$(corner).log 2>&1 &)) \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status
+
+upp_top-eco-port: upp_top-eco-port-endpoints upp_top-eco-misses
+	ECO_MISSES="$(ECO_MISSES)" ECO_PORT_ENDPOINTS="$(ECO_PORT_ENDPOINT_FILES)" $(STAGE) upp_top eco_port eco_swap $(top_eco_port_results)/6_final.gds \
+	  "run RUN_SCRIPT=flow/upp_top/eco_port.tcl RUN_LOG_NAME_STEM=11_eco_port ECO_SOURCE_DIR=$(top_eco_swap_results) ECO_SLEW_PS=$(ECO_SLEW_PS) ECO_HOLD_TARGET_PS=$(ECO_HOLD_TARGET_PS) FLOW_VARIANT=eco_port,do-6_report FLOW_VARIANT=eco_port,do-gds FLOW_VARIANT=eco_port" \
+	  flow/upp_top/eco_port.tcl flow/upp_top/eco_guides.tcl flow/upp_top/eco_lists.tcl flow/upp_shard/eco_common.tcl \
+	  flow/common/clock_layers.tcl $(ECO_MISSES) $(ECO_PORT_ENDPOINT_FILES)
+
 .PHONY: synth floorplan place cts route final
 synth floorplan place cts route final: %: upp_shard-% upp_top-%
 

@@ -26,6 +26,7 @@ STAGES = {
     "eco_vt": {"route", "final"},
     "eco_swap": {"route", "final"},
     "eco_rewire": {"route", "final"},
+    "eco_port": {"route", "final"},
 }
 UNREAD = {"NUM_CORES"}
 
