@@ -76,8 +76,10 @@ not rewired; its wire is on M7). The path is the input delay of 550 ps, 91.2 ps 
 BUFx2 hold buffers (187 ps); the register's clock arrives 63.6 ps before the input delay's
 reference at SS, while at FF ``u_event.arrival_data[80]``'s clock arrives 74.8 ps after it (its hold
 path above). The event inputs
-have a window of a few ps between setup at SS and hold at FF, and the new route of the clock nets
-moved it. Shift mode has no register under 3 ps.
+have a window of a few ps between setup at SS and hold at FF. Its net reads 40.6 fF here; in
+top_r12_port, where its wire is unchanged from eco_swap's, the same net reads 40.0 fF against
+17.8 fF on eco_swap, of which 34.4 fF is coupling to two rewired neighbours (runs/top_r12_port.rst).
+The same cause is likely here; its coupling on this layout was not read. Shift mode has no register under 3 ps.
 
 Worst slacks and their totals, one session a mode and corner (SS as sign-off's slow corner, FF
 as its fast)::

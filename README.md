@@ -44,8 +44,12 @@ route of those nets on M7 and M6 with every other wire routed again
 (top_r11_rewire, `runs/top_r11_rewire.rst`) routed clean and mended them,
 but the rewired inputs then miss hold at FF (-9.8 ps), one event input
 misses setup at SS (-2.8 ps) and four other port nets came out over the
-slew limit; it is not used (open items below). The top is therefore not
-signed off.
+slew limit; it is not used. The same nets rewired with every other wire
+kept (top_r12_port, `runs/top_r12_port.rst`, `make upp_top-eco-port`)
+mend every slow edge (no port net over 300 ps at SS), but three event
+inputs whose neighbours changed miss by a few ps (setup -5.3 ps at SS,
+hold -5.6 ps at FF in func, -7.7 ps in shift); no sign-off run was made on
+it (open items below). The top is therefore not signed off.
 
 ## Targets and measured results
 
@@ -123,6 +127,7 @@ partition's chains.
 | `make upp_shard-abstract-signoff` | the partition's views for the top's sign-off: the ECO's views with each input's setup and hold constraints raised by what the on-chip derates cost it inside the partition (`tools/view_margins.tcl`; `write_timing_model` leaves the derates out) |
 | `make ABSTRACT_SOURCE=6_final upp_top-eco-vt` | the top's threshold swaps, on the ECO's routed layout, with no new wiring (`flow/upp_top/eco_vt.tcl`): top cells on setup paths into the shards that flat timing of both levels or the top alone on the sign-off views finds near a miss take their SLVT twins; final report and GDS as the variant `eco_vt`, on which `upp_top-eco-swap` builds |
 | `make ABSTRACT_SOURCE=6_final upp_top-eco-swap` | the top's last swaps, with no new wiring (`flow/upp_top/eco_swap.tcl`): from the top alone on the sign-off views at SS (`tools/eco_misses.tcl`, `upp_top-eco-misses`), each register under 3 ps of setup slack and the driver of each cell-driven net slower than 315 ps take their SLVT twins; final report and GDS as the variant `eco_swap`, the top's sign-off layout |
+| `make ABSTRACT_SOURCE=6_final upp_top-eco-port` | the same port nets rewired on M7 or M6 with every other wire kept and the clock tree's non-default rule taken off for the router, and BUFx2 RVT delay buffers in front of the pins that the rewired inputs reach, as many as their hold at FF on eco_rewire's layout asks (`flow/upp_top/eco_port.tcl`, lists from `upp_top-eco-port-endpoints`); variant `eco_port` (top_r12_port); not part of `make signoff` |
 | `make ABSTRACT_SOURCE=6_final upp_top-eco-rewire` | port nets slower than 280 ps at SS routed again with their long runs on M7 or M6 (`flow/upp_top/eco_rewire.tcl`, hand-made guides), every other signal wire routed again from its stored guides (3 h 06 min on 14 threads, 0 router violations, top_r11_rewire); not part of `make signoff`, since that layout misses hold, setup and slew elsewhere (runs/top_r11_rewire.rst) |
 | `make upp_top-picture` | a picture of the top's sign-off layout with its bump pins |
 | `make own-checks`, `make own-checks-fails` | the project's own checks beside the sign-off command (SLVT share, utilization, channels, pin edges, sensor keep-out, clock skew and insertion, the partition's budgets at each of its eight places, four-state simulation, flat timing), and each on a planted fault |
@@ -190,8 +195,16 @@ The rows of `signoff/pending` and these:
   and `evt_data[109]` (M3, 386 ps) over the limit. A next round needs
   guides on M7 or M6 for every long port net, delay buffers on the inputs
   that this speeds past their hold margin, and a wider window for the event
-  inputs between setup at SS and hold at FF. The output nets of the same
-  kind (`reg_rdata[29]`, `[31]`) pass with SLVT buffers.
+  inputs between setup at SS and hold at FF. Rewiring the same nets with
+  every other wire kept and delay buffers on the inputs that lose hold
+  (top_r12_port, a route of 54 min) mends every slow edge, but the rewired
+  M7 runs change their neighbours' coupling: `evt_data[107]` gains 34.4 fF
+  and misses setup at SS by 5.3 ps, `evt_data[97]` loses 16.3 fF and misses
+  hold at FF by 5.6 ps (7.7 ps in shift), and `evt_data[122]` by 2.5 ps
+  (4.6 ps). The next round needs the rewired nets spaced apart, or their
+  neighbours listed, and buffers on those two inputs; then a sign-off run.
+  The output nets of the same kind (`reg_rdata[29]`, `[31]`) pass with SLVT
+  buffers.
 - The top's trunk balances its delay chains against the top's registers,
   not its west branch against its east one: the west shards' registers
   stand 62.0 to 68.0 ps after the top's mean at SS, the east ones' 20.6 to
@@ -203,7 +216,10 @@ The rows of `signoff/pending` and these:
   and 7 use 539.8 and 521.8 ps of their 480 ps at top_r10_swap.
 - The ECO's detailed route with the untouched wires kept stopped three times
   on a pin without an access point (DRT-1231, runs/top_r08_eco.rst); the
-  cause inside the router is not known. The ECO now removes every signal
+  cause inside the router is not known. With the clock tree's non-default
+  rule taken off every net, the router finds none of the about 900 spacing
+  markers that such routes met in the finished wires (0 against 905 on the
+  sign-off layout, runs/top_r11_rewire.rst); eco_port routes that way. The ECO now removes every signal
   wire and routes the top again from the global route's guides (2 h 51 min
   on 14 threads, 0 violations, top_r09_eco). A rewiring of 41 port nets
   that kept the other wires left 914 violations after its first pass, 902
