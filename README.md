@@ -48,8 +48,9 @@ slew limit; it is not used. The same nets rewired with every other wire
 kept (top_r12_port, `runs/top_r12_port.rst`, `make upp_top-eco-port`)
 mend every slow edge (no port net over 300 ps at SS), but three event
 inputs whose neighbours changed miss by a few ps (setup -5.3 ps at SS,
-hold -5.6 ps at FF in func, -7.7 ps in shift); no sign-off run was made on
-it (open items below). The top is therefore not signed off.
+hold -5.6 ps at FF); its sign-off run without the DRC and routing groups
+(build/so_top_r12_port) passes every electrical item and fails slack on
+those two (open items below). The top is therefore not signed off.
 
 ## Targets and measured results
 
