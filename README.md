@@ -201,8 +201,8 @@ The rows of `signoff/pending` and these:
   (top_r12_port, a route of 54 min) mends every slow edge, but the rewired
   M7 runs change their neighbours' coupling: `evt_data[107]` gains 34.4 fF
   and misses setup at SS by 5.3 ps, `evt_data[97]` loses 16.3 fF and misses
-  hold at FF by 5.6 ps (7.7 ps in shift), and `evt_data[122]` by 2.5 ps
-  (4.6 ps). The next round needs the rewired nets spaced apart, or their
+  hold at FF by 5.6 ps, and `evt_data[122]` by 2.5 ps (sign-off figures,
+  build/so_top_r12_port; every electrical item passes there). The next round needs the rewired nets spaced apart, or their
   neighbours listed, and buffers on those two inputs; then a sign-off run.
   The output nets of the same kind (`reg_rdata[29]`, `[31]`) pass with SLVT
   buffers.
