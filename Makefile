@@ -115,7 +115,8 @@ upp_top-eco-vt: upp_top-eco-vt-endpoints
 # The top's last ECO, on the threshold-swap layout, with no new wiring (flow/upp_top/eco_swap.tcl):
 # registers just short of setup and the drivers of nets with slow edges take SLVT twins. The lists
 # come from the top alone on the sign-off views, in each mode at the slow corner
-# (tools/eco_misses.tcl). Its layout, the variant eco_swap, is the top's sign-off layout.
+# (tools/eco_misses.tcl). Its layout, the variant eco_swap, was the top's sign-off layout until
+# eco_close (runs/top_r10_swap.rst).
 top_eco_swap_results = build/upp_top/orfs/results/asap7/upp_top/eco_swap
 ECO_MISSES_DIR := build/upp_top/eco_misses
 ECO_MISSES := $(foreach mode,func shift,$(ECO_MISSES_DIR)/$(mode)_slow.tsv)
@@ -142,10 +143,11 @@ upp_top-eco-swap: upp_top-eco-misses
 	  flow/upp_top/eco_swap.tcl flow/upp_top/eco_lists.tcl $(ECO_MISSES)
 
 # The port nets with slow edges routed again on M7 and M6 (flow/upp_top/eco_rewire.tcl), a variant of
-# its own after eco_swap, with every signal wire routed again. Not part of make signoff: it routed
+# its own after eco_swap, with every signal wire routed again. Its layout is not used: it routed
 # clean, but three of the rewired inputs then miss hold at FF, one register misses setup at SS and
 # four other port nets are over the slew limit (runs/top_r11_rewire.rst). A first form, which kept
-# the other wires, did not converge (runs/top_r10_swap.rst).
+# the other wires, did not converge (runs/top_r10_swap.rst). make signoff builds it for its slack
+# figures, from which eco_port sizes its delay buffers.
 top_eco_rewire_results = build/upp_top/orfs/results/asap7/upp_top/eco_rewire
 upp_top-eco-rewire: upp_top-eco-swap
 	ECO_MISSES="$(ECO_MISSES)" $(STAGE) upp_top eco_rewire eco_swap $(top_eco_rewire_results)/6_final.gds \
@@ -154,7 +156,7 @@ upp_top-eco-rewire: upp_top-eco-swap
 
 # The same nets routed again on M7 and M6 with every other wire kept, and delay buffers in front of
 # the pins that the rewired inputs reach, from their slack on eco_rewire's layout
-# (flow/upp_top/eco_port.tcl): the variant eco_port (runs/top_r12_port.rst). Not part of make signoff.
+# (flow/upp_top/eco_port.tcl): the variant eco_port (runs/top_r12_port.rst), from which eco_close starts.
 top_eco_port_results = build/upp_top/orfs/results/asap7/upp_top/eco_port
 ECO_PORT_ENDPOINT_DIR := build/upp_top/eco_port_endpoints
 ECO_PORT_ENDPOINT_FILES := $(foreach mode,func shift,$(foreach corner,slow fast,$(ECO_PORT_ENDPOINT_DIR)/$(mode)_$(corner).tsv))
@@ -163,21 +165,41 @@ ECO_PORT_ENDPOINT_FILES := $(foreach mode,func shift,$(foreach corner,slow fast,
 ECO_HOLD_TARGET_PS := 12
 kit_corner_slow := SS
 kit_corner_fast := FF
+# eco_endpoint_lists RESULTS FOLDER: tools/eco_endpoints.tcl on a variant's layout, the top alone on
+# the partition's sign-off views, in each mode at SS and FF, one session each, side by side
+eco_endpoint_lists = mkdir -p $(2); \
+  $(foreach mode,func shift,$(foreach corner,slow fast,$(call top_timing,$(corner),$(mode)) \
+  CHECK_LIBERTY="$(call kit_cells,$(kit_corner_$(corner))) $(sensor_lib_$(corner)) $(SHARD_ABSTRACT_SIGNOFF)/upp_shard_$(corner).lib" \
+  CHECK_DB=$(1)/6_final.odb CHECK_PARASITICS=$(1)/6_final.spef \
+  ECO_ENDPOINTS_OUT=$(2)/$(mode)_$(corner).tsv $(CHECK_OPENROAD) tools/eco_endpoints.tcl \
+  > $(2)/$(mode)_$(corner).log 2>&1 &)) \
+  status=0; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status
 .PHONY: upp_top-eco-port upp_top-eco-port-endpoints
 upp_top-eco-port-endpoints: upp_top-eco-rewire upp_shard-abstract-signoff
-	mkdir -p $(ECO_PORT_ENDPOINT_DIR)
-	$(foreach mode,func shift,$(foreach corner,slow fast,$(call top_timing,$(corner),$(mode)) \
-	  CHECK_LIBERTY="$(call kit_cells,$(kit_corner_$(corner))) $(sensor_lib_$(corner)) $(SHARD_ABSTRACT_SIGNOFF)/upp_shard_$(corner).lib" \
-	  CHECK_DB=$(top_eco_rewire_results)/6_final.odb CHECK_PARASITICS=$(top_eco_rewire_results)/6_final.spef \
-	  ECO_ENDPOINTS_OUT=$(ECO_PORT_ENDPOINT_DIR)/$(mode)_$(corner).tsv $(CHECK_OPENROAD) tools/eco_endpoints.tcl \
-	  > $(ECO_PORT_ENDPOINT_DIR)/$(mode)_$(corner).log 2>&1 &)) \
-	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status
+	$(call eco_endpoint_lists,$(top_eco_rewire_results),$(ECO_PORT_ENDPOINT_DIR))
 
 upp_top-eco-port: upp_top-eco-port-endpoints upp_top-eco-misses
 	ECO_MISSES="$(ECO_MISSES)" ECO_PORT_ENDPOINTS="$(ECO_PORT_ENDPOINT_FILES)" $(STAGE) upp_top eco_port eco_swap $(top_eco_port_results)/6_final.gds \
 	  "run RUN_SCRIPT=flow/upp_top/eco_port.tcl RUN_LOG_NAME_STEM=11_eco_port ECO_SOURCE_DIR=$(top_eco_swap_results) ECO_SLEW_PS=$(ECO_SLEW_PS) ECO_HOLD_TARGET_PS=$(ECO_HOLD_TARGET_PS) FLOW_VARIANT=eco_port,do-6_report FLOW_VARIANT=eco_port,do-gds FLOW_VARIANT=eco_port" \
 	  flow/upp_top/eco_port.tcl flow/upp_top/eco_guides.tcl flow/upp_top/eco_lists.tcl flow/upp_shard/eco_common.tcl \
 	  flow/common/clock_layers.tcl $(ECO_MISSES) $(ECO_PORT_ENDPOINT_FILES)
+
+# The closing ECO on eco_port's layout (flow/upp_top/eco_close.tcl): an SLVT twin for the first cell
+# after the port on each input path under 0 ps of setup at SS, and delay buffers in front of each
+# register pin under 0 ps of hold at FF, from eco_port's own slack (tools/eco_endpoints.tcl on its
+# layout); the variant eco_close (runs/top_r13_close.rst).
+top_eco_close_results = build/upp_top/orfs/results/asap7/upp_top/eco_close
+ECO_CLOSE_ENDPOINT_DIR := build/upp_top/eco_close_endpoints
+ECO_CLOSE_ENDPOINT_FILES := $(foreach mode,func shift,$(foreach corner,slow fast,$(ECO_CLOSE_ENDPOINT_DIR)/$(mode)_$(corner).tsv))
+.PHONY: upp_top-eco-close upp_top-eco-close-endpoints
+upp_top-eco-close-endpoints: upp_top-eco-port upp_shard-abstract-signoff
+	$(call eco_endpoint_lists,$(top_eco_port_results),$(ECO_CLOSE_ENDPOINT_DIR))
+
+upp_top-eco-close: upp_top-eco-close-endpoints
+	ECO_CLOSE_ENDPOINTS="$(ECO_CLOSE_ENDPOINT_FILES)" $(STAGE) upp_top eco_close eco_port $(top_eco_close_results)/6_final.gds \
+	  "run RUN_SCRIPT=flow/upp_top/eco_close.tcl RUN_LOG_NAME_STEM=12_eco_close ECO_SOURCE_DIR=$(top_eco_port_results) ECO_HOLD_TARGET_PS=$(ECO_HOLD_TARGET_PS) FLOW_VARIANT=eco_close,do-6_report FLOW_VARIANT=eco_close,do-gds FLOW_VARIANT=eco_close" \
+	  flow/upp_top/eco_close.tcl flow/upp_top/eco_guides.tcl flow/upp_top/eco_lists.tcl flow/upp_shard/eco_common.tcl \
+	  flow/common/clock_layers.tcl $(ECO_CLOSE_ENDPOINT_FILES)
 
 .PHONY: synth floorplan place cts route final
 synth floorplan place cts route final: %: upp_shard-% upp_top-%
@@ -238,10 +260,10 @@ upp_shard-picture:
 	klayout -zz -r tools/layout_image.py -rd design=build/upp_shard/$(PICTURE_STAGE).def \
 	  -rd lefs="$(PICTURE_LEFS)" -rd routed=$(ROUTED) -rd out=build/upp_shard/$(PICTURE_STAGE).png
 
-# The top's sign-off layout (the variant eco_swap) for runs/, with its bump pins.
+# The top's sign-off layout (the variant eco_close) for runs/, with its bump pins.
 .PHONY: upp_top-picture
 upp_top-picture:
-	DEF_DB=$(top_eco_swap_results)/6_final.odb DEF_FILE=build/upp_top/eco.def $(OPENROAD) tools/write_def.tcl
+	DEF_DB=$(top_eco_close_results)/6_final.odb DEF_FILE=build/upp_top/eco.def $(OPENROAD) tools/write_def.tcl
 	klayout -zz -r tools/layout_image.py -rd design=build/upp_top/eco.def \
 	  -rd lefs="$(PICTURE_LEFS) $(SHARD_ABSTRACT)/upp_shard.lef views/pvt_sensor.lef" -rd routed=1 -rd grid=1 \
 	  -rd out=build/upp_top/eco.png
@@ -286,7 +308,7 @@ signoff-early: upp_shard-place upp_top-synth
 
 # The scan shift simulation of both levels' sign-off netlists, on the chains that the flow stitched.
 SCAN_FINAL = SCAN_SIM=build/scan_sim_final SCAN_SHARD_DB=$(eco_results)/6_final.odb \
-  SCAN_TOP_DB=$(top_eco_swap_results)/6_final.odb SCAN_SHARD_CHAINS=$(call results,upp_shard)/scan_chains.txt \
+  SCAN_TOP_DB=$(top_eco_close_results)/6_final.odb SCAN_SHARD_CHAINS=$(call results,upp_shard)/scan_chains.txt \
   SCAN_TOP_CHAINS=$(call results,upp_top)/scan_chains.txt SCAN_SHARD_STAGE= SCAN_TOP_STAGE=
 
 # Both levels to GDS, the top on the routed shard's views, then the sign-off and the own checks. Each
@@ -295,7 +317,7 @@ SCAN_FINAL = SCAN_SIM=build/scan_sim_final SCAN_SHARD_DB=$(eco_results)/6_final.
 .PHONY: signoff
 signoff:
 	$(MAKE) ABSTRACT_SOURCE=6_final upp_shard-final upp_shard-abstract upp_shard-eco upp_shard-abstract-eco \
-	  upp_shard-abstract-signoff upp_top-final upp_top-eco upp_top-eco-vt upp_top-eco-swap check-floorplan
+	  upp_shard-abstract-signoff upp_top-final upp_top-eco upp_top-eco-vt upp_top-eco-swap upp_top-eco-close check-floorplan
 	status=0; \
 	signoff run signoff/upp_shard.toml || status=1; \
 	signoff run signoff/upp_top.toml || status=1; \

@@ -2,7 +2,7 @@
 # For a database before routing, give CHECK_ROUTED=0; before the clock tree, CHECK_TREE=0 too, and
 # CHECK_*_PARASITICS=placement to estimate the parasitics from placement.
 SHARD_RESULTS ?= build/upp_shard/orfs/results/asap7/upp_shard/eco
-TOP_RESULTS ?= build/upp_top/orfs/results/asap7/upp_top/eco_swap
+TOP_RESULTS ?= build/upp_top/orfs/results/asap7/upp_top/eco_close
 CHECK_SHARD_DB ?= $(SHARD_RESULTS)/6_final.odb
 CHECK_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
 CHECK_SHARD_NETLIST ?= $(SHARD_RESULTS)/6_final.v

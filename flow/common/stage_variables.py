@@ -27,6 +27,7 @@ STAGES = {
     "eco_swap": {"route", "final"},
     "eco_rewire": {"route", "final"},
     "eco_port": {"route", "final"},
+    "eco_close": {"route", "final"},
 }
 UNREAD = {"NUM_CORES"}
 
