@@ -53,6 +53,7 @@ top_r09_eco              sign-off (m)   -1.7       -1.7     +1.3                
 top_r10_swap             sign-off (p)   0.0        0        +1.3                0                     36,775
 top_r11_rewire           detailed route -2.8 (q)   -2.8     -9.8 (q)            0                     36,775
 top_r12_port             detailed route -5.3 (q)   -5.3     -5.6 (q)            0                     36,792
+top_r13_close            sign-off (r)   0.0        0        +7.1                0                     36,796
 ======================== ============== ========== ======== ========= ========= ========== ========== ======
 
 (a) before hold repair, which follows the clock tree. (b) the global placer's weighted routing
@@ -73,7 +74,9 @@ open on 15 pins over the slew limit at SS; func setup WNS 0.0 ps is a latch, the
 +0.7 ps. (q) the top alone on the partition's sign-off views with the variant's SPEF, in the
 sessions of ``tools/eco_misses.tcl`` (build/rw_check, build/port_check); no sign-off run; func
 mode; top_r11_rewire has 4 port nets over the slew limit at SS, top_r12_port none
-(runs/top_r11_rewire.rst, runs/top_r12_port.rst). (e) global routing with 50 extra
+(runs/top_r11_rewire.rst, runs/top_r12_port.rst). (r) the complete sign-off run of top_r13_close
+(build/so_top_r13_close): SIGNOFF PASS, 29 groups pass; func setup WNS 0.0 ps is a latch, the worst
+register +9.0 ps. (e) global routing with 50 extra
 iterations, after which the incremental route of the repair stopped on congestion (GRT-0232).
 shard_r07_grid measured static drop rather than timing: 2.73% with M5 straps every 5.4 um, 0.55%
 with straps every 1.35 um, against the shard's 0.5%, all estimates at 0.2 activity; sign-off's
@@ -89,11 +92,13 @@ PASS); shard_r11_eco, the first, met the clock-pin slew but missed hold and port
 used. shard_r13_budgets is shard_r12_eco's layout signed off again with the port budgets split from
 the routed placements (SIGNOFF PASS). top_r07_eco and top_r08_eco, the ECO on top_r06_route, stopped
 in their detailed routes. top_r09_eco routed every wire again in a session of its own; with its
-threshold swaps and top_r10_swap's last swaps it is the top's sign-off layout (variant eco_swap).
+threshold swaps and top_r10_swap's last swaps it was the top's sign-off layout (variant eco_swap)
+until top_r13_close.
 top_r11_rewire routed the slow port nets on M7 and M6 and every other wire again, clean, but misses
 hold, setup and slew elsewhere and is not used; top_r12_port rewired the same nets with every other
 wire kept and mended every slow edge, but misses hold and setup by a few ps on three event inputs
-whose coupling changed, and is not used yet; ``top_r09_eco.png`` shows its spine, channels, sensor
+whose coupling changed; top_r13_close, the closing ECO on top_r12_port's layout, mends those three
+with one SLVT twin and four delay buffers, and is the top's sign-off layout (variant eco_close); ``top_r09_eco.png`` shows its spine, channels, sensor
 and bump pads. top_r06_route is the first top routed to GDS; ``top_r06_route.png`` shows its spine
 and channels. ``shard_r10_route.png`` shows the routed shard
 of shard_r10, ``shard_r08_route.png`` the routed shard of shard_r08 and ``shard_r05_place.png`` the placed

@@ -10,9 +10,10 @@ every 16 cycles. It is built in ASAP7 for 1.0 GHz at the SS corner (0.63 V,
 
 ![Routed partition (shard_r10, the layout under shard_r12_eco): SRAMs in grey along the north edge, the logic band's wiring below](runs/shard_r10_route.png)
 
-![The top's sign-off layout (top_r10_swap): the spine's and channels' wiring, the sensor at the centre and the bump pads in grey; the eight shard copies are left blank](runs/top_r10_swap.png)
+![The top's sign-off layout (top_r13_close): the spine's and channels' wiring, the sensor at the centre and the bump pads in grey; the eight shard copies are left blank](runs/top_r13_close.png)
 
-The design is not signed off. The RTL is frozen (commit 709fecc; one later
+Both levels are signed off: the partition and the top each give SIGNOFF
+PASS in their complete sign-off runs. The RTL is frozen (commit 709fecc; one later
 change for a failing test, commit 238fcd8). The partition is signed off:
 shard_r12_eco (`runs/shard_r12_eco.rst`), an ECO on shard_r10's routed layout
 that splits six slow clock leaves onto copies of their buffers, gives
@@ -21,46 +22,53 @@ skew 41.8 ps, DRC, LVS, IR 0.22%, power 67.8 mW), and again as
 shard_r13_budgets with the port budgets split from the routed placements
 (`runs/shard_r13_budgets.rst`: SIGNOFF PASS, output setup +17.5 ps at SS).
 
-The top's sign-off layout is top_r10_swap (`runs/top_r10_swap.rst`, variant
-`eco_swap`): the ECO on top_r06_route's routed database (`make upp_top-eco`:
-hold buffers, upsized repeaters, split clock leaves, a moved port register and
-a new grid above M7, then every signal wire routed again, 0 router
-violations; runs/top_r09_eco.rst), its threshold swaps (`make
-upp_top-eco-vt`: 57 cells on paths into the shards take their SLVT twins),
-and the last swaps (`make upp_top-eco-swap`: the merge output register that
-missed setup by 1.7 ps and five register-port output buffers take SLVT
-twins), all three with no new wiring after the ECO's route. Its first
-complete sign-off run (`signoff run signoff/upp_top.toml -j 12 --record`,
-build/so_top_r10_swap) ends `SIGNOFF OPEN upp_top (not signed off): 28
-passed; open: electrical`. Setup and hold pass in both modes at every corner
-(func setup SS 0.0 ps at a latch, the worst register +0.7 ps; hold +1.3 ps
-at FF), and DRC (0 markers judged on 673 of 3,362 windows), LVS, routing,
-IR (VDD 0.74%, VSS 1.23%, VDD_SNS 0.76% against 1.5%), clocks (clock-pin
-slew 41.6 ps at TT, port skew 46.7 ps), power (556.2 mW), equivalence,
-gate-level simulation, bench, coverage and mutants pass. The one open group
-is electrical: 15 pins over the 320 ps slew limit at SS, each the first cell
-of a port net whose 134 to 146 um run the router put on M2, M3 or M5. A new
-route of those nets on M7 and M6 with every other wire routed again
-(top_r11_rewire, `runs/top_r11_rewire.rst`) routed clean and mended them,
-but the rewired inputs then miss hold at FF (-9.8 ps), one event input
-misses setup at SS (-2.8 ps) and four other port nets came out over the
-slew limit; it is not used. The same nets rewired with every other wire
-kept (top_r12_port, `runs/top_r12_port.rst`, `make upp_top-eco-port`)
-mend every slow edge (no port net over 300 ps at SS), but three event
-inputs whose neighbours changed miss by a few ps (setup -5.3 ps at SS,
-hold -5.6 ps at FF); its sign-off run without the DRC and routing groups
-(build/so_top_r12_port) passes every electrical item and fails slack on
-those two (open items below). The top is therefore not signed off.
+The top's sign-off layout is top_r13_close (`runs/top_r13_close.rst`,
+variant `eco_close`), built in five ECO steps on top_r06_route's routed
+database:
+
+1. `make upp_top-eco`: hold buffers, upsized repeaters, split clock leaves,
+   a moved port register and a new grid above M7, then every signal wire
+   routed again, 0 router violations (runs/top_r09_eco.rst);
+2. `make upp_top-eco-vt`: 57 cells on paths into the shards take their SLVT
+   twins;
+3. `make upp_top-eco-swap`: a merge output register and five register-port
+   output buffers take SLVT twins (top_r10_swap, whose sign-off run was
+   SIGNOFF OPEN on 15 port-net pins over the 320 ps slew limit);
+4. `make upp_top-eco-port`: those 41 slow port nets rewired on M7 and M6 with
+   every other wire kept, and 17 delay buffers for the inputs that the faster
+   edges speed up (top_r12_port: no slow edge left, but three event inputs
+   whose coupling the new M7 runs changed missed setup at SS by 5.3 ps and
+   hold at FF by 7.7 ps);
+5. `make upp_top-eco-close`: the first buffer after `evt_data[107]`'s port
+   takes its SLVT twin, and `evt_data[97]` and `[122]` get two delay buffers
+   each, routed with every other wire kept (4 / 1 / 1 / 0 router violations,
+   54 min).
+
+The fourth step rests on eco_rewire (`make upp_top-eco-rewire`,
+top_r11_rewire), a route of every wire whose layout is not used but whose
+slack sized eco_port's delay buffers. The top's complete sign-off run on
+top_r13_close (`signoff run signoff/upp_top.toml -j 12 --record`, commit
+e1cc51a, build/so_top_r13_close, 1 h 41 min) ends `SIGNOFF PASS upp_top:
+29 passed; not applicable: frozen, antenna, rebuilt, faults, record`.
+Setup and hold pass in both modes at every corner (func setup SS 0.0 ps at
+a latch, the worst register +9.0 ps; hold +7.1 ps at FF), slew is met (worst
+310.0 ps at SS against 320), and DRC (0 markers judged on 673 of 3,362
+windows), LVS, routing (0 violations, 0 opens, 0 shorts on 37,291 nets), IR
+(VDD 0.74%, VSS 1.23%, VDD_SNS 0.76% against 1.5%), clocks (clock-pin slew
+41.6 ps at TT, port skew 46.8 ps), power (556.2 mW), equivalence, gate-level
+simulation, bench, coverage and mutants pass. The own checks still miss
+the port budgets of shards 6 and 7 and the own clock-skew limit, and the
+capacity misses the requirement (`signoff/pending`, open items below).
 
 ## Targets and measured results
 
 Each figure names the run that gave it. The partition's layout figures are
 from shard_r12_eco's sign-off run (shard_r10's layout on the frozen RTL,
 commit 9d00383 for the partition, with the ECO of commit 580562c), the top's
-from top_r10_swap (the ECO on top_r06_route, commits dd547e3 and ddead23, and
-the last swaps of commit 0927491, on commit 709fecc's RTL), its complete
-sign-off run (build/so_top_r10_swap, commit d7ca98c) and the own checks in
-`build/checks_r10_swap`, unless a row names another run. Bench figures are
+from top_r13_close (the ECO steps on top_r06_route listed above, the last of
+commit e1cc51a, on commit 709fecc's RTL), its complete sign-off run
+(build/so_top_r13_close, commit e1cc51a) and the own checks in
+`build/checks_r13_close`, unless a row names another run. Bench figures are
 from `signoff run ... --only bench` on commit 238fcd8 (16 of 16 tests) and
 the sign-off runs; the mutant and coverage figures from the sign-off runs
 named. Figures on SRAM paths rest on the typical-only SRAM view scaled by the
@@ -76,12 +84,12 @@ constraints' derates and are estimates.
 | present key always found, no duplicates | always | no miss in twelve runs; Murphi shard model passes (122,942 and 2,238,441 states) | bench; `make model` |
 | event and dispatch credits | no loss, no deadlock | Murphi event_link 1,675,256 and dispatch 2,921,323 states pass | `make model` |
 | 64-bit counter read through the 32-bit port | one value | proved by k-induction, depth 2, smtbmc z3 | `formal-counters` |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 of 30 / 18 of 20 (survivors 94 and 98); partition 30 of 30 / 19 of 20 (survivor 91); all three proved unable to change an output (91 under the top's credit rules) | sign-off runs of top_r10_swap (build/so_top_r10_swap) and shard_r12_eco; `formal-survivors` (11 s) |
-| RTL coverage, lines and branches | 90% | partition 99.3% / 98.6%; top: the coverage check passes (3 of 3) | sign-off runs of shard_r12_eco and top_r10_swap (build/so_top_r10_swap) |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 of 30 / 18 of 20 (survivors 94 and 98); partition 30 of 30 / 19 of 20 (survivor 91); all three proved unable to change an output (91 under the top's credit rules) | sign-off runs of top_r13_close (build/so_top_r13_close) and shard_r12_eco; `formal-survivors` (11 s) |
+| RTL coverage, lines and branches | 90% | partition 99.3% / 98.6%; top: the coverage check passes (3 of 3) | sign-off runs of shard_r12_eco and top_r13_close (build/so_top_r13_close) |
 | partition cells | about 24,000 (ceiling 48,000) | 23,936 at synthesis, 27,503 routed | shard_r12_eco |
-| top cells | about 16,000 (ceiling 32,000) | 36,775 routed (its reorder buffers take most), shards and SRAMs as macros | top_r10_swap, `own-check-vt-top` |
+| top cells | about 16,000 (ceiling 32,000) | 36,796 routed (its reorder buffers take most), shards and SRAMs as macros | top_r13_close, `own-check-vt-top` |
 | partition outline, utilization | 56% | 196.56 x 140.40 um; 56% placed, 57.3% routed | shard_r12_eco, sign-off |
-| top outline | about 2:1 | 817.56 x 403.38 um (2.03:1), channels 9.70 to 9.74 um | top_r10_swap, `own-check-top-floorplan` |
+| top outline | about 2:1 | 817.56 x 403.38 um (2.03:1), channels 9.70 to 9.74 um | top_r13_close, `own-check-top-floorplan` |
 | partition setup / hold WNS, func | 0 | SS +12.7 / +11.5 ps; TT +251.9 / +14.7 ps; FF +379.2 / +9.7 ps; TNS 0; extracted | shard_r12_eco, sign-off |
 | partition setup / hold WNS, shift | 0 | SS +5,498.4 / +11.5 ps; FF +5,729.2 / +9.7 ps | shard_r12_eco, sign-off |
 | partition transition, capacitance | cells' limits | 0 over | shard_r12_eco, sign-off |
@@ -89,21 +97,21 @@ constraints' derates and are estimates.
 | partition static IR drop | 0.5% | VDD 0.18%, VSS 0.22% (1.5 mV), at the workload's power, supplies ideal at the M6 pins | shard_r12_eco, sign-off |
 | partition power | none given | 67.8 mW at TT, workload (SRAMs 63.6 mW as stated for IR) | shard_r12_eco, sign-off |
 | partition clocks | clock-pin slew 60 ps at TT, port-register skew 50 ps | slew 48.9 ps (207.1 ps before the ECO); port skew 41.8 ps | shard_r12_eco, sign-off |
-| top setup / hold WNS, sign-off (the top on the shard's views, which carry the derates) | 0 | func: setup SS 0.0 ps (a latch; the worst register +0.7 ps, `res1_ready` into `u_counters.stash_add[0]`; the merge output register that missed by 1.7 ps in top_r09_eco now +6.5 ps), TT 0.0, FF +52.2 ps, TNS 0; hold SS +4.3, TT +4.0, FF +1.3 ps. Shift: setup SS +354.2, FF +629.8 ps, hold as func | top_r10_swap, sign-off (build/so_top_r10_swap) |
-| top transition, capacitance | cells' limits (slew 320 ps) | slew: 15 pins over at SS, 6 at TT and FF, worst `input53/A` 413.7 ps (top_r09_eco: 17 at SS); capacitance passes | top_r10_swap, sign-off (build/so_top_r10_swap) |
-| top clocks | clock-pin slew 60 ps at TT, port-register skew 50 ps | slew 41.6 ps; port skew 46.7 ps (top_r06_route: 128.2 and 51.3 ps) | top_r10_swap, sign-off |
-| top power | none given | 556.2 mW, of which 544.3 mW in the macros (each shard at its own run's 67.8 mW, and the sensor) | top_r10_swap, sign-off |
+| top setup / hold WNS, sign-off (the top on the shard's views, which carry the derates) | 0 | func: setup SS 0.0 ps (a latch; the worst register +9.0 ps, `u_counters.stash_add[0]`; `evt_data[107]`, -5.3 ps in top_r12_port, now +20.8 ps in the top-alone session), TT 0.0, FF +40.4 ps, TNS 0; hold SS +12.6, TT +10.0, FF +7.1 ps (`evt_data[97]` and `[122]`, -5.6 and -2.5 ps in top_r12_port). Shift: setup SS +354.2, TT +535.2, FF +629.8 ps, hold as func | top_r13_close, sign-off (build/so_top_r13_close) |
+| top transition, capacitance | cells' limits (slew 320 ps) | slew: 0 pins over at any corner, worst `place20005/A` 310.0 ps at SS (a cell-driven net; top_r10_swap: 15 pins over at SS, worst `input53/A` 413.7 ps); capacitance passes | top_r13_close, sign-off (build/so_top_r13_close) |
+| top clocks | clock-pin slew 60 ps at TT, port-register skew 50 ps | slew 41.6 ps; port skew 46.8 ps at SS (top_r06_route: 128.2 and 51.3 ps) | top_r13_close, sign-off (build/so_top_r13_close) |
+| top power | none given | 556.2 mW, of which 544.3 mW in the macros (each shard at its own run's 67.8 mW, and the sensor) | top_r13_close, sign-off (build/so_top_r13_close) |
 | top global routing overflow | 0 | 0 after the first pass, 960,709 um; repair left -16.1 ps at SS (a merge output register) | top_r06_route (the ECO kept its global route) |
-| top detailed routing | 0 violations | 0 after eight passes (15,719 after the first), 877,548 um, 2 h 51 min on 14 threads, every signal wire routed again | top_r09_eco (the later swaps add no wire; sign-off's router count 0 on top_r10_swap) |
-| SLVT share | at most 35% | partition 6.1%; top 11.8% (4,324 of 36,775 cells), both routed | `own-check-vt-*` on shard_r12_eco and top_r10_swap |
-| scan | every flop on a chain | partition: 2 chains, 5,471 flops; top: 16 core chains, each the shard chain, a lockup latch and 369 top flops, and a ref_clk chain of 118; shift simulation passes through every chain of the sign-off netlists (shard_r12_eco in each copy, top_r10_swap): 17 chains, 49,790 flops, 256 bits compared in each, 0 wrong | check_floorplan, `scan-sim-shard`, `scan-sim-top` with `SCAN_FINAL` (build/scan_sim_final) |
+| top detailed routing | 0 violations | 0 after the closing ECO's four passes (4 / 1 / 1 / 0; 54 min on 12 threads, every wire kept but those of six nets), 877,302 um; the ECO's route of every signal wire (top_r09_eco) 0 after eight passes (15,719 after the first), 2 h 51 min on 14 threads | top_r13_close (sign-off's routing group: 0 violations, 0 opens, 0 shorts on 37,291 signal nets) |
+| SLVT share | at most 35% | partition 6.1%; top 11.8% (4,325 of 36,796 cells), both routed | `own-check-vt-*` on shard_r12_eco and top_r13_close (build/checks_r13_close) |
+| scan | every flop on a chain | partition: 2 chains, 5,471 flops; top: 16 core chains, each the shard chain, a lockup latch and 369 top flops, and a ref_clk chain of 118; shift simulation passes through every chain of the sign-off netlists (shard_r12_eco in each copy, top_r13_close): 17 chains, 49,790 flops, 256 bits compared in each, 0 wrong | check_floorplan, `scan-sim-shard`, `scan-sim-top` with `SCAN_FINAL` (build/scan_sim_final, on top_r13_close) |
 | four-state simulation after reset | no unknown control output | passes: 1,336 core_clk and 130 ref_clk samples | `own-check-reset-sim`, commit 238fcd8 |
-| clock skew, own check | 30 ps (the setup uncertainty; the requirements give no figure) | partition 134.2 ps SS / 106.5 ps FF; top 104.9 ps SS / 77.7 ps FF; west shards' registers 62.0 to 68.0 ps after the top's mean at SS, east shards' 20.6 to 21.6 ps | own checks on shard_r12_eco and top_r10_swap, extracted (build/checks_r10_swap) |
-| shard port budgets at each placement | outside 480 ps for lookup inputs, 590 ps for other inputs, 690 ps for outputs, 6.0 ns in shift mode (specification, "Port budgets") | func: 2 of 16 over, the lookup inputs of shards 6 and 7 (539.8 and 521.8 ps of 480); worst output 632.6 of 690 ps; shift: 0 of 16 over | `own-check-budgets-*` on top_r10_swap, extracted (build/checks_r10_swap) |
-| flat timing, both levels, both modes | met | func SS: setup 0.0 ps (a latch), TNS 0, hold -5.4 ps (one input); func FF: setup +113.9, hold +5.7 ps; shift SS: +837.8 / +10.2 ps; shift FF: +913.5 / +4.2 ps. Flat timing leaves 2,063 drivers partly annotated and read one path into shard 7 64 ps better than sign-off | `own-check-flat-*` on top_r10_swap and shard_r12_eco (build/checks_r10_swap) |
-| sensor keep-out | no cell, no signal shape below M7 | 0 cells inside it, no sensor pin below M7, 0 shapes below M7 over it on 37,263 routed nets | `own-check-top-floorplan` on top_r10_swap |
-| top static IR drop | 1.5%, sensor rail included | VDD 0.74% (5.18 mV), VSS 1.23% (8.60 mV), VDD_SNS 0.76% (5.29 mV), all passing (top_r06_route, before the ECO's grid: 5.98% / 7.04%) | top_r10_swap, sign-off (build/so_top_r10_swap) |
-| top DRC, LVS, sign-off | clean, SIGNOFF PASS | DRC passes (0 markers judged on 673 of 3,362 windows; 662,438 markers in 16 rules that stock blocks break too, not judged; antenna N/A), LVS passes (metal traced; shards traced to their pins), routing 6 of 6; verdict SIGNOFF OPEN: 28 groups pass, electrical open (15 pins over the slew limit at SS) | top_r10_swap, sign-off (build/so_top_r10_swap, 1 h 33 min on 12 cores) |
+| clock skew, own check | 30 ps (the setup uncertainty; the requirements give no figure) | partition 134.2 ps SS / 106.5 ps FF; top 105.0 ps SS / 77.7 ps FF; west shards' registers 62.0 to 67.9 ps after the top's mean at SS, east shards' 20.6 to 21.5 ps | own checks on shard_r12_eco and top_r13_close, extracted (build/checks_r13_close) |
+| shard port budgets at each placement | outside 480 ps for lookup inputs, 590 ps for other inputs, 690 ps for outputs, 6.0 ns in shift mode (specification, "Port budgets") | func: 2 of 16 over, the lookup inputs of shards 6 and 7 (539.9 and 521.9 ps of 480); worst output 655.8 of 690 ps; shift: 0 of 16 over | `own-check-budgets-*` on top_r13_close, extracted (build/checks_r13_close) |
+| flat timing, both levels, both modes | met | func SS: setup 0.0 ps (a latch), TNS 0, hold +1.4 ps; func FF: setup +102.1, hold +5.7 ps; shift SS: +834.6 / +15.6 ps; shift FF: +907.0 / +7.3 ps; all four pass. Flat timing leaves 6,043 drivers unannotated and 2,063 partly annotated, and read one path into shard 7 64 ps better than sign-off (top_r09_eco) | `own-check-flat-*` on top_r13_close and shard_r12_eco (build/checks_r13_close) |
+| sensor keep-out | no cell, no signal shape below M7 | 0 cells inside it, no sensor pin below M7, 0 shapes below M7 over it on 37,284 routed nets | `own-check-top-floorplan` on top_r13_close |
+| top static IR drop | 1.5%, sensor rail included | VDD 0.74% (5.18 mV), VSS 1.23% (8.60 mV), VDD_SNS 0.76% (5.29 mV), all passing (top_r06_route, before the ECO's grid: 5.98% / 7.04%) | top_r13_close, sign-off (build/so_top_r13_close) |
+| top DRC, LVS, sign-off | clean, SIGNOFF PASS | DRC passes (0 markers judged on 673 of 3,362 windows; 662,423 markers in 16 rules that stock blocks break too, not judged; antenna N/A), LVS passes (metal traced; shards traced to their pins), routing 6 of 6; verdict SIGNOFF PASS, 29 groups pass | top_r13_close, sign-off (build/so_top_r13_close, 1 h 41 min on 12 cores) |
 
 ## Use
 
@@ -127,9 +135,10 @@ partition's chains.
 | `make ABSTRACT_SOURCE=6_final upp_top-eco` | the ECO on the routed top (`flow/upp_top/eco.tcl`): slack and clock arrivals from one session for each mode and corner, and from flat timing of both levels (`upp_top-eco-endpoints`), hold and setup edits, buffers upsized on flat setup paths into the shards, clock leaves split, a port register moved, the grid above M7 rebuilt; then, in a session of its own (`flow/upp_top/eco_route.tcl`), every signal wire routed again from the global route's guides; final report and GDS as the variant `eco`, on which `upp_top-eco-vt` builds |
 | `make upp_shard-abstract-signoff` | the partition's views for the top's sign-off: the ECO's views with each input's setup and hold constraints raised by what the on-chip derates cost it inside the partition (`tools/view_margins.tcl`; `write_timing_model` leaves the derates out) |
 | `make ABSTRACT_SOURCE=6_final upp_top-eco-vt` | the top's threshold swaps, on the ECO's routed layout, with no new wiring (`flow/upp_top/eco_vt.tcl`): top cells on setup paths into the shards that flat timing of both levels or the top alone on the sign-off views finds near a miss take their SLVT twins; final report and GDS as the variant `eco_vt`, on which `upp_top-eco-swap` builds |
-| `make ABSTRACT_SOURCE=6_final upp_top-eco-swap` | the top's last swaps, with no new wiring (`flow/upp_top/eco_swap.tcl`): from the top alone on the sign-off views at SS (`tools/eco_misses.tcl`, `upp_top-eco-misses`), each register under 3 ps of setup slack and the driver of each cell-driven net slower than 315 ps take their SLVT twins; final report and GDS as the variant `eco_swap`, the top's sign-off layout |
-| `make ABSTRACT_SOURCE=6_final upp_top-eco-port` | the same port nets rewired on M7 or M6 with every other wire kept and the clock tree's non-default rule taken off for the router, and BUFx2 RVT delay buffers in front of the pins that the rewired inputs reach, as many as their hold at FF on eco_rewire's layout asks (`flow/upp_top/eco_port.tcl`, lists from `upp_top-eco-port-endpoints`); variant `eco_port` (top_r12_port); not part of `make signoff` |
-| `make ABSTRACT_SOURCE=6_final upp_top-eco-rewire` | port nets slower than 280 ps at SS routed again with their long runs on M7 or M6 (`flow/upp_top/eco_rewire.tcl`, hand-made guides), every other signal wire routed again from its stored guides (3 h 06 min on 14 threads, 0 router violations, top_r11_rewire); not part of `make signoff`, since that layout misses hold, setup and slew elsewhere (runs/top_r11_rewire.rst) |
+| `make ABSTRACT_SOURCE=6_final upp_top-eco-swap` | the top's last swaps, with no new wiring (`flow/upp_top/eco_swap.tcl`): from the top alone on the sign-off views at SS (`tools/eco_misses.tcl`, `upp_top-eco-misses`), each register under 3 ps of setup slack and the driver of each cell-driven net slower than 315 ps take their SLVT twins; final report and GDS as the variant `eco_swap` (top_r10_swap), on which `upp_top-eco-port` builds |
+| `make ABSTRACT_SOURCE=6_final upp_top-eco-port` | the same port nets rewired on M7 or M6 with every other wire kept and the clock tree's non-default rule taken off for the router, and BUFx2 RVT delay buffers in front of the pins that the rewired inputs reach, as many as their hold at FF on eco_rewire's layout asks (`flow/upp_top/eco_port.tcl`, lists from `upp_top-eco-port-endpoints`); variant `eco_port` (top_r12_port), on which `upp_top-eco-close` builds |
+| `make ABSTRACT_SOURCE=6_final upp_top-eco-close` | the closing ECO on eco_port's layout (`flow/upp_top/eco_close.tcl`, lists from `upp_top-eco-close-endpoints`, the top alone on the sign-off views): the first buffer after the port on each input path under 0 ps of setup at SS takes its SLVT twin, and each register data pin under 0 ps of hold at FF gets BUFx2 RVT delay buffers, routed with every other wire kept; final report and GDS as the variant `eco_close`, the top's sign-off layout (top_r13_close) |
+| `make ABSTRACT_SOURCE=6_final upp_top-eco-rewire` | port nets slower than 280 ps at SS routed again with their long runs on M7 or M6 (`flow/upp_top/eco_rewire.tcl`, hand-made guides), every other signal wire routed again from its stored guides (3 h 06 min on 14 threads, 0 router violations, top_r11_rewire); its layout misses hold, setup and slew elsewhere and is not used (runs/top_r11_rewire.rst), but eco_port sizes its delay buffers from its slack, so `make signoff` builds it |
 | `make upp_top-picture` | a picture of the top's sign-off layout with its bump pins |
 | `make own-checks`, `make own-checks-fails` | the project's own checks beside the sign-off command (SLVT share, utilization, channels, pin edges, sensor keep-out, clock skew and insertion, the partition's budgets at each of its eight places, four-state simulation, flat timing), and each on a planted fault |
 | `make scan-sim-shard`, `make scan-sim-top`, `make scan-sim-fails` | shift simulation through every scan chain in Icarus (the placed netlists by default; `make signoff` gives the sign-off netlists and the flow's chain lists, `SCAN_FINAL` in the Makefile), and a cut link that it must refuse |
@@ -167,10 +176,13 @@ The rows of `signoff/pending` and these:
 - Capacity misses the requirement. The fill run rejects its first insert at
   15,682 random keys (seed 1) against the required 16,384. No design change
   within 64 SRAMs of 256 words adds slots.
-- Setup at SS passes by little on the result streams' ready inputs:
-  `res1_ready` reaches `u_counters.stash_add[0]` at +0.7 ps and the merge
-  output registers at +4.8 ps and more (top_r10_swap). The register that
-  missed by 1.7 ps in top_r09_eco took an SLVT flop.
+- Setup at SS passes by little on the result streams' ready inputs: the
+  worst register is `u_counters.stash_add[0]` at +9.0 ps (top_r13_close;
+  +0.7 ps in top_r10_swap; eco_port also rewired `core_clk`'s port net,
+  and which change gave the 8.3 ps was not traced). The register that missed by 1.7 ps in
+  top_r09_eco took an SLVT flop. Hold at FF passes by +7.1 ps at worst
+  (`evt_data[82]`), and shift hold at SS by +1.1 ps on `u_shard2/scan_in[1]`
+  in the top-alone session (the sign-off reads +12.6 ps there).
 - Flat timing reads paths into the shards too well: the top's SPEF ends at
   each shard pin and each copy's starts at its port, the flat session
   reports 6,043 drivers unannotated and 2,063 partly annotated, and
@@ -178,49 +190,41 @@ The rows of `signoff/pending` and these:
   sign-off (a 102.8 ps wire to the pin). Which drivers are left
   unannotated was not listed. The partition's views for the top's sign-off
   now carry the on-chip derates (specification, "Port budgets"); they stay
-  scalar, so a slow edge at a shard pin is not carried in. Flat timing also
-  misses hold by 5.4 ps at SS on `evt_data[82]`, which the sign-off meets.
-- Slew: 15 pins over the 320 ps limit at SS (6 at TT and FF), worst
-  `input53/A` 413.7 ps (top_r10_swap). Each is the first cell of a two-pin
-  net from a north- or west-edge port, about 145 um long, whose long run the
-  global route put on M3, M5 or M2; the constraints' driving cell (BUFx4)
-  sets the rest. The same runs on M7 stay under 290 ps. The rewiring
-  (`make upp_top-eco-rewire`) left 914 router violations after its first
-  pass when it kept the other wires, and was stopped. Routing every wire
-  again (top_r11_rewire) put the 41 listed nets at 86 to 260 ps, but on
-  that layout (the top alone on the sign-off views, not a sign-off run)
-  three rewired inputs miss hold at FF by up to 9.8 ps (11.6 ps in shift
-  mode), since their slow edges had been part of their delay;
-  `evt_data[107]` misses setup at SS by 2.8 ps; and the new global-route
-  layers of other nets put `scan_in[3]`, `[10]`, `[15]` (M5, 322 to 324 ps)
-  and `evt_data[109]` (M3, 386 ps) over the limit. A next round needs
-  guides on M7 or M6 for every long port net, delay buffers on the inputs
-  that this speeds past their hold margin, and a wider window for the event
-  inputs between setup at SS and hold at FF. Rewiring the same nets with
-  every other wire kept and delay buffers on the inputs that lose hold
-  (top_r12_port, a route of 54 min) mends every slow edge, but the rewired
-  M7 runs change their neighbours' coupling: `evt_data[107]` gains 34.4 fF
-  and misses setup at SS by 5.3 ps, `evt_data[97]` loses 16.3 fF and misses
-  hold at FF by 5.6 ps, and `evt_data[122]` by 2.5 ps (sign-off figures,
-  build/so_top_r12_port; every electrical item passes there). The next round needs the rewired nets spaced apart, or their
-  neighbours listed, and buffers on those two inputs; then a sign-off run.
-  The output nets of the same kind (`reg_rdata[29]`, `[31]`) pass with SLVT
-  buffers.
+  scalar, so a slow edge at a shard pin is not carried in. On top_r13_close
+  flat timing passes in both modes at SS and FF (it missed hold by 5.4 ps
+  at SS on `evt_data[82]` in top_r10_swap).
+- Slew is met since eco_port (worst 310.0 ps at SS on a cell-driven net,
+  top_r13_close). In top_r10_swap 15 pins were over the 320 ps limit at SS
+  (worst `input53/A` 413.7 ps), each the first cell of a two-pin net from a
+  north- or west-edge port whose long run the global route put on M3, M5
+  or M2. Routing every wire again (top_r11_rewire) mended them but moved
+  other nets; rewiring the 41 nets with every other wire kept
+  (top_r12_port) mended them but changed the coupling of three event
+  inputs, which the closing ECO then mended with one SLVT twin and four
+  delay buffers. The rewired M7 runs are not spaced apart: their
+  neighbours' timing was read after the route, not planned. eco_port took
+  the clock tree's non-default rule off every net for its router, so the
+  new wires keep only the LEF's spacing from the clock wires, and the
+  sign-off layout's database no longer carries that rule (the clock wires
+  keep the double spacing with which they were routed). The output nets of
+  the same kind (`reg_rdata[29]`, `[31]`) pass with SLVT buffers.
 - The top's trunk balances its delay chains against the top's registers,
   not its west branch against its east one: the west shards' registers
-  stand 62.0 to 68.0 ps after the top's mean at SS, the east ones' 20.6 to
-  21.6 ps (top_r10_swap).
+  stand 62.0 to 67.9 ps after the top's mean at SS, the east ones' 20.6 to
+  21.5 ps (top_r13_close).
 - The shard's port budgets were split again from the routed placements
   (specification, "Port budgets"). The flow still builds the shard with the
   first budgets, 350 ps each way, and only sign-off applies the new ones
   (`flow/upp_shard/upp_shard_budgets.sdc`). The lookup inputs of shards 6
-  and 7 use 539.8 and 521.8 ps of their 480 ps at top_r10_swap.
+  and 7 use 539.9 and 521.9 ps of their 480 ps at top_r13_close.
 - The ECO's detailed route with the untouched wires kept stopped three times
   on a pin without an access point (DRT-1231, runs/top_r08_eco.rst); the
   cause inside the router is not known. With the clock tree's non-default
   rule taken off every net, the router finds none of the about 900 spacing
   markers that such routes met in the finished wires (0 against 905 on the
-  sign-off layout, runs/top_r11_rewire.rst); eco_port routes that way. The ECO now removes every signal
+  sign-off layout, runs/top_r11_rewire.rst); eco_port and eco_close route
+  that way, and converged (54 min each). Each pass of such a route walks
+  the whole die (27 min a pass in eco_close for six changed nets). The ECO now removes every signal
   wire and routes the top again from the global route's guides (2 h 51 min
   on 14 threads, 0 violations, top_r09_eco). A rewiring of 41 port nets
   that kept the other wires left 914 violations after its first pass, 902
@@ -232,6 +236,14 @@ The rows of `signoff/pending` and these:
   leaves every cell that was LOCKED before it PLACED; the top's last ECO
   locks the macros and tap cells again. The partition's ECO was not
   checked for the same effect beyond its passing placement check.
+- flow/upp_top/eco_rewire.tcl's header and guide code were changed after
+  its run (the guides it makes were compared equal), so its stage stamp no
+  longer matches: the next `make upp_top-eco-port`, `upp_top-eco-close` or
+  `make signoff` runs eco_rewire again (about 3 h) and the stages after it.
+  The runs of eco_port and eco_close were started from their stage
+  commands. eco_close.tcl repeats eco_port.tcl's delay-buffer and
+  legalisation code; eco_port.tcl is an input of its built stage and was
+  left as it is.
 - The ECO's data repairs did not run on the routed database: in one session
   the resizer refuses nets made in the database (EST-0104), and a global
   route built from the existing wires fails in a second (RSZ-0074). The
@@ -243,7 +255,7 @@ The rows of `signoff/pending` and these:
   instance.
 - The own clock check holds skew to 30 ps, the setup uncertainty, since the
   requirements give no figure; the partition's tree has 134.2 ps at SS and
-  the top's 104.9 ps (extracted, shard_r12_eco and top_r10_swap).
+  the top's 105.0 ps (extracted, shard_r12_eco and top_r13_close).
 - The partition's abstract carries M6 only as supply pins: the global router
   takes a macro's obstruction as blocking the layer above too (runs/top_r02),
   so the top blocks M6 over each shard itself.
@@ -263,5 +275,5 @@ The rows of `signoff/pending` and these:
 - The scan stitch at the top is repeated in part from the partition's
   (`chain_tail` in both scripts).
 - The cell counts differ from the plan: the partition has 23,936 cells at
-  synthesis against 24,000 planned, the top 36,775 routed (top_r10_swap)
+  synthesis against 24,000 planned, the top 36,796 routed (top_r13_close)
   against 16,000.
