@@ -38,7 +38,7 @@ database:
    every other wire kept, and 17 delay buffers for the inputs that the faster
    edges speed up (top_r12_port: no slow edge left, but three event inputs
    whose coupling the new M7 runs changed missed setup at SS by 5.3 ps and
-   hold at FF by 7.7 ps);
+   hold at FF by 5.6 ps, 7.7 ps in shift mode in the top-alone session);
 5. `make upp_top-eco-close`: the first buffer after `evt_data[107]`'s port
    takes its SLVT twin, and `evt_data[97]` and `[122]` get two delay buffers
    each, routed with every other wire kept (4 / 1 / 1 / 0 router violations,
