@@ -24,3 +24,8 @@ top_layer = "M6"
 
 [power]
 macro_mw = { fakeram_256x128 = 5.0 }
+
+# outline at RTL freeze: 196.56 x 140.40 um, 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 27598

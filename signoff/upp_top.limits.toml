@@ -72,3 +72,14 @@ max = 16.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 13
+
+# outline at RTL freeze: 817.56 x 403.38 um, about 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 329788
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.8
+max = 2.2
