@@ -260,13 +260,16 @@ upp_shard-picture:
 	klayout -zz -r tools/layout_image.py -rd design=build/upp_shard/$(PICTURE_STAGE).def \
 	  -rd lefs="$(PICTURE_LEFS)" -rd routed=$(ROUTED) -rd out=build/upp_shard/$(PICTURE_STAGE).png
 
-# The top's sign-off layout (the variant eco_close) for runs/, with its bump pins.
+# The top's sign-off layout (the variant eco_close) for runs/ and the README: the shards and the sensor
+# by outline and name, the keep-out, and the wiring of the spine and channels; the bump pads are left out.
+TOP_PICTURE_DIR ?= build/upp_top
 .PHONY: upp_top-picture
 upp_top-picture:
-	DEF_DB=$(top_eco_close_results)/6_final.odb DEF_FILE=build/upp_top/eco.def $(OPENROAD) tools/write_def.tcl
-	klayout -zz -r tools/layout_image.py -rd design=build/upp_top/eco.def \
-	  -rd lefs="$(PICTURE_LEFS) $(SHARD_ABSTRACT)/upp_shard.lef views/pvt_sensor.lef" -rd routed=1 -rd grid=1 \
-	  -rd out=build/upp_top/eco.png
+	mkdir -p $(TOP_PICTURE_DIR)
+	DEF_DB=$(top_eco_close_results)/6_final.odb DEF_FILE=$(TOP_PICTURE_DIR)/eco_close.def $(OPENROAD) tools/write_def.tcl
+	klayout -zz -r tools/layout_image.py -rd design=$(TOP_PICTURE_DIR)/eco_close.def \
+	  -rd lefs="$(PICTURE_LEFS) $(SHARD_ABSTRACT_ECO)/upp_shard.lef views/pvt_sensor.lef" -rd routed=1 -rd plan=1 \
+	  -rd out=$(TOP_PICTURE_DIR)/eco_close_plan.png
 
 # checks
 BAD_FLOORPLAN := build/upp_shard/bad_floorplan
@@ -291,6 +294,7 @@ check-floorplan-fails: upp_shard-place
 
 include tools/checks.mk
 include tools/scan_sim.mk
+include tools/handoff.mk
 
 # sign-off
 SIGNOFF_MUTANTS ?= 1
