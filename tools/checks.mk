@@ -134,10 +134,21 @@ own-check-reset-sim:
 flat_timing = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TREE=$(CHECK_TREE) FLAT_LIBERTY="$(call flat_libs,$(2))" \
   FLAT_SDC=flow/upp_top/upp_top.sdc FLAT_SHARD_NETLIST=$(CHECK_SHARD_NETLIST) FLAT_SHARD_SPEF=$(CHECK_SHARD_SPEF)
 
+# The own checks read both SPEFs joined at the shard pins (tools/join_spef.tcl), given after
+# flat_timing so that they replace its shard SPEF. They are written afresh for every run of make.
+FLAT_SPEF_DIR = $(CHECK_DIR)/flat_spef
+flat_spefs = FLAT_TOP_SPEF=$(FLAT_SPEF_DIR)/upp_top.spef FLAT_SHARD_SPEF=$(FLAT_SPEF_DIR)/upp_shard.spef
+
+.PHONY: $(FLAT_SPEF_DIR)/upp_top.spef
+$(FLAT_SPEF_DIR)/upp_top.spef:
+	mkdir -p $(FLAT_SPEF_DIR)
+	rm -f $@ $(FLAT_SPEF_DIR)/upp_shard.spef
+	tclsh tools/join_spef.tcl $(CHECK_TOP_SPEF) $(CHECK_SHARD_SPEF) upp_shard $@.new $(FLAT_SPEF_DIR)/upp_shard.spef
+	mv $@.new $@
+
 define flat_check
-own-check-flat-$(1)-$(2):
-	mkdir -p $(CHECK_DIR)
-	$(call flat_timing,$(1),$(2)) FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_TOP_SPEF=$(CHECK_TOP_SPEF) \
+own-check-flat-$(1)-$(2): $(FLAT_SPEF_DIR)/upp_top.spef
+	$(call flat_timing,$(1),$(2)) $(flat_spefs) FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
 	  sta -no_init -exit tools/flat_timing.tcl > $(CHECK_DIR)/flat_$(1)_$(2).log 2>&1 || \
 	  { grep -E "^(FAIL|FIGURE|Error)" $(CHECK_DIR)/flat_$(1)_$(2).log; exit 1; }
 	grep -E "^(PASS|FIGURE)" $(CHECK_DIR)/flat_$(1)_$(2).log
@@ -146,7 +157,10 @@ $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call fl
 
 # Each check must refuse a bad input: copies of both databases with planted faults
 # (tests/cases/bad_own_checks.tcl), RTL without one reset (tests/cases/bad_reset_rtl.tcl), and for flat
-# timing a missing SPEF and a top netlist with slow buffers (tests/cases/bad_flat_netlist.tcl).
+# timing a missing SPEF, a top netlist with slow buffers (tests/cases/bad_flat_netlist.tcl), a top
+# SPEF without one net into a shard (tests/cases/bad_flat_spef.tcl) and, in shift mode, constraints that
+# hold the clock gates' SE at 1 (tests/cases/bad_flat_gates.sdc). The sign-off layouts miss func
+# setup at SS by 55.8 ps flat (top_r13_close), so the slow buffers must miss by 100 ps or more.
 BAD_CHECKS := $(CHECK_DIR)/bad
 
 # run a command that must fail, then find each expected line in its log
@@ -155,7 +169,7 @@ define refused
 	for line in $(3); do grep -E "$$line" $(2) || { echo "missed $$line in $(2)"; exit 1; }; done
 endef
 
-own-checks-fails: $(if $(filter 1,$(CHECK_TREE)),$(call shard_insertion,slow))
+own-checks-fails: $(if $(filter 1,$(CHECK_TREE)),$(call shard_insertion,slow)) $(FLAT_SPEF_DIR)/upp_top.spef
 	mkdir -p $(BAD_CHECKS)
 	BAD_SOURCE=$(CHECK_SHARD_DB) BAD_DB=$(BAD_CHECKS)/shard.odb $(CHECK_OPENROAD) tests/cases/bad_own_checks.tcl \
 	  > $(BAD_CHECKS)/shard_faults.log 2>&1
@@ -186,10 +200,17 @@ own-checks-fails: $(if $(filter 1,$(CHECK_TREE)),$(call shard_insertion,slow))
 	  $(BAD_CHECKS)/reset_sim_result.log,)
 	grep -E "^FAIL reset_xcheck" $(BAD_CHECKS)/reset_sim.log
 	grep -m 1 "reg_ack" $(BAD_CHECKS)/reset_sim.log
-	$(call refused,$(call flat_timing,func,slow) FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+	$(call refused,$(call flat_timing,func,slow) $(flat_spefs) FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
 	  FLAT_TOP_SPEF=$(BAD_CHECKS)/missing.spef sta -no_init -exit tools/flat_timing.tcl,$(BAD_CHECKS)/flat_missing.log,\
 	  "^FAIL flat timing.*missing input: FLAT_TOP_SPEF")
 	tclsh tests/cases/bad_flat_netlist.tcl $(CHECK_TOP_NETLIST) $(BAD_CHECKS)/top.v
-	$(call refused,$(call flat_timing,func,slow) FLAT_TOP_NETLIST=$(BAD_CHECKS)/top.v FLAT_TOP_SPEF=$(CHECK_TOP_SPEF) \
-	  sta -no_init -exit tools/flat_timing.tcl,$(BAD_CHECKS)/flat_slow_buffers.log,"^FAIL flat timing.*setup WNS -")
+	$(call refused,$(call flat_timing,func,slow) $(flat_spefs) FLAT_TOP_NETLIST=$(BAD_CHECKS)/top.v \
+	  sta -no_init -exit tools/flat_timing.tcl,$(BAD_CHECKS)/flat_slow_buffers.log,"^FAIL flat timing.*setup WNS -[0-9]{3}")
+	tclsh tests/cases/bad_flat_spef.tcl $(FLAT_SPEF_DIR)/upp_top.spef $(BAD_CHECKS)/top.spef
+	$(call refused,$(call flat_timing,func,slow) $(flat_spefs) FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+	  FLAT_TOP_SPEF=$(BAD_CHECKS)/top.spef sta -no_init -exit tools/flat_timing.tcl,$(BAD_CHECKS)/flat_lost_net.log,\
+	  "^  unannotated: " "^FAIL flat timing.*unannotated drivers 1[^0-9]")
+	$(call refused,$(call flat_timing,shift,slow) $(flat_spefs) FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+	  FLAT_SDC=tests/cases/bad_flat_gates.sdc sta -no_init -exit tools/flat_timing.tcl,$(BAD_CHECKS)/flat_gates.log,\
+	  "^  unconstrained: " "^FAIL flat timing. shift mode.*unconstrained endpoints [1-9]")
 	echo "own checks refused every planted fault"
