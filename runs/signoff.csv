@@ -24,6 +24,7 @@ upp_top,bench_lookups_per_cycle,2
 upp_top,cell_area_um2,5791.53
 upp_top,core_area_um2,327155
 upp_top,die_area_um2,329787
+upp_top,die_aspect,2.02677
 upp_top,excepted_endpoints,2416
 upp_top,exceptions,8
 upp_top,hold_slack_ns,0.007116
