@@ -54,6 +54,7 @@ top_r10_swap             sign-off (p)   0.0        0        +1.3                
 top_r11_rewire           detailed route -2.8 (q)   -2.8     -9.8 (q)            0                     36,775
 top_r12_port             detailed route -5.3 (q)   -5.3     -5.6 (q)            0                     36,792
 top_r13_close            sign-off (r)   0.0        0        +7.1                0                     36,796
+top_r13_flat             flat timing    -55.8 (s)  -147.6   +7.2
 ======================== ============== ========== ======== ========= ========= ========== ========== ======
 
 (a) before hold repair, which follows the clock tree. (b) the global placer's weighted routing
@@ -76,7 +77,10 @@ sessions of ``tools/eco_misses.tcl`` (build/rw_check, build/port_check); no sign
 mode; top_r11_rewire has 4 port nets over the slew limit at SS, top_r12_port none
 (runs/top_r11_rewire.rst, runs/top_r12_port.rst). (r) the complete sign-off run of top_r13_close
 (build/so_top_r13_close): SIGNOFF PASS, 29 groups pass; func setup WNS 0.0 ps is a latch, the worst
-register +9.0 ps. (e) global routing with 50 extra
+register +9.0 ps. (s) flat timing of top_r13_close with shard_r12_eco's layout in each copy, every
+net annotated (``tools/flat_timing.tcl``, build/flat_shift, commit c80323b). Func setup at SS misses
+on four lookup inputs of shards 6 and 7, and hold is at FF. Shift mode passes with +354.2 / +23.7 ps
+at SS and +629.8 / +7.2 ps at FF (runs/top_r13_flat.rst). (e) global routing with 50 extra
 iterations, after which the incremental route of the repair stopped on congestion (GRT-0232).
 shard_r07_grid measured static drop rather than timing: 2.73% with M5 straps every 5.4 um, 0.55%
 with straps every 1.35 um, against the shard's 0.5%, all estimates at 0.2 activity; sign-off's
@@ -98,9 +102,72 @@ top_r11_rewire routed the slow port nets on M7 and M6 and every other wire again
 hold, setup and slew elsewhere and is not used; top_r12_port rewired the same nets with every other
 wire kept and mended every slow edge, but misses hold and setup by a few ps on three event inputs
 whose coupling changed; top_r13_close, the closing ECO on top_r12_port's layout, mends those three
-with one SLVT twin and four delay buffers, and is the top's sign-off layout (variant eco_close); ``top_r09_eco.png`` shows its spine, channels, sensor
-and bump pads. top_r06_route is the first top routed to GDS; ``top_r06_route.png`` shows its spine
+with one SLVT twin and four delay buffers, and is the top's sign-off layout (variant eco_close);
+``top_r13_close_plan.png`` (``make upp_top-picture``) shows its eight shards by outline and name,
+the spine and channels with their wiring, and the sensor with its keep-out, and
+``top_r09_eco.png`` the ECO layout's spine, channels, sensor and bump pads. top_r06_route is the first top routed to GDS; ``top_r06_route.png`` shows its spine
 and channels. ``shard_r10_route.png`` shows the routed shard
 of shard_r10, ``shard_r08_route.png`` the routed shard of shard_r08 and ``shard_r05_place.png`` the placed
 shard of shard_r05: the SRAMs in grey along the north edge, signal pins along the south edge.
 ``top_r01_place.png`` shows the first placed top.
+
+The top's ECO stages
+--------------------
+
+The top's sign-off layout, top_r13_close (variant ``eco_close``), was built by six ECO stages on
+top_r06_route's routed database. Each stage is a make target run with ``ABSTRACT_SOURCE=6_final``
+and writes a final report and GDS as its own variant, from which the next stage starts.
+
+============================= =========== ============== ==========================================================
+target                        variant     run            edits
+============================= =========== ============== ==========================================================
+``upp_top-eco``               eco         top_r09_eco    edits chosen from the slack and clock arrivals of one
+                                                         session for each mode and corner and of flat timing of
+                                                         both levels (``upp_top-eco-endpoints``): hold buffers, upsized
+                                                         repeaters on flat setup paths into the shards, split
+                                                         clock leaves, a moved port register and a new grid above
+                                                         M7 (``flow/upp_top/eco.tcl``). Then every signal wire
+                                                         routed again from the global route's guides in a session
+                                                         of its own (``flow/upp_top/eco_route.tcl``), 0 router
+                                                         violations after eight passes, 2 h 51 min on 14 threads
+``upp_top-eco-vt``            eco_vt      top_r09_eco    57 top cells on setup paths into the shards that flat
+                                                         timing or the top alone on the sign-off views finds near
+                                                         a miss take their SLVT twins, with no new wiring
+                                                         (``flow/upp_top/eco_vt.tcl``)
+``upp_top-eco-swap``          eco_swap    top_r10_swap   from the top alone on the sign-off views at SS
+                                                         (``tools/eco_misses.tcl``), each register under 3 ps of
+                                                         setup and the driver of each cell-driven net slower than
+                                                         315 ps take their SLVT twins (a merge output register and
+                                                         five register-port output buffers). Its sign-off run was
+                                                         SIGNOFF OPEN on 15 port-net pins over the 320 ps slew
+                                                         limit (worst ``input53/A``, 413.7 ps)
+``upp_top-eco-rewire``        eco_rewire  top_r11_rewire port nets slower than 280 ps at SS routed again with their
+                                                         long runs on M7 or M6 (hand-made guides), every other
+                                                         signal wire routed again from its stored guides, 0 router
+                                                         violations in 3 h 06 min. Its layout misses hold, setup
+                                                         and slew elsewhere and is not used, but eco_port sizes
+                                                         its delay buffers from its slack, so ``make signoff``
+                                                         builds it
+``upp_top-eco-port``          eco_port    top_r12_port   the same 41 port nets rewired on M7 and M6 with every
+                                                         other wire kept and the clock tree's non-default rule
+                                                         taken off for the router, and 17 BUFx2 RVT delay buffers
+                                                         for the inputs that the faster edges speed up. It left
+                                                         no slow edge, but three event inputs whose coupling the new
+                                                         M7 runs changed missed setup at SS by 5.3 ps and hold at
+                                                         FF by 5.6 ps (7.7 ps in shift mode, top alone)
+``upp_top-eco-close``         eco_close   top_r13_close  the first buffer after ``evt_data[107]``'s port takes its
+                                                         SLVT twin, and ``evt_data[97]`` and ``[122]`` get two
+                                                         delay buffers each, routed with every other wire kept
+                                                         (4 / 1 / 1 / 0 router violations, 54 min). The lists come
+                                                         from ``upp_top-eco-close-endpoints``, the top alone on
+                                                         the sign-off views
+============================= =========== ============== ==========================================================
+
+The partition's ECO (``make upp_shard-eco``, ``flow/upp_shard/eco.tcl``, shard_r12_eco) splits clock
+leaves whose register pins see a slow edge onto copies of their buffer, with sinks grouped within
+20 um, and routes the changed nets again. ``-D layout=base`` judges the flow's own layout. The
+partition's views for the top's sign-off (``make upp_shard-abstract-signoff``,
+``tools/view_margins.tcl``) are the ECO's views with each input's setup and hold constraints raised
+by what the on-chip derates cost it inside the partition, since ``write_timing_model`` leaves the
+derates out. The runs of eco_port and eco_close were started from their stage commands, because
+eco_rewire's stage stamp no longer matches its script (doc/release-1.0.rst, "Open").
