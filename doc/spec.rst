@@ -469,16 +469,14 @@ cell. The top's flow, its ECO and the own checks that time the top alone read
 the plain views. Each pin's constraint thus becomes that of its worst derated
 path; its rise and fall values take the same margin. The views stay scalar, so
 a slow edge at a shard pin does not reach the shard's first cell. Flat timing
-of both levels is not exact at the pins either. The top's SPEF ends at each
-shard pin and each copy's SPEF starts at its port, and OpenSTA reports 6,043
-drivers unannotated and 2,063 partly annotated in the flat session; which
-drivers these are was not listed. On top_r09_eco's ECO layout the wire from
-the last repeater to ``u_shard7/lkp_data[62]`` took 102.8 ps (35.9 fF, 5.5
-kOhm in seven segments, 312.6 ps edge at the pin) in the sign-off run, and the
-path read +46.8 ps flat against -17.2 ps at sign-off. The top's threshold
-swaps (``make upp_top-eco-vt``) therefore take the paths into the shards from
-both, and its last swaps (``make upp_top-eco-swap``) take their lists from the
-top alone on these views.
+of both levels carries it. With the top's nets that reach a shard pin joined
+to each copy's port net, so that every net is annotated, the lookup inputs of
+shards 6 and 7 miss setup at SS by up to 55.8 ps flat (``u_shard7/lkp_data[9]``:
+a 386 ps edge at the pin, and 94.1 ps in the hold buffer behind it), where the
+top's sign-off on these views passes them with +12.2 ps or more (integration notes,
+"Flat timing"). The top's threshold swaps (``make upp_top-eco-vt``) took the
+paths into the shards from both, and its last swaps (``make upp_top-eco-swap``)
+took their lists from the top alone on these views.
 
 Model checking
 --------------
