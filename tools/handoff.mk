@@ -23,7 +23,7 @@ HANDOFF_LIBERTY_FILES := $(foreach corner,$(handoff_corners),lib/upp_top_$(corne
   $(foreach corner,$(handoff_sensor_corners),sensor/pvt_sensor_$(corner).lib)
 HANDOFF_LEF_FILES := lef/upp_top.lef lef/upp_shard.lef sensor/pvt_sensor.lef
 HANDOFF_VIEWS := gds/upp_top.gds gds/upp_shard.gds netlist/upp_top.v netlist/upp_top_pg.v netlist/upp_shard.v \
-  netlist/upp_shard_pg.v spef/upp_top.spef spef/upp_shard.spef sensor/pvt_sensor.sv \
+  netlist/upp_shard_pg.v spef/upp_top.spef spef/upp_shard.spef sensor/pvt_sensor.sv flat_timing.txt \
   $(HANDOFF_LEF_FILES) $(HANDOFF_LIBERTY_FILES) $(HANDOFF_SDC_FILES)
 HANDOFF_SOURCES := $(handoff_db_upp_top) $(top_eco_close_results)/6_final.gds $(handoff_db_upp_shard) \
   $(eco_results)/6_final.gds $(SHARD_ABSTRACT_ECO)/upp_shard.lef \
@@ -94,6 +94,20 @@ $(HANDOFF)/lib/upp_top_$(1).lib: $(handoff_db_upp_top) $(HANDOFF)/spef/upp_top.s
 	  HANDOFF_NAME=upp_top HANDOFF_OUT=$$@ $(HANDOFF_OPENROAD) tools/handoff/timing_model.tcl)
 endef
 $(foreach corner,$(handoff_corners),$(eval $(call handoff_model,$(corner))))
+
+# The flat timing summary: the own check's four sessions on the same layouts, their verdicts copied as
+# they are (a miss is a line of the summary, not a failure of the hand-off); a session without a
+# verdict fails it.
+HANDOFF_FLAT := $(HANDOFF)/logs/flat
+handoff_flat_logs := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(HANDOFF_FLAT)/flat_$(mode)_$(corner).log))
+$(HANDOFF)/flat_timing.txt: $(handoff_db_upp_top) $(handoff_db_upp_shard) tools/flat_timing.tcl tools/load_flat.tcl tools/join_spef.tcl
+	rm -f $@ $(handoff_flat_logs)
+	-$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k -j $(HANDOFF_JOBS) CHECK_DIR=$(HANDOFF_FLAT) \
+	  $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),own-check-flat-$(mode)-$(corner))) > $(HANDOFF)/logs/flat.log 2>&1
+	for log in $(handoff_flat_logs); do grep -qE "^(PASS|FAIL) flat timing" $$log || { echo "$$log: no verdict"; exit 1; }; done
+	{ echo "# flat timing of both levels, $(HANDOFF_TOP_RUN) with $(HANDOFF_SHARD_RUN) in each copy (tools/flat_timing.tcl)"; \
+	  grep -hE "^(PASS|FAIL) flat timing|^FIGURE flat_|^shard_(scan_)?pins " $(handoff_flat_logs); } > $@.part
+	mv $@.part $@
 
 # Views side by side, then the checks: plain SDC, views that read with matching pins, eight
 # partitions in the GDS, each check refusing a bad input, and a manifest of every file.

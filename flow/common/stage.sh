@@ -68,6 +68,10 @@ main() {
   done
   echo "$fingerprint" > "$stamps/$stage.sha"
   echo "$level $stage: done in $(($(date +%s) - start)) s"
+
+  # wall times of the stages that ran, for the run record
+  printf '%s\t%s\t%s\t%s\t%s\n' "$level" "$stage" "$(date -u -d @"$start" +%FT%TZ)" "$(($(date +%s) - start))" \
+    "$NUM_CORES" >> build/stage_times.tsv
 }
 
 main "$@"; exit $?

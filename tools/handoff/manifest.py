@@ -26,6 +26,8 @@ ORIGINS = [
     ("sdc/*.sdc", "write_sdc after the level's SDC in this mode, three corners loaded"),
     ("sensor/pvt_sensor.sv", "copy of rtl/top/pvt_sensor.sv, the sensor's stub"),
     ("sensor/*", "copy of the sensor's committed view in views/"),
+    ("flat_timing.txt", "verdicts, figures and worst paths at the shard pins of the own flat timing check, four sessions"),
+    ("logs/flat/*", "input or log of a flat timing session"),
     ("logs/bad/*", "a bad input that a check refused, or its log"),
     ("logs/*", "log of a session or check"),
 ]
