@@ -309,11 +309,11 @@ of the budget.
      -
      - 191.9 to 227.7 ps
      - ``own-check-clocks-top``
-   * - partition insertion, mean
-     - 395.8 ps
+   * - partition insertion from its clock pin, mean
+     - 360.3 ps
      -
-     - 229.2 ps
-     - ``own-check-clocks-shard``
+     - 217.3 ps
+     - ``own-check-clocks-shard``, no driving cell
    * - ``ref_clk`` insertion at its 119 sinks, mean
      - 218.0 ps
      -
@@ -321,9 +321,11 @@ of the budget.
      - ``own-check-clocks-top``
 
 The port-register skew is what the chip sees at the ports. Inside the block
-the west shards' registers stand 62.0 to 67.9 ps after the top's mean at SS
-and the east shards' 20.6 to 21.5 ps, so the own skew limit of 30 ps is
-missed (pending row ``clock_skew``).
+the west shards' registers stand 26.6 to 32.5 ps after the top's mean at SS
+and the east shards' 14.0 to 14.9 ps before it, so the own skew limit of 30
+ps is missed (pending row ``clock_skew``). The trunk's west wires run
+through the spine's densest wiring, where they carry about twice the
+capacitance of their east twins.
 
 Resets
 ------
@@ -617,25 +619,25 @@ the routed shard, shard_r12_eco's layout, which shard_r13_budgets signed off.
    * - ``lkp_valid``, ``lkp_data``
      - func
      - 480 ps
-     - 539.9 ps, ``u_shard6`` (``lkp_data[83]``), and ``u_shard7`` 521.9 ps, the other six 155.1 to 381.5 ps
+     - 575.4 ps, ``u_shard6`` (``lkp_data[83]``), and ``u_shard7`` 557.4 ps, the other six 190.6 to 417.0 ps
      - 490 ps
      - 472 ps (``lkp_data``)
    * - ``op_valid``, ``op_data``, ``core_rst_n``
      - func
      - 590 ps
-     - 464.4 ps, ``u_shard6`` (``op_data[85]``)
+     - 499.9 ps, ``u_shard6`` (``op_data[85]``)
      - 380 ps
      - 359 ps (``op_valid``)
    * - every output
      - func
      - 690 ps
-     - 655.8 ps, ``u_shard6`` (``ret_valid[0]``)
+     - 620.3 ps, ``u_shard6`` (``ret_valid[0]``)
      - 280 ps
      - 262.5 ps (``scan_out[0]``), ``ret_data`` 206 ps
    * - ``scan_in``, ``scan_out``
      - shift
      - 6.0 ns
-     - inputs 4,132.4 ps, ``u_shard7`` (``scan_in[1]``), outputs 5,365.3 ps, ``u_shard6`` (``scan_out[0]``)
+     - inputs 4,167.9 ps, ``u_shard7`` (``scan_in[1]``), outputs 5,329.8 ps, ``u_shard6`` (``scan_out[0]``)
      - 3.97 ns
      - inputs 473.2 ps (``lkp_data[24]``), outputs 262.5 ps (``scan_out[0]``)
 
@@ -651,51 +653,53 @@ Each placement in functional mode, outside used of the budget above:
      - outputs
      - shift, scan inputs and outputs
    * - ``u_shard0``
-     - 369.8 ps
-     - 323.0 ps (``core_rst_n``)
-     - 488.7 ps
-     - 4,060.7 ps, 5,091.6 ps
+     - 405.3 ps
+     - 358.5 ps (``core_rst_n``)
+     - 453.2 ps
+     - 4,096.2 ps, 5,056.1 ps
    * - ``u_shard1``
-     - 363.7 ps
-     - 335.4 ps (``core_rst_n``)
-     - 484.7 ps
-     - 4,088.4 ps, 5,090.1 ps
+     - 399.2 ps
+     - 370.9 ps (``core_rst_n``)
+     - 449.2 ps
+     - 4,123.9 ps, 5,054.6 ps
    * - ``u_shard2``
-     - 155.1 ps
-     - 221.5 ps
-     - 287.1 ps
-     - 4,023.3 ps, 5,151.6 ps
+     - 190.6 ps
+     - 257.0 ps
+     - 251.6 ps
+     - 4,058.8 ps, 5,116.1 ps
    * - ``u_shard3``
-     - 173.6 ps
-     - 318.7 ps
-     - 318.2 ps (``ret_op_valid``)
-     - 4,100.9 ps, 5,259.4 ps
+     - 209.1 ps
+     - 354.2 ps
+     - 282.7 ps (``ret_op_valid``)
+     - 4,136.4 ps, 5,223.9 ps
    * - ``u_shard4``
-     - 372.9 ps
-     - 299.7 ps
-     - 319.8 ps
-     - 4,111.4 ps, 5,219.4 ps
+     - 408.4 ps
+     - 335.2 ps
+     - 284.3 ps
+     - 4,146.9 ps, 5,183.9 ps
    * - ``u_shard5``
-     - 381.5 ps
-     - 216.2 ps
-     - 443.9 ps
-     - 4,109.1 ps, 5,197.4 ps
+     - 417.0 ps
+     - 251.7 ps
+     - 408.4 ps
+     - 4,144.6 ps, 5,161.9 ps
    * - ``u_shard6``
-     - **539.9 ps**
-     - 464.4 ps
-     - 655.8 ps
-     - 4,098.4 ps, 5,365.3 ps
+     - **575.4 ps**
+     - 499.9 ps
+     - 620.3 ps
+     - 4,133.9 ps, 5,329.8 ps
    * - ``u_shard7``
-     - **521.9 ps**
-     - 451.8 ps
-     - 632.5 ps
-     - 4,132.4 ps, 5,333.7 ps
+     - **557.4 ps**
+     - 487.3 ps
+     - 597.0 ps
+     - 4,167.9 ps, 5,298.2 ps
 
 The outside figures follow the own budget check's method
 (``tools/check_budgets.tcl``: the pin's arrival, or for an output its
 required time, against the clock at the shard's pin plus the shard's
-insertion delay of 395.8 ps, at SS), applied to each port group in a copy of
-that check (extracted).
+insertion delay of 360.3 ps, at SS, read without a driving cell on the
+shard's clock port), applied to each port group in a copy of that check
+(extracted, with the insertion of 395.8 ps that the check then read, and
+moved by the 35.5 ps between the two: later on inputs, earlier on outputs).
 The outputs' worst is ``ret_valid[0]`` in every shard but ``u_shard3``. The
 own check reports the worst pin of each shard and direction, and fails the
 lookup inputs of ``u_shard6`` and ``u_shard7`` (pending row

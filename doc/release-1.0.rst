@@ -128,14 +128,14 @@ Rows of ``signoff/pending`` and misses of the own checks:
        cycles, which the sensor's data sheet does not give
      - chapter Interface, Sensor
    * - ``port_budgets``
-     - lookup inputs of shards 6 and 7 use 539.9 and 521.9 ps of 480 ps at top_r13_close. The flow
+     - lookup inputs of shards 6 and 7 use 575.4 and 557.3 ps of 480 ps at top_r13_close. The flow
        still builds the shard with 350 ps each way, and only sign-off applies the split budgets
      - ``own-check-budgets-func``
    * - ``clock_skew``
-     - own limit 30 ps, the setup uncertainty, since the requirements give none: partition 134.2 ps
-       at SS and 106.5 ps at FF, top 105.0 and 77.7 ps. The west shards' registers 62.0 to 67.9 ps
-       after the top's mean at SS, the east ones' 20.6 to 21.5 ps, because the trunk balances its
-       delay chains against the top's registers and not its west branch against its east one
+     - own limit 30 ps, the setup uncertainty, since the requirements give none: partition 134.3 ps
+       at SS and 106.5 ps at FF, top 105.0 and 77.7 ps. The west shards' registers 26.6 to 32.5 ps
+       after the top's mean at SS, the east ones' 14.0 to 14.9 ps before it: the trunk's west wires
+       carry about twice the capacitance of their east twins in the spine's dense west end
      - ``own-check-clocks-*``
    * - ``flat_timing``
      - functional setup at SS misses by 55.8 ps flat (TNS -147.6 ps) on four lookup inputs of

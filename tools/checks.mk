@@ -78,9 +78,11 @@ own-check-top-floorplan:
 	  $(CHECK_OPENROAD) tools/check_top_floorplan.tcl | tee $(CHECK_DIR)/floorplan_top.log
 
 # Clock skew at each level, and the top's clock to each shard against the shard's own insertion delay.
-# The shard's session leaves that delay in a file for the top's checks, whatever its own verdict.
+# The shard's session leaves that delay in a file for the top's checks, whatever its own verdict. It
+# reads no driving cells: at the top the clock pin's arrival already holds the delay of the trunk's
+# buffer that drives it, and the BUFx4 on core_clk counted it again (35.5 ps at SS on shard_r12_eco).
 shard_timing = CHECK_DB=$(CHECK_SHARD_DB) CHECK_LIBERTY="$(call shard_libs,$(1))" CHECK_PARASITICS=$(CHECK_SHARD_PARASITICS) \
-  CHECK_SDC="flow/upp_shard/upp_shard.sdc flow/upp_shard/upp_shard_drivers.sdc" CHECK_MODE=$(2) CHECK_CORNER=$(1) \
+  CHECK_SDC=flow/upp_shard/upp_shard.sdc CHECK_MODE=$(2) CHECK_CORNER=$(1) \
   CHECK_TREE=$(CHECK_TREE) CHECK_SKEW_LIMITS="$(CLOCK_SKEW_LIMITS)"
 top_timing = CHECK_DB=$(CHECK_TOP_DB) CHECK_LIBERTY="$(call top_libs,$(1))" CHECK_PARASITICS=$(CHECK_TOP_PARASITICS) \
   CHECK_SDC=flow/upp_top/upp_top.sdc CHECK_MODE=$(2) CHECK_CORNER=$(1) CHECK_TREE=$(CHECK_TREE) \

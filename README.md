@@ -65,8 +65,8 @@ view and are estimates.
 | SLVT share | at most 35% | partition 6.1%, top 11.8% | own checks |
 | scan | every flop on a chain | 17 chains, 49,790 flops, shift simulation 0 wrong | `scan-sim-top`, `build/scan_sim_final` |
 | four-state simulation after reset | no unknown control output | passes | own check, commit 238fcd8 |
-| clock skew, own check | 30 ps | **missed**: partition 134.2 ps, top 105.0 ps at SS | own checks |
-| shard port budgets at each placement | specification, "Port budgets" | **missed**: lookup inputs of shards 6 and 7 use 539.9 and 521.9 ps of 480 | own checks |
+| clock skew, own check | 30 ps | **missed**: partition 134.3 ps, top 105.0 ps at SS; west shards 26.6 to 32.5 ps after the top's registers, east 14.0 to 14.9 ps before | own checks, `build/clk_fix` |
+| shard port budgets at each placement | specification, "Port budgets" | **missed**: lookup inputs of shards 6 and 7 use 575.4 and 557.3 ps of 480 (`build/clk_fix`) | own checks |
 | flat timing, both levels, both modes | met | **missed** in func at SS: setup -55.8 ps, TNS -147.6 ps, on the lookup inputs of shards 6 and 7 (sign-off on the views +12.2 ps); passes at FF (+5.0 / +7.2 ps) and in shift mode (SS +354.2 / +23.7 ps, FF +629.8 / +7.2 ps), every net annotated | own checks, `build/flat_shift` |
 | sensor keep-out | no cell, no shape below M7 | 0 cells, 0 shapes | own check |
 | top static IR drop | 1.5% per rail | VDD 0.74%, VSS 1.23%, VDD_SNS 0.76% | top_r13_close |
