@@ -5,8 +5,9 @@ Release 1.0 hands Tamandua-UPP to chip integration as the top ``upp_top``
 with eight copies of the partition ``upp_shard`` and the sensor macro. Both
 levels give SIGNOFF PASS on the layouts below. The design is not signed off
 in the requirements' sense until one ``make signoff`` from a clean checkout
-gives SIGNOFF PASS at both levels with the own checks passing. Entries in
-parentheses are filled in when the release is made.
+gives SIGNOFF PASS at both levels with the own checks passing. Commit d582c8a
+builds these layouts with ``make signoff``, the top through its six ECO
+stages; later commits change the flow.
 
 Contents
 --------
@@ -82,25 +83,31 @@ What was run
      - not recorded
      - SCAN PASS, 17 chains
    * - ``make signoff`` from a clean checkout
-     - (commit)
-     - (folder)
-     - (time)
-     - (verdicts), not yet run
-   * - ``signoff run signoff/upp_shard.toml --release``
-     - (commit)
-     - (folder)
-     - (time)
-     - (verdict)
-   * - ``signoff run signoff/upp_top.toml --release``
-     - (commit)
-     - (folder)
-     - (time)
-     - (verdict)
+     - none
+     - none
+     - none
+     - not run
+   * - ``signoff run signoff/upp_shard.toml --release -j 4``
+     - 70c3201
+     - ``build/so_rel_shard``
+     - 1 h 13 min
+     - SIGNOFF PASS, 29 passed
+   * - ``signoff run signoff/upp_top.toml --release -j 8``
+     - 70c3201
+     - ``build/so_rel_top``
+     - 2 h 47 min
+     - SIGNOFF FAIL on the record check alone: the new outline goal's figure ``die_aspect`` was not in
+       runs/signoff.csv; ``--only placement,goals --record`` wrote it (``build/so_rec_top``)
+   * - ``signoff run signoff/upp_top.toml --release -j 12``
+     - d582c8a
+     - ``build/so_rel_top2``
+     - 1 h 57 min
+     - SIGNOFF PASS, 30 passed
    * - ``make handoff``
-     - (commit)
+     - the release commit
      - ``build/handoff/``
-     - (time)
-     - (manifest)
+     - 4 min 38 s, and 5 min for the flat timing summary
+     - 28 views and ``flat_timing.txt`` in ``manifest.tsv``
 
 The sign-off runs' figures are in the README's table of targets and in
 doc/integration.rst. The ``--release`` bars allow nothing open. Their

@@ -123,15 +123,19 @@ Verilog, KLayout, and Rumur (Debian package `rumur`) for `make model`.
 
 ## Release 1.0
 
-Filled in when the release is made (doc/release-1.0.rst).
+Release 1.0 hands over the layouts that give SIGNOFF PASS, shard_r13_budgets
+and top_r13_close, with the views of `make handoff`. Their sign-off
+configuration is that of commit d582c8a, on which the top's `--release` run
+was made; the partition's ran on 70c3201, whose configuration and layouts
+are the same. The release notes are doc/release-1.0.rst.
 
 | item | entry |
 |---|---|
-| commit | (release commit) |
-| `make signoff` from a clean checkout | (run folder, duration, verdicts) |
-| `signoff run signoff/upp_shard.toml --release` | (verdict, run folder) |
-| `signoff run signoff/upp_top.toml --release` | (verdict, run folder) |
-| `make handoff` | (manifest) |
+| commit | d582c8a (sign-off configuration and layouts); this commit's hand-off and documents |
+| `make signoff` from a clean checkout | not run; the design is not signed off in the requirements' sense |
+| `signoff run signoff/upp_shard.toml --release -j 4` | SIGNOFF PASS upp_shard, 29 passed (`build/so_rel_shard`, 1 h 13 min, on 70c3201, whose configuration and layouts are d582c8a's) |
+| `signoff run signoff/upp_top.toml --release -j 12` | SIGNOFF PASS upp_top, 30 passed (`build/so_rel_top2`, 1 h 57 min); the first run on 70c3201 (`build/so_rel_top`, -j 8, 2 h 47 min) failed its record check alone, on the new outline goal's figure die_aspect, which `--only placement,goals --record` then wrote |
+| `make handoff` | 28 views and the flat timing summary in `build/handoff/`, listed with sha256 in its manifest, which names the commit |
 
 ## Layout of the repository
 
