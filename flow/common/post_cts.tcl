@@ -43,6 +43,9 @@ set ::clock_tree_built 1
 foreach sdc $::env(LEVEL_SDC) {
   source $sdc
 }
+if {[info exists ::env(CLOCK_LEVEL_TCL)]} {
+  source $::env(CLOCK_LEVEL_TCL)
+}
 estimate_parasitics -placement
 
 # Hold repair at every SRAM input (50 ps of hold) and on the scan links outruns the default buffer

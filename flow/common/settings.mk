@@ -16,8 +16,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # placement and repair
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-# Margins from shard_r08, whose sign-off missed setup by 4.8 ps, hold by 3.3 ps and the cells'
-# transition limit by up to 39 ps (12%) where the flow's own figures had met all three.
+# Margins from the partition's sign-off. shard_r08 missed setup by 4.8 ps, hold by 3.3 ps and the
+# cells' transition limit by up to 39 ps (12%) where the flow's own figures had met all three. With
+# these margins shard_r13_budgets signed off at +12.7 ps of setup at SS, 2.7 ps over the margin, and
+# +9.7 ps of hold at FF, 2.3 ps under it; flat timing of both levels reads hold inside a partition 4
+# to 6 ps worse than the partition alone, so hold needs at least 8.3 ps here.
 export HOLD_SLACK_MARGIN = 12
 export SETUP_SLACK_MARGIN = 10
 export SLEW_MARGIN = 20

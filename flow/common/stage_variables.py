@@ -20,20 +20,16 @@ STAGES = {
     "route": {"grt", "route"},
     "final": {"final"},
     "abstract": {"generate_abstract"},
-    "abstract_eco": {"generate_abstract"},
     "abstract_signoff": {"generate_abstract"},
     "eco": {"route", "final"},
-    "eco_vt": {"route", "final"},
-    "eco_swap": {"route", "final"},
-    "eco_rewire": {"route", "final"},
-    "eco_port": {"route", "final"},
-    "eco_close": {"route", "final"},
 }
 UNREAD = {"NUM_CORES"}
 
-# the project's own variables that only one stage reads; any other is taken as read by every stage
-OWN = {"SCAN_BUFFER": "place", "SRAM_CLOCK_BUFFER": "cts", "ECO_CLOCK_SLEW_PS": "eco", "ECO_CLOCK_CLUSTER_UM": "eco",
-       "CLOCK_MIN_ROUTING_LAYER": "route"}
+# the project's own variables that only one stage reads; any other is taken as read by every stage.
+# The clock tree's are read again by global routing and the ECO, which follow the tree stage anyway.
+OWN = {"SCAN_BUFFER": "place", "SRAM_CLOCK_BUFFER": "cts", "CLOCK_MIN_ROUTING_LAYER": "route",
+       "CLOCK_SPLIT_TCL": "cts", "CLOCK_LEAF_SLEW_PS": "cts", "CLOCK_LEAF_UM": "cts", "CLOCK_LEVEL_TCL": "cts",
+       "CLOCK_LEVEL_BUFFERS": "cts"}
 
 stage, configs = sys.argv[1], sys.argv[2:]
 with open(os.path.join(os.environ["FLOW_HOME"], "scripts", "variables.yaml")) as file:

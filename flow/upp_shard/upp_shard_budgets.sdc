@@ -1,7 +1,7 @@
-# Port budgets as the top is given them, from the mean arrival of core_clk. The flow builds the
-# shard with 350 ps outside each way; sign-off holds the routed shard to these, which leave it less
-# inside on every port. Shift mode gives the top 60% of the period, since a chain that leaves a shard
-# through a lockup latch takes half of it there.
+# Port budgets as the top is given them, from the mean arrival of core_clk. They replace the 350 ps
+# of upp_shard.sdc; the flow builds the shard to them and sign-off holds it to them. Shift mode gives
+# the top 60% of the period, since a chain that leaves a shard through a lockup latch takes half of
+# it there.
 set outside [at_mean_arrival core_clk]
 if {$mode eq "shift"} {
   set_input_delay {*}$outside -max 6000 [all_inputs -no_clocks]
