@@ -167,7 +167,7 @@ Bumps and supplies
 The block has three supply nets: ``VDD`` and ``VSS`` at core voltage, and the
 sensor's own ``VDD_SNS`` at core voltage, whose ground is the common ``VSS``.
 Every bump is a pin on M9, placed by ``flow/upp_top/bumps.tcl`` and widened
-to a 16 um pad by the ECO's grid (``flow/upp_top/eco_grid.tcl``). The grid
+to a 16 um pad by the bump grid (``flow/upp_top/bump_grid.tcl``). The grid
 under the bumps is described in the chapter Specification (Power).
 
 .. list-table::

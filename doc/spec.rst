@@ -352,17 +352,19 @@ each SRAM counts 5 mW and the sensor 1 mW, and power density is about
 2 W/mm², so the grid is sized from the first power figure. Sign-off IR is
 fed at the bump points only.
 
-The flow builds the grid of the floorplan (M7 straps every 10 um, M8 and M9
-straps of 2 and 4 um under the bump rows and columns), and the top's ECO
-replaces everything above M7 (``flow/upp_top/eco_grid.tcl``). The routed
-top's drop with the first grid was 6.0% on VDD and 7.0% on VSS. A shard
+The power-grid stage builds the stock grid (M7 straps every 10 um, M8 and M9
+straps of 2 and 4 um under the bump rows and columns), places the bumps on
+it, and then replaces everything above M7 by the bump grid
+(``flow/upp_top/bump_grid.tcl``), which the top's first ECO built in release
+1.0. The routed top's drop with the stock grid was 6.0% on VDD and 7.0% on
+VSS. A shard
 draws about 68 mW, and the static analysis feeds a hardened block's current
 in at the middle of each of its supply pins, so each shard's current enters
 the top's grid along one vertical line through its centre, 10 to 23 um from
-the nearest bump column of each net. The ECO grid carries it there:
+the nearest bump column of each net. The bump grid carries it there:
 
 =========================== ===================================================
-part                        ECO grid
+part                        bump grid
 =========================== ===================================================
 bumps                       16 um pads; a pin on each M9 strap of the bump's
                             net under the pad; the bottom rows that the first

@@ -5,6 +5,25 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
 
+# The trunk's wires run through the spine's densest wiring at its west end, where top_r06_route's
+# routed nets took twice the capacitance of their east twins (coupling) and the west shard pins
+# 40 ps more delay. They take the tree's double spacing, as the tree builder gives its upper nets.
+proc trunk_rule {block} {
+  set rule [$block findNonDefaultRule clock_trunk]
+  if {$rule ne "NULL"} {
+    return $rule
+  }
+  set rule [odb::dbTechNonDefaultRule_create $block clock_trunk]
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+      set layer_rule [odb::dbTechLayerRule_create $rule $layer]
+      $layer_rule setWidth [$layer getWidth]
+      $layer_rule setSpacing [expr {2 * [$layer getSpacing]}]
+    }
+  }
+  return $rule
+}
+
 proc trunk_buffer {block master name x y input} {
   set inst [odb::dbInst_create $block $master $name]
   set dbu [$block getDbUnitsPerMicron]
@@ -13,6 +32,7 @@ proc trunk_buffer {block master name x y input} {
   [$inst findITerm A] connect $input
   set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
+  $output setNonDefaultRule [trunk_rule $block]
   [$inst findITerm Y] connect $output
   return $output
 }
@@ -132,6 +152,7 @@ proc build_trunk {block} {
   set keepout_uy [expr {[[$sensor getBBox] yMax] / double($dbu) + 5.0}]
   set trunk_y [expr {$keepout_uy + $row_height}]
   set root [trunk_buffer $block $trunk_master clock_trunk_root $root_x $trunk_y $port_net]
+  $port_net setNonDefaultRule [trunk_rule $block]
 
   # Each half of the trunk runs to a branch point midway between its two columns, through a
   # repeater, and each branch feeds its two taps, so that every tap is three equal spans from the root.

@@ -19,7 +19,7 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SHARD_ABSTRACT)/upp_shard_slow.li
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SHARD_ABSTRACT)/upp_shard_fast.lib views/pvt_sensor_ff.lib
 export GDS_ALLOW_EMPTY = pvt_sensor|fakeram.*
 # the partition's sign-off layout (its ECO), merged into the top's GDS
-SHARD_GDS ?= build/upp_shard/orfs/results/asap7/upp_shard/eco/6_final.gds
+SHARD_GDS ?= build/upp_shard/orfs/results/asap7/upp_shard/base/6_final.gds
 export ADDITIONAL_GDS = $(SHARD_GDS)
 
 # floorplan
@@ -38,7 +38,9 @@ export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = flow/upp_top/pdn.tcl
-export POST_PDN_TCL = flow/upp_top/bumps.tcl
+export POST_PDN_TCL = flow/upp_top/power_grid.tcl
+# the bump pins and the grid above M7 that they feed, which power_grid.tcl adds in this order
+export GRID_SCRIPTS = flow/upp_top/bumps.tcl flow/upp_top/bump_grid.tcl
 export PRE_FINAL_REPORT_TCL = flow/upp_top/final_report.tcl
 
 # routing
@@ -60,5 +62,7 @@ export CLOCK_TRUNK_BUFFER = BUFx12f_ASAP7_75t_$(PRIMARY_VT_TAG)
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG)
 export CLOCK_BALANCE_BUFFER = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
 
-# scan: the flops are swapped as in the shard and stitched into the top's own chains
-export POST_GLOBAL_PLACE_TCL = flow/upp_top/scan_stitch_top.tcl
+# after global placement: port buffers to their pins and stations to their shards, then the scan
+# flops, swapped as in the shard, stitched into the top's own chains
+export POST_GLOBAL_PLACE_TCL = flow/upp_top/global_place.tcl
+export SCAN_STITCH_TCL = flow/upp_top/scan_stitch_top.tcl

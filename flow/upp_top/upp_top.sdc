@@ -32,6 +32,12 @@ if {$mode eq "func"} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# Output ports carry no library limit, and an output buffer at the spine's edge drives 140 um of wire
+# to a north pin, so the flow gives the ports the library's 320 ps and repair_design sizes those buffers.
+if {$mode eq "flow"} {
+  set_max_transition 320 [all_outputs]
+}
+
 # derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
