@@ -55,6 +55,10 @@ top_r11_rewire           detailed route -2.8 (q)   -2.8     -9.8 (q)            
 top_r12_port             detailed route -5.3 (q)   -5.3     -5.6 (q)            0                     36,792
 top_r13_close            sign-off (r)   0.0        0        +7.1                0                     36,796
 top_r13_flat             flat timing    -55.8 (s)  -147.6   +7.2
+shard_r14_flow           clock tree     +10.6      0        +11.4                          57.5%      28,628
+shard_r14_flow           global route   -0.7 (t)   -0.7     +12.0     0                    57.8%      29,453
+top_r14_flow             clock tree     0.0        0        +12.0 (u)
+top_r14_flow             global route   (u)                          38 (u)
 ======================== ============== ========== ======== ========= ========= ========== ========== ======
 
 (a) before hold repair, which follows the clock tree. (b) the global placer's weighted routing
@@ -80,7 +84,10 @@ mode; top_r11_rewire has 4 port nets over the slew limit at SS, top_r12_port non
 register +9.0 ps. (s) flat timing of top_r13_close with shard_r12_eco's layout in each copy, every
 net annotated (``tools/flat_timing.tcl``, build/flat_shift, commit c80323b). Func setup at SS misses
 on four lookup inputs of shards 6 and 7, and hold is at FF. Shift mode passes with +354.2 / +23.7 ps
-at SS and +629.8 / +7.2 ps at FF (runs/top_r13_flat.rst). (e) global routing with 50 extra
+at SS and +629.8 / +7.2 ps at FF (runs/top_r13_flat.rst). (t) the rebuilt partition flow, its output
+budget on ``scan_out[1]`` alone; skew 57.0 ps at SS (runs/shard_r14_flow.rst). (u) the rebuilt top flow's
+integration run (``build/exp_int``): overflowed gcells after 10 rounds of global routing, which had
+not converged when the record was written (runs/top_r14_flow.rst). (e) global routing with 50 extra
 iterations, after which the incremental route of the repair stopped on congestion (GRT-0232).
 shard_r07_grid measured static drop rather than timing: 2.73% with M5 straps every 5.4 um, 0.55%
 with straps every 1.35 um, against the shard's 0.5%, all estimates at 0.2 activity; sign-off's

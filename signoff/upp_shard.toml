@@ -2,11 +2,11 @@ include = "signoff/upp_shard.limits.toml"
 design = "designs/upp_shard.json"
 
 # The flow's results: the synthesized netlist of the variant base, the layout of the variant that
-# -D layout=NAME gives (eco, the sign-off layout: the ECO on the routed database, make upp_shard-eco;
-# base: the flow's own, before the ECO).
+# -D layout=NAME gives (base, the sign-off layout: the flow's own; eco: the closing ECO on it, make
+# upp_shard-eco).
 [vars]
 flow = "build/upp_shard/orfs/results/asap7/upp_shard"
-layout = "eco"
+layout = "base"
 
 [files]
 synth = "$flow/base/1_2_yosys.v"

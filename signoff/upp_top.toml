@@ -3,19 +3,16 @@ design = "designs/upp_top.json"
 patience = 4
 
 # The flow's results: the synthesized netlist of the variant base, the layout of the variant that
-# -D layout=NAME gives (eco_close, the sign-off layout: the ECO on the routed database, make upp_top-eco,
-# its threshold swaps, make upp_top-eco-vt, the last swaps, make upp_top-eco-swap, the slow port nets
-# rewired, make upp_top-eco-port, and the closing ECO, make upp_top-eco-close; eco_port, eco_swap,
-# eco_vt: without the later steps; eco: the ECO alone; base: the flow's own), and the
-# partition's abstract and GDS (-D abstract=FOLDER, -D shard_gds=FILE for others). The partition's
-# timing views are its ECO's with each input's setup and hold constraints raised by what the on-chip
-# derates cost it inside the partition (make upp_shard-abstract-signoff; -D views=FOLDER for others).
+# -D layout=NAME gives (base, the sign-off layout: the flow's own), and the partition's abstract and
+# GDS (-D abstract=FOLDER, -D shard_gds=FILE for others). The partition's timing views are those of its
+# routed layout with each input's setup and hold constraints raised by what the on-chip derates cost it
+# inside the partition (make upp_shard-abstract-signoff; -D views=FOLDER for others).
 [vars]
 flow = "build/upp_top/orfs/results/asap7/upp_top"
-layout = "eco_close"
-abstract = "build/upp_shard/abstract_eco"
+layout = "base"
+abstract = "build/upp_shard/abstract"
 views = "build/upp_shard/abstract_signoff"
-shard_gds = "build/upp_shard/orfs/results/asap7/upp_shard/eco/6_final.gds"
+shard_gds = "build/upp_shard/orfs/results/asap7/upp_shard/base/6_final.gds"
 
 [files]
 synth = "$flow/base/1_2_yosys.v"

@@ -1,8 +1,8 @@
 # The project's own checks beside the sign-off command, on the final databases of both levels by default.
 # For a database before routing, give CHECK_ROUTED=0; before the clock tree, CHECK_TREE=0 too, and
 # CHECK_*_PARASITICS=placement to estimate the parasitics from placement.
-SHARD_RESULTS ?= build/upp_shard/orfs/results/asap7/upp_shard/eco
-TOP_RESULTS ?= build/upp_top/orfs/results/asap7/upp_top/eco_close
+SHARD_RESULTS ?= build/upp_shard/orfs/results/asap7/upp_shard/base
+TOP_RESULTS ?= build/upp_top/orfs/results/asap7/upp_top/base
 CHECK_SHARD_DB ?= $(SHARD_RESULTS)/6_final.odb
 CHECK_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
 CHECK_SHARD_NETLIST ?= $(SHARD_RESULTS)/6_final.v
@@ -11,7 +11,7 @@ CHECK_SHARD_SPEF ?= $(SHARD_RESULTS)/6_final.spef
 CHECK_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
 CHECK_SHARD_PARASITICS ?= $(CHECK_SHARD_SPEF)
 CHECK_TOP_PARASITICS ?= $(CHECK_TOP_SPEF)
-CHECK_ABSTRACT ?= build/upp_shard/abstract_eco
+CHECK_ABSTRACT ?= build/upp_shard/abstract
 CHECK_ROUTED ?= 1
 CHECK_TREE ?= 1
 CHECK_DIR ?= build/checks

@@ -1,13 +1,12 @@
-# Hand-off views for chip integration, written from both levels' sign-off layouts into build/handoff:
-# the top's variant eco_close (run top_r13_close) and the partition's variant eco (run shard_r13_budgets).
+# Hand-off views for chip integration, written from both levels' sign-off layouts into build/handoff.
+# HANDOFF_RUN names the run that signed them off, for the manifest.
 HANDOFF := build/handoff
 HANDOFF_JOBS ?= 4
 PYTHON_EXE ?= python3
 HANDOFF_OPENROAD := openroad -no_init -threads 1 -exit
-HANDOFF_TOP_RUN := top_r13_close
-HANDOFF_SHARD_RUN := shard_r13_budgets
-handoff_db_upp_top := $(top_eco_close_results)/6_final.odb
-handoff_db_upp_shard := $(eco_results)/6_final.odb
+HANDOFF_RUN ?= make signoff
+handoff_db_upp_top := $(call results,upp_top)/6_final.odb
+handoff_db_upp_shard := $(call results,upp_shard)/6_final.odb
 handoff_corners := slow typical fast
 handoff_modes := func shift
 handoff_sensor_corners := ss tt ff
@@ -25,11 +24,11 @@ HANDOFF_LEF_FILES := lef/upp_top.lef lef/upp_shard.lef sensor/pvt_sensor.lef
 HANDOFF_VIEWS := gds/upp_top.gds gds/upp_shard.gds netlist/upp_top.v netlist/upp_top_pg.v netlist/upp_shard.v \
   netlist/upp_shard_pg.v spef/upp_top.spef spef/upp_shard.spef sensor/pvt_sensor.sv flat_timing.txt \
   $(HANDOFF_LEF_FILES) $(HANDOFF_LIBERTY_FILES) $(HANDOFF_SDC_FILES)
-HANDOFF_SOURCES := $(handoff_db_upp_top) $(top_eco_close_results)/6_final.gds $(handoff_db_upp_shard) \
-  $(eco_results)/6_final.gds $(SHARD_ABSTRACT_ECO)/upp_shard.lef \
+HANDOFF_SOURCES := $(handoff_db_upp_top) $(call results,upp_top)/6_final.gds $(handoff_db_upp_shard) \
+  $(call results,upp_shard)/6_final.gds $(SHARD_ABSTRACT)/upp_shard.lef \
   $(foreach corner,$(handoff_corners),$(SHARD_ABSTRACT_SIGNOFF)/upp_shard_$(corner).lib)
-HANDOFF_HEADER := upp_top: variant eco_close ($(handoff_db_upp_top)), signed off by $(HANDOFF_TOP_RUN)|\
-  upp_shard: variant eco ($(handoff_db_upp_shard)), signed off by $(HANDOFF_SHARD_RUN)|\
+HANDOFF_HEADER := upp_top: $(handoff_db_upp_top), signed off by $(HANDOFF_RUN)|\
+  upp_shard: $(handoff_db_upp_shard), signed off by $(HANDOFF_RUN)|\
   parasitics: one extraction a level with the kit's one set of rules, read at SS, TT and FF as sign-off does|\
   sensor: the committed views (views/, rtl/top/pvt_sensor.sv); it has no layout
 
@@ -47,9 +46,9 @@ $(HANDOFF)/$(1): $(2)
 	test -s $$@.part
 	mv $$@.part $$@
 endef
-$(eval $(call handoff_copy,gds/upp_top.gds,$(top_eco_close_results)/6_final.gds))
-$(eval $(call handoff_copy,gds/upp_shard.gds,$(eco_results)/6_final.gds))
-$(eval $(call handoff_copy,lef/upp_shard.lef,$(SHARD_ABSTRACT_ECO)/upp_shard.lef))
+$(eval $(call handoff_copy,gds/upp_top.gds,$(call results,upp_top)/6_final.gds))
+$(eval $(call handoff_copy,gds/upp_shard.gds,$(call results,upp_shard)/6_final.gds))
+$(eval $(call handoff_copy,lef/upp_shard.lef,$(SHARD_ABSTRACT)/upp_shard.lef))
 $(foreach corner,$(handoff_corners),$(eval $(call handoff_copy,lib/upp_shard_$(corner).lib,$(SHARD_ABSTRACT_SIGNOFF)/upp_shard_$(corner).lib)))
 $(eval $(call handoff_copy,sensor/pvt_sensor.lef,views/pvt_sensor.lef))
 $(eval $(call handoff_copy,sensor/pvt_sensor.sv,rtl/top/pvt_sensor.sv))
@@ -105,7 +104,7 @@ $(HANDOFF)/flat_timing.txt: $(handoff_db_upp_top) $(handoff_db_upp_shard) tools/
 	-$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k -j $(HANDOFF_JOBS) CHECK_DIR=$(HANDOFF_FLAT) \
 	  $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),own-check-flat-$(mode)-$(corner))) > $(HANDOFF)/logs/flat.log 2>&1
 	for log in $(handoff_flat_logs); do grep -qE "^(PASS|FAIL) flat timing" $$log || { echo "$$log: no verdict"; exit 1; }; done
-	{ echo "# flat timing of both levels, $(HANDOFF_TOP_RUN) with $(HANDOFF_SHARD_RUN) in each copy (tools/flat_timing.tcl)"; \
+	{ echo "# flat timing of both levels, the sign-off layouts of both levels (tools/flat_timing.tcl)"; \
 	  grep -hE "^(PASS|FAIL) flat timing|^FIGURE flat_|^shard_(scan_)?pins " $(handoff_flat_logs); } > $@.part
 	mv $@.part $@
 

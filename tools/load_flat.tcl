@@ -1,6 +1,6 @@
 # Flat timing of both levels for one mode and corner (FLAT_MODE, FLAT_CORNER): the kit's Liberty, both
 # netlists, the top's SPEF and each shard copy's by read_spef -path, and the top's constraints. Read by
-# the own check (flat_timing.tcl) and by the top ECO's endpoint sessions (eco_endpoints.tcl).
+# the own check (flat_timing.tcl).
 # The own check gives it the SPEFs of tools/join_spef.tcl, in which each net that reaches a shard pin
 # is one network in the top's file. The timer looks a driver's parasitics up under its net's name at
 # the top, so from the layouts' own SPEFs a copy's part of such a net, read under its name inside the

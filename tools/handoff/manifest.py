@@ -16,7 +16,7 @@ ORIGINS = [
     ("gds/upp_top.gds", "copy of the top's layout GDS, with the partition's GDS merged into its eight instances"),
     ("gds/upp_shard.gds", "copy of the partition's layout GDS"),
     ("lef/upp_top.lef", "write_abstract_lef on the top's layout, each supply's bumps as the ports of one pin"),
-    ("lef/upp_shard.lef", "copy of the partition's abstract LEF that sign-off reads (build/upp_shard/abstract_eco)"),
+    ("lef/upp_shard.lef", "copy of the partition's abstract LEF that sign-off reads (build/upp_shard/abstract)"),
     ("lib/upp_top_*.lib", "write_timing_model on the top's layout and SPEF, this corner alone, flow mode, no driving cells"),
     ("lib/upp_shard_*.lib", "copy of the partition's sign-off view (build/upp_shard/abstract_signoff)"),
     ("netlist/*_pg.v", "write_verilog -include_pwr_gnd on the layout, every cell, for LVS"),

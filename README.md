@@ -21,6 +21,16 @@ its routed database (runs/README.rst, "The top's ECO stages"), and one
 The own checks still miss three targets, and the capacity misses the
 requirement (Open items).
 
+The figures below are those of release 1.0, whose layouts the release
+commit builds (Release 1.0). Since then the flow carries the ECOs' fixes at
+their causes: the partition is built to its sign-off budgets with the leaf
+split and a levelled clock tree (runs/shard_r14_flow.rst), and the top's
+flow builds the bump grid, places port buffers at their pins and stations
+at the shard pins they feed, and spaces its clock trunk
+(runs/top_r14_flow.rst). `make signoff` now builds both levels with no ECO
+stage. This flow has been judged up to global route and has not yet been
+routed or signed off.
+
 ## Targets and measured results
 
 Bench figures are from `signoff run ... --only bench` on commit 238fcd8 (the
@@ -82,9 +92,13 @@ and the block's port figures in doc/integration.rst.
   limit and flat timing, which misses setup at SS on the lookup inputs of
   shards 6 and 7 because the partition's views leave out the slow edge at
   those pins (integration notes, "Flat timing").
-- `make signoff` from a clean checkout has not been run to SIGNOFF PASS, and
-  its first run would rebuild eco_rewire (about 3 h), whose stage stamp is
-  stale.
+- `make signoff` from a clean checkout has not been run to SIGNOFF PASS. Its
+  stages add up to about 8 hours when the top waits for the routed
+  partition, more than one session (runs/top_r14_flow.rst).
+- The rebuilt flow's partition misses the own skew limit at global route
+  (57.0 ps at SS) with twice the hold buffers, and its top misses the
+  output budgets of shards 6 and 7 (runs/shard_r14_flow.rst,
+  runs/top_r14_flow.rst).
 - The weaknesses found on the way, each with its figure, are listed in
   doc/release-1.0.rst ("Open").
 
@@ -101,16 +115,15 @@ partition's chains.
 |---|---|
 | `make ci` | the landing test above |
 | `make upp_shard-place`, `make upp_top-place` | one level up to a stage (also `-synth`, `-floorplan`, `-cts`, `-route`, `-final`) |
-| `make upp_shard-abstract`, `-abstract-eco`, `-abstract-signoff` | the partition's LEF and Liberty for each corner, those of its ECO, and those with the on-chip derates in the input constraints, which time the top at sign-off |
-| `make upp_shard-eco` | the partition's ECO, its sign-off layout (variant `eco`) |
-| `make ABSTRACT_SOURCE=6_final upp_top-eco`, `-eco-vt`, `-eco-swap`, `-eco-rewire`, `-eco-port`, `-eco-close` | the top's six ECO stages, the last giving its sign-off layout (variant `eco_close`), each described in runs/README.rst |
+| `make ABSTRACT_SOURCE=6_final upp_shard-abstract-signoff` | the partition's LEF and Liberty for each corner from its routed layout, and the views with the on-chip derates in the input constraints, which time the top at sign-off |
+| `make upp_shard-eco` | a closing ECO on the partition's routed layout that splits slow clock leaves (variant `eco`), outside `make signoff` |
 | `make upp_top-picture` | the picture above |
 | `make handoff` | the views for chip integration in `build/handoff/` (doc/integration.rst, "Hand-off views") |
 | `make own-checks`, `make own-checks-fails` | the project's own checks beside the sign-off command, and each on a planted fault |
 | `make scan-sim-shard`, `make scan-sim-top`, `make scan-sim-fails` | shift simulation through every scan chain, and a cut link that it must refuse |
 | `make model` | the Murphi models (outside CI, about 5 minutes) |
 | `make -f tests/formal/formal.mk formal-counters`, `formal-survivors` | the proofs of the counter snapshot and of the three surviving mutants, with `-bad` variants that must fail |
-| `make signoff` | every level to GDS, the full sign-off run of both levels and the own checks (hours) |
+| `make signoff` | both levels to GDS, then the sign-off run of each level and the own checks, the partition's sign-off beside the top's stages (hours; each stage's time goes to `build/stage_times.tsv`) |
 
 Only SIGNOFF PASS of the sign-off command is signed off. Stage databases stay
 under `build/`, and a stage is redone only when the content of its inputs
