@@ -96,9 +96,10 @@ and the block's port figures in doc/integration.rst.
   stages add up to about 8 hours when the top waits for the routed
   partition, more than one session (runs/top_r14_flow.rst).
 - The rebuilt flow's partition misses the own skew limit at global route
-  (57.0 ps at SS) with twice the hold buffers, and its top misses the
-  output budgets of shards 6 and 7 (runs/shard_r14_flow.rst,
-  runs/top_r14_flow.rst).
+  (57.0 ps at SS) with twice the hold buffers. Its top's global route has
+  not converged (38 to 41 overflowed gcells on north port nets at the
+  channels' east edges), and the top missed the output budgets of shards 6
+  and 7 at global route (runs/shard_r14_flow.rst, runs/top_r14_flow.rst).
 - The weaknesses found on the way, each with its figure, are listed in
   doc/release-1.0.rst ("Open").
 
