@@ -56,31 +56,43 @@ upp_shard-eco: upp_shard-final
 	  "run RUN_SCRIPT=flow/upp_shard/eco.tcl RUN_LOG_NAME_STEM=7_eco ECO_RESULTS=$(eco_results),do-6_report FLOW_VARIANT=eco,do-gds FLOW_VARIANT=eco" \
 	  flow/upp_shard/eco.tcl flow/upp_shard/eco_common.tcl flow/common/clock_split.tcl flow/common/clock_layers.tcl
 
-# The top reads the shard's abstract from the start. Its settings live in flow/upp_top/.
+# The top's stages read the shard's early views, written from its tree database, so that the top
+# starts once the partition's tree is built and runs beside the partition's route. Its settings live
+# in flow/upp_top/.
 $(eval $(call level_stages,upp_shard,))
-$(eval $(call level_stages,upp_top,upp_shard-abstract))
+$(eval $(call level_stages,upp_top,upp_shard-abstract-early))
 # the top's GDS holds the partition's sign-off layout
 upp_top-final: upp_shard-final
 
 .PHONY: synth floorplan place cts route final
 synth floorplan place cts route final: %: upp_shard-% upp_top-%
 
-# Abstract of the shard: LEF and one Liberty file for each corner, each written in a session of its
-# own from the constraints without driving cells. ABSTRACT_SOURCE picks the database; make signoff
-# takes the routed one, 6_final.
+# Views of the shard: LEF and one Liberty file for each corner, each written in a session of its own
+# from the constraints without driving cells. The early views come from EARLY_SOURCE, the tree
+# database unless a run needs only the top's netlist (the landing test gives 3_place); the views of
+# the routed layout are the abstract, from which the sign-off views are made.
 SHARD_ABSTRACT := build/upp_shard/abstract
-ABSTRACT_SOURCE ?= 3_place
-ABSTRACT_RESULTS ?= $(call results,upp_shard)
-abstract_stage = $(word $(subst _, ,$(firstword $(subst _, ,$(ABSTRACT_SOURCE)))),place place place cts route final)
+SHARD_EARLY := build/upp_shard/abstract_early
+ifeq ($(MAKECMDGOALS),ci)
+# the landing test reads only the top's netlist, for which the placed shard's views serve
+EARLY_SOURCE ?= 3_place
+endif
+EARLY_SOURCE ?= 4_cts
+early_stage = $(word $(firstword $(subst _, ,$(EARLY_SOURCE))),place place place cts route final)
 # abstract_run CORNER DATABASE FOLDER NAME
 abstract_run = run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=$(4)_$(1) ABSTRACT_CORNER=$(1) \
   ABSTRACT_DB=$(2) ABSTRACT_DIR=$(3) ABSTRACT_SDC=flow/upp_shard/upp_shard.sdc
 abstract_runs = $(call abstract_run,slow,$(1),$(2),$(3)),$(call abstract_run,typical,$(1),$(2),$(3)),$(call abstract_run,fast,$(1),$(2),$(3))
 
-.PHONY: upp_shard-abstract
-upp_shard-abstract: upp_shard-$(abstract_stage)
-	NUM_CORES=$(CORES_upp_shard) $(STAGE) upp_shard abstract $(abstract_stage) $(SHARD_ABSTRACT)/upp_shard_fast.lib \
-	  "$(call abstract_runs,$(ABSTRACT_RESULTS)/$(ABSTRACT_SOURCE).odb,$(SHARD_ABSTRACT),abstract)" \
+.PHONY: upp_shard-abstract-early upp_shard-abstract
+upp_shard-abstract-early: upp_shard-$(early_stage)
+	NUM_CORES=$(CORES_upp_shard) $(STAGE) upp_shard abstract_early $(early_stage) $(SHARD_EARLY)/upp_shard_fast.lib \
+	  "$(call abstract_runs,$(call results,upp_shard)/$(EARLY_SOURCE).odb,$(SHARD_EARLY),abstract_early)" \
+	  flow/common/abstract.tcl flow/upp_shard/upp_shard.sdc
+
+upp_shard-abstract: upp_shard-final
+	NUM_CORES=$(CORES_upp_shard) $(STAGE) upp_shard abstract final $(SHARD_ABSTRACT)/upp_shard_fast.lib \
+	  "$(call abstract_runs,$(call results,upp_shard)/6_final.odb,$(SHARD_ABSTRACT),abstract)" \
 	  flow/common/abstract.tcl flow/upp_shard/upp_shard.sdc
 
 # The shard's views for the top's sign-off: those of its routed layout with each input's setup and
@@ -94,7 +106,6 @@ view_margins_run = run RUN_SCRIPT=tools/view_margins.tcl RUN_LOG_NAME_STEM=view_
   VIEW_IN=$(SHARD_ABSTRACT)/upp_shard_$(1).lib VIEW_OUT=$(SHARD_ABSTRACT_SIGNOFF)/upp_shard_$(1).lib
 .PHONY: upp_shard-abstract-signoff
 upp_shard-abstract-signoff: upp_shard-abstract
-	test "$(ABSTRACT_SOURCE)" = 6_final || { echo "the sign-off views need ABSTRACT_SOURCE=6_final"; exit 1; }
 	NUM_CORES=$(CORES_upp_shard) $(STAGE) upp_shard abstract_signoff abstract $(SHARD_ABSTRACT_SIGNOFF)/upp_shard_fast.lib \
 	  "$(call view_margins_run,slow),$(call view_margins_run,typical),$(call view_margins_run,fast)" \
 	  tools/view_margins.tcl flow/upp_shard/upp_shard.sdc $(foreach corner,slow typical fast,$(SHARD_ABSTRACT)/upp_shard_$(corner).lib)
@@ -187,7 +198,7 @@ signoff-checks: upp_top-final upp_shard-abstract-signoff check-floorplan
 	exit $$status
 
 signoff:
-	$(MAKE) -k -j 3 ABSTRACT_SOURCE=6_final signoff-upp_shard signoff-upp_top signoff-checks
+	$(MAKE) -k -j 3 signoff-upp_shard signoff-upp_top signoff-checks
 
 # the landing test
 .PHONY: ci

@@ -23,6 +23,10 @@ set spef [file rootname $::env(ABSTRACT_DB)].spef
 if {$stage >= 6 && [file exists $spef]} {
   read_spef $spef
 } else {
+  # Before routing, clock wires are estimated as the flow's tree stage estimates them (M5,
+  # pre_cts.tcl), not at the platform's 51 ohm/um. The sign-off command's notes on closing report a
+  # tree database's views 40 ps slower than the routed block's on another design.
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 set_clock_latency -source 0 [all_clocks]

@@ -20,6 +20,7 @@ STAGES = {
     "route": {"grt", "route"},
     "final": {"final"},
     "abstract": {"generate_abstract"},
+    "abstract_early": {"generate_abstract"},
     "abstract_signoff": {"generate_abstract"},
     "eco": {"route", "final"},
 }

@@ -116,7 +116,7 @@ partition's chains.
 |---|---|
 | `make ci` | the landing test above |
 | `make upp_shard-place`, `make upp_top-place` | one level up to a stage (also `-synth`, `-floorplan`, `-cts`, `-route`, `-final`) |
-| `make ABSTRACT_SOURCE=6_final upp_shard-abstract-signoff` | the partition's LEF and Liberty for each corner from its routed layout, and the views with the on-chip derates in the input constraints, which time the top at sign-off |
+| `make upp_shard-abstract-signoff` | the partition's LEF and Liberty for each corner from its routed layout, and the views with the on-chip derates in the input constraints, which time the top at sign-off |
 | `make upp_shard-eco` | a closing ECO on the partition's routed layout that splits slow clock leaves (variant `eco`), outside `make signoff` |
 | `make upp_top-picture` | the picture above |
 | `make handoff` | the views for chip integration in `build/handoff/` (doc/integration.rst, "Hand-off views") |
