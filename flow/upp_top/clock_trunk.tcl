@@ -24,7 +24,11 @@ proc trunk_rule {block} {
   return $rule
 }
 
-proc trunk_buffer {block master name x y input} {
+# A shard's feed, the short net from its buffer to the shard pin, takes no rule: the partition's pin
+# cut-out is open by the layer's plain spacing (flow/common/abstract.tcl), which a double-spacing wire
+# cannot enter. With the rule the global route found no way into shard 7's pin, under an M7 strap,
+# and spent every round on it (top_r15_pins).
+proc trunk_buffer {block master name x y input {rule 1}} {
   set inst [odb::dbInst_create $block $master $name]
   set dbu [$block getDbUnitsPerMicron]
   $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2)}] [expr {round($y * $dbu)}]
@@ -32,7 +36,9 @@ proc trunk_buffer {block master name x y input} {
   [$inst findITerm A] connect $input
   set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
-  $output setNonDefaultRule [trunk_rule $block]
+  if {$rule} {
+    $output setNonDefaultRule [trunk_rule $block]
+  }
   [$inst findITerm Y] connect $output
   return $output
 }
@@ -182,7 +188,7 @@ proc build_trunk {block} {
         set y [expr {$spine_uy - 2 * $row_height}]
       }
       set pin [$shard findITerm core_clk]
-      set net [trunk_buffer $block $trunk_master clock_shard_[$shard getName] $x $y $tap]
+      set net [trunk_buffer $block $trunk_master clock_shard_[$shard getName] $x $y $tap 0]
       $pin disconnect
       $pin connect $net
     }

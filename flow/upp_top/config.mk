@@ -10,9 +10,10 @@ export VERILOG_FILES = rtl/common/upp_pkg.sv \
 export SDC_FILE = flow/upp_top/upp_top.sdc
 export LEVEL_SDC = flow/upp_top/upp_top.sdc
 
-# The partition's abstract and the sensor's views, at the corner of each library set. The shard's
-# own settings put the same macro views in both sets, which suits only its typical-only SRAM.
-SHARD_ABSTRACT ?= build/upp_shard/abstract
+# The partition's early views (from its tree database, make upp_shard-abstract-early) and the
+# sensor's views, at the corner of each library set. The shard's own settings put the same macro
+# views in both sets, which suits only its typical-only SRAM. Sign-off reads the routed layout's.
+SHARD_ABSTRACT ?= build/upp_shard/abstract_early
 export ADDITIONAL_LEFS = $(SHARD_ABSTRACT)/upp_shard.lef views/pvt_sensor.lef
 export ADDITIONAL_LIBS = $(SHARD_ABSTRACT)/upp_shard_slow.lib views/pvt_sensor_ss.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SHARD_ABSTRACT)/upp_shard_slow.lib views/pvt_sensor_ss.lib
@@ -35,6 +36,8 @@ export IO_CONSTRAINTS = flow/upp_top/pins.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M7
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
+# the north pins, fixed on free M7 slots before the pin placer places the west groups
+export PRE_IO_PLACEMENT_TCL = flow/upp_top/north_pins.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = flow/upp_top/pdn.tcl

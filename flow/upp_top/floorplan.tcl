@@ -1,11 +1,4 @@
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-
-set core [$block getCoreArea]
-set core_lx [expr {[$core xMin] / double($dbu)}]
-set core_ly [expr {[$core yMin] / double($dbu)}]
-set core_ux [expr {[$core xMax] / double($dbu)}]
-set core_uy [expr {[$core yMax] / double($dbu)}]
+source flow/upp_top/geometry.tcl
 
 # shards and sensor
 set shards {}
@@ -21,22 +14,10 @@ if {[llength $shards] != 8 || [llength $sensors] != 1} {
 }
 set sensor [lindex $sensors 0]
 
-set shard_master [[lindex $shards 0] getMaster]
-set shard_width [expr {[$shard_master getWidth] / double($dbu)}]
-set shard_height [expr {[$shard_master getHeight] / double($dbu)}]
-
-# four columns, channels between them
-set columns 4
-set channel [expr {($core_ux - $core_lx - $columns * $shard_width) / ($columns - 1)}]
 if {$channel < 0.0 || $channel > 10.0} {
   error "floorplan: channel of [format %.2f $channel] um between shards, allowed 0 to 10 um"
 }
 
-# spine between the two rows
-set spine_ly [expr {$core_ly + $shard_height}]
-set spine_uy [expr {$core_uy - $shard_height}]
-set spine_cx [expr {($core_lx + $core_ux) / 2.0}]
-set spine_cy [expr {($spine_ly + $spine_uy) / 2.0}]
 puts "floorplan: shard [format %.2f $shard_width] x [format %.2f $shard_height] um,\
   channel [format %.2f $channel] um, spine [format %.2f [expr {$spine_uy - $spine_ly}]] um"
 
