@@ -185,11 +185,13 @@ SCAN_FINAL = SCAN_SIM=build/scan_sim_final SCAN_SHARD_DB=$(call results,upp_shar
 # partition's sign-off runs beside the top's stages once its views are written, and the own checks
 # beside the top's sign-off. A stop resumes at the first stage whose database is missing.
 .PHONY: signoff signoff-upp_shard signoff-upp_top signoff-checks
+# Each run records its main figures in runs/signoff.csv, the record of the layout it signs off.
+SIGNOFF_RECORD ?= --record
 signoff-upp_shard: upp_shard-abstract-signoff
-	signoff run signoff/upp_shard.toml -j $(SIGNOFF_JOBS_upp_shard)
+	signoff run signoff/upp_shard.toml -j $(SIGNOFF_JOBS_upp_shard) $(SIGNOFF_RECORD)
 
 signoff-upp_top: upp_top-final upp_shard-abstract-signoff
-	signoff run signoff/upp_top.toml -j $(SIGNOFF_JOBS_upp_top)
+	signoff run signoff/upp_top.toml -j $(SIGNOFF_JOBS_upp_top) $(SIGNOFF_RECORD)
 
 signoff-checks: upp_top-final upp_shard-abstract-signoff check-floorplan
 	status=0; \
