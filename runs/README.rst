@@ -59,6 +59,9 @@ shard_r14_flow           clock tree     +10.6      0        +11.4               
 shard_r14_flow           global route   -0.7 (t)   -0.7     +12.0     0                    57.8%      29,453
 top_r14_flow             clock tree     0.0        0        +12.0 (u)
 top_r14_flow             global route   (u)                          38 (u)
+top_r15_pins             global route   0.0        0        -13.0 (v) 0                    69.7%      37,153
+r15_signoff (partition)  sign-off       +1.3       0        +5.7                0          57.8%      29,504
+r15_signoff (top)        global route   0.0        0        -10.8 (v) 0                    69.7%      37,154
 ======================== ============== ========== ======== ========= ========= ========== ========== ======
 
 (a) before hold repair, which follows the clock tree. (b) the global placer's weighted routing
@@ -87,7 +90,11 @@ on four lookup inputs of shards 6 and 7, and hold is at FF. Shift mode passes wi
 at SS and +629.8 / +7.2 ps at FF (runs/top_r13_flat.rst). (t) the rebuilt partition flow, its output
 budget on ``scan_out[1]`` alone; skew 57.0 ps at SS (runs/shard_r14_flow.rst). (u) the rebuilt top flow's
 integration run (``build/exp_int``): overflowed gcells after 10 rounds of global routing, which had
-not converged when the record was written (runs/top_r14_flow.rst). (e) global routing with 50 extra
+not converged when the record was written (runs/top_r14_flow.rst). (v) ``tools/report_stage.tcl`` on
+the stage's database, event inputs at FF; the stage's own repair had ended at -1.4 ps
+(top_r15_pins) and +12.0 ps with its margin (r15_signoff). r15_signoff's partition row is the
+complete sign-off run of the rebuilt flow's own layout, with no ECO (SIGNOFF PASS, 28 passed); its
+picture is ``shard_r15_route.png`` (runs/r15_signoff.rst). (e) global routing with 50 extra
 iterations, after which the incremental route of the repair stopped on congestion (GRT-0232).
 shard_r07_grid measured static drop rather than timing: 2.73% with M5 straps every 5.4 um, 0.55%
 with straps every 1.35 um, against the shard's 0.5%, all estimates at 0.2 activity; sign-off's
