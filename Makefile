@@ -23,7 +23,7 @@ results = build/$(1)/orfs/results/asap7/$(1)/base
 # Stages, for each level. Each keeps its database and runs again only when the content of its inputs
 # changes (flow/common/stage.sh).
 define level_stages
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final
 
 $(1)-synth: $(2)
 	NUM_CORES=$(CORES_$(1)) $(STAGE) $(1) synth "" 1_synth.odb "do-yosys-canonicalize,do-yosys,do-1_synth"
@@ -39,8 +39,11 @@ $(1)-place: $(1)-floorplan
 $(1)-cts: $(1)-place
 	NUM_CORES=$(CORES_$(1)) $(STAGE) $(1) cts place 4_cts.odb do-cts
 
-$(1)-route: $(1)-cts
-	NUM_CORES=$(CORES_$(1)) $(STAGE) $(1) route cts 5_route.odb do-route
+$(1)-grt: $(1)-cts
+	NUM_CORES=$(CORES_$(1)) $(STAGE) $(1) grt cts 5_1_grt.odb do-grt
+
+$(1)-route: $(1)-grt
+	NUM_CORES=$(CORES_$(1)) $(STAGE) $(1) route grt 5_route.odb "do-5_2_route,do-5_3_fillcell,do-5_route,do-5_route.sdc"
 
 $(1)-final: $(1)-route
 	NUM_CORES=$(CORES_$(1)) $(STAGE) $(1) final route 6_final.gds "do-finish,do-gds"
@@ -56,29 +59,35 @@ upp_shard-eco: upp_shard-final
 	  "run RUN_SCRIPT=flow/upp_shard/eco.tcl RUN_LOG_NAME_STEM=7_eco ECO_RESULTS=$(eco_results),do-6_report FLOW_VARIANT=eco,do-gds FLOW_VARIANT=eco" \
 	  flow/upp_shard/eco.tcl flow/upp_shard/eco_common.tcl flow/common/clock_split.tcl flow/common/clock_layers.tcl
 
-# The top's stages read the shard's early views, written from its tree database, so that the top
-# starts once the partition's tree is built and runs beside the partition's route. Its settings live
-# in flow/upp_top/.
+# The top's stages read the shard's early views, written from its global-route database, so that the
+# top starts once the partition's tree is built and levelled and runs beside the partition's detailed
+# route. Its settings live in flow/upp_top/.
 $(eval $(call level_stages,upp_shard,))
 $(eval $(call level_stages,upp_top,upp_shard-abstract-early))
 # the top's GDS holds the partition's sign-off layout
 upp_top-final: upp_shard-final
 
-.PHONY: synth floorplan place cts route final
-synth floorplan place cts route final: %: upp_shard-% upp_top-%
+.PHONY: synth floorplan place cts grt route final
+synth floorplan place cts grt route final: %: upp_shard-% upp_top-%
 
 # Views of the shard: LEF and one Liberty file for each corner, each written in a session of its own
-# from the constraints without driving cells. The early views come from EARLY_SOURCE, the tree
-# database unless a run needs only the top's netlist (the landing test gives 3_place); the views of
-# the routed layout are the abstract, from which the sign-off views are made.
+# from the constraints without driving cells. The early views come from EARLY_SOURCE, the global-route
+# database unless a run needs only the top's netlist (the landing test gives 3_place): its tree holds
+# the levelling step's delay buffers, which the tree database lacks, and its views' clock tree delay
+# at SS lay 13.4 ps under the routed views' midpoint, against 21.8 ps for the tree database's
+# (r15_signoff). The views of the routed layout are the abstract, from which the sign-off views are
+# made.
 SHARD_ABSTRACT := build/upp_shard/abstract
 SHARD_EARLY := build/upp_shard/abstract_early
 ifeq ($(MAKECMDGOALS),ci)
 # the landing test reads only the top's netlist, for which the placed shard's views serve
 EARLY_SOURCE ?= 3_place
 endif
-EARLY_SOURCE ?= 4_cts
-early_stage = $(word $(firstword $(subst _, ,$(EARLY_SOURCE))),place place place cts route final)
+EARLY_SOURCE ?= 5_1_grt
+stage_of_3_place := place
+stage_of_4_cts := cts
+stage_of_5_1_grt := grt
+early_stage = $(or $(stage_of_$(EARLY_SOURCE)),$(error EARLY_SOURCE=$(EARLY_SOURCE) is none of 3_place 4_cts 5_1_grt))
 # abstract_run CORNER DATABASE FOLDER NAME
 abstract_run = run RUN_SCRIPT=flow/common/abstract.tcl RUN_LOG_NAME_STEM=$(4)_$(1) ABSTRACT_CORNER=$(1) \
   ABSTRACT_DB=$(2) ABSTRACT_DIR=$(3) ABSTRACT_SDC=flow/upp_shard/upp_shard.sdc

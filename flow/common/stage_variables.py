@@ -17,7 +17,8 @@ STAGES = {
     "floorplan": {"floorplan"},
     "place": {"place"},
     "cts": {"cts"},
-    "route": {"grt", "route"},
+    "grt": {"grt"},
+    "route": {"route"},
     "final": {"final"},
     "abstract": {"generate_abstract"},
     "abstract_early": {"generate_abstract"},
@@ -28,7 +29,8 @@ UNREAD = {"NUM_CORES"}
 
 # the project's own variables that only one stage reads; any other is taken as read by every stage.
 # The clock tree's are read again by global routing and the ECO, which follow the tree stage anyway.
-OWN = {"SCAN_BUFFER": "place", "SRAM_CLOCK_BUFFER": "cts", "CLOCK_MIN_ROUTING_LAYER": "route",
+# The routing stages are two: global route with its repair (grt), then detailed route (route).
+OWN = {"SCAN_BUFFER": "place", "SRAM_CLOCK_BUFFER": "cts", "CLOCK_MIN_ROUTING_LAYER": "grt",
        "CLOCK_SPLIT_TCL": "cts", "CLOCK_LEAF_SLEW_PS": "cts", "CLOCK_LEAF_UM": "cts", "CLOCK_LEVEL_TCL": "cts",
        "CLOCK_LEVEL_BUFFERS": "cts"}
 

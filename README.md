@@ -24,12 +24,25 @@ requirement (Open items).
 The figures below are those of release 1.0, whose layouts the release
 commit builds (Release 1.0). Since then the flow carries the ECOs' fixes at
 their causes: the partition is built to its sign-off budgets with the leaf
-split and a levelled clock tree (runs/shard_r14_flow.rst), and the top's
-flow builds the bump grid, places port buffers at their pins and stations
-at the shard pins they feed, and spaces its clock trunk
-(runs/top_r14_flow.rst). `make signoff` now builds both levels with no ECO
-stage. This flow has been judged up to global route and has not yet been
-routed or signed off.
+split, a levelled clock tree and global-route layer adjustments
+(runs/shard_r14_flow.rst), and the top's flow builds the bump grid, places
+port buffers at their pins and stations at the shard pins they feed, spaces
+its clock trunk (runs/top_r14_flow.rst) and places its north pins inside
+the channels, off the supply straps (runs/top_r15_pins.rst). The top builds
+on the partition's early views, written from its tree database, so that it
+runs beside the partition's route.
+
+The rebuilt flow's first run from an empty build folder (runs/r15_signoff.rst,
+make targets on commits 4c56903 to 0f3af15, not one `make signoff`):
+
+- Partition: its own layout, with no ECO, gives **SIGNOFF PASS upp_shard,
+  28 passed** (`signoff run signoff/upp_shard.toml -j 4 --record`, 45 min;
+  runs/signoff.csv holds its figures): setup +1.3 ps at SS, hold +5.7 ps,
+  clock-pin slew 42.9 ps at TT, IR 0.23% / 0.25%, DRC 0, 67.46 mW. To GDS
+  in 2 h 50 min on six threads, 2 h 19 min of it in detailed routing.
+- Top: the global route converged after two extra rounds. Its detailed
+  route had not finished when this was written; the top of the rebuilt flow
+  has not been signed off.
 
 ## Targets and measured results
 
@@ -92,14 +105,19 @@ and the block's port figures in doc/integration.rst.
   limit and flat timing, which misses setup at SS on the lookup inputs of
   shards 6 and 7 because the partition's views leave out the slow edge at
   those pins (integration notes, "Flat timing").
-- `make signoff` from a clean checkout has not been run to SIGNOFF PASS. Its
-  stages add up to about 8 hours when the top waits for the routed
-  partition, more than one session (runs/top_r14_flow.rst).
-- The rebuilt flow's partition misses the own skew limit at global route
-  (57.0 ps at SS) with twice the hold buffers. Its top's global route has
-  not converged (38 to 41 overflowed gcells on north port nets at the
-  channels' east edges), and the top missed the output budgets of shards 6
-  and 7 at global route (runs/shard_r14_flow.rst, runs/top_r14_flow.rst).
+- `make signoff` from a clean checkout has not been run to SIGNOFF PASS.
+  With the top on the partition's early views, the top's stages reach its
+  detailed route 1 h 14 min after the start (r15_signoff's stage times);
+  the top's detailed route (top_r06_route's took 2 h 48 min on twelve
+  threads; r15's first pass alone 58 min on ten) and its sign-off (1 h 41
+  to 1 h 57 min) then bound it at about 6 to 7 hours (runs/r15_signoff.rst).
+- The rebuilt top's global-route database reads hold -10.8 ps at FF on
+  event inputs, and the partition's early views put its registers about
+  22 ps earlier at SS than its routed views do (runs/r15_signoff.rst).
+- The rebuilt partition misses the own skew limit (78.5 ps at SS, 53.1 ps
+  at FF) with 3,643 hold buffers (release 2,197); its hold slack at
+  sign-off is 5.7 ps. The top missed the output budgets of shards 6 and 7
+  at global route in top_r14_flow, not yet checked on r15.
 - The weaknesses found on the way, each with its figure, are listed in
   doc/release-1.0.rst ("Open").
 
