@@ -102,6 +102,18 @@ top's flow assumed: paths into the shards gain setup and lose hold, paths out of
 The sign-off notes report the opposite sign on another design (views of a tree database 40 ps
 over the routed block's) with the platform's clock-wire estimate.
 
+The tree database lacks the levelling step that the global-route stage runs before routing
+(``flow/upp_shard/pre_global_route.tcl``: "target 454.1 ps: 335 delay buffers ahead of 333 tree
+cells and sinks"). Views written by ``flow/common/abstract.tcl`` from the run's global-route
+database, in a session for each corner, give::
+
+    slow   from 5_1_grt 307.6 / 369.4 ps   routed 307.3 / 396.5 ps   midpoint +13.4 ps
+    fast   from 5_1_grt 184.9 / 218.8 ps   routed 185.0 / 242.4 ps   midpoint +11.8 ps
+
+The shortest path now matches; the longest is 27 ps longer once routed. The flow now splits the
+routing stage into ``grt`` and ``route`` and writes the early views from the global-route database
+(commit ef68277), which makes the top start about 12 minutes later.
+
 The top
 -------
 

@@ -29,8 +29,9 @@ split, a levelled clock tree and global-route layer adjustments
 port buffers at their pins and stations at the shard pins they feed, spaces
 its clock trunk (runs/top_r14_flow.rst) and places its north pins inside
 the channels, off the supply straps (runs/top_r15_pins.rst). The top builds
-on the partition's early views, written from its tree database, so that it
-runs beside the partition's route.
+on the partition's early views, written from its global-route database
+once its tree is built and levelled, so that it runs beside the partition's
+detailed route.
 
 The rebuilt flow's first run from an empty build folder (runs/r15_signoff.rst,
 make targets on commits 4c56903 to 0f3af15, not one `make signoff`):
@@ -112,8 +113,10 @@ and the block's port figures in doc/integration.rst.
   threads; r15's first pass alone 58 min on ten) and its sign-off (1 h 41
   to 1 h 57 min) then bound it at about 6 to 7 hours (runs/r15_signoff.rst).
 - The rebuilt top's global-route database reads hold -10.8 ps at FF on
-  event inputs, and the partition's early views put its registers about
-  22 ps earlier at SS than its routed views do (runs/r15_signoff.rst).
+  event inputs, and the partition's early views of r15 (from its tree
+  database) put its registers about 22 ps earlier at SS than its routed
+  views do; views from its global-route database, which the flow now
+  reads, put them 13.4 ps earlier (runs/r15_signoff.rst).
 - The rebuilt partition misses the own skew limit (78.5 ps at SS, 53.1 ps
   at FF) with 3,643 hold buffers (release 2,197); its hold slack at
   sign-off is 5.7 ps. The top missed the output budgets of shards 6 and 7
