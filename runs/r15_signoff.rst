@@ -121,6 +121,32 @@ Global route: converged after two extra rounds, no overflow (8.71% of resources)
 inserted 227 hold buffers (180 endpoints) and reached +12.0 ps with its margin in the session;
 ``tools/report_stage.tcl`` on the stage's database read setup 0.0 ps at SS (a lock-up latch) and hold
 -10.8 ps (TNS -14.9 ps) at FF on event inputs (``evt_data[123]`` to ``u_event.arrival_data[123]``);
-37,154 cells, 11.1% SLVT, 69.7% utilization. The detailed route's first pass on ten threads took 58
+37,154 cells, 11.1% SLVT, 69.7% utilization. Read again in a session of its own (2 threads), the
+worst hold path differs with the parasitics' source::
+
+    global route   evt_data[123] (in) 28.1 ps, capture clock 482.6 ps, input reference 407.3 ps   -10.8 ps
+    placement      evt_data[123] (in) 57.2 ps, capture clock 451.8 ps, input reference 380.1 ps   +33.7 ps
+
+The event registers' clock is 72 to 75 ps after the mean arrival that the input budget counts from
+at FF; in top_r15_pins' run it was 82.1 ps before it at SS. Which estimate the routed layout follows
+was not known when this was written. The detailed route's first pass on ten threads took 58
 min and left 16,194 violations (3,450 M2 end-of-line keep-out, 1,729 M2 shorts, 1,007 M1 spacing);
-top_r06_route's first pass left 15,689 and its route took 2 h 48 min on twelve threads.
+its second pass took 73 min and left 2,783; its third was at 2,513 violations 30% through at 14:56,
+when this record was written, and the run was to be stopped with the session. top_r06_route's
+passes left 15,689, 2,719, 1,970, 28, 6, 6 and 0 in 2 h 48 min on twelve threads. The rebuilt top
+has therefore not been routed, extracted or signed off, and its own checks and flat timing have not
+been run.
+
+Not done and next
+-----------------
+
+* The top's detailed route, final stage and sign-off on the routed partition's views.
+* One ``make signoff`` from a clean checkout. From these stage times, the top reaches its detailed
+  route about 1 h 10 min after the start (the partition's tree and views 17 min, 12 more for its
+  global route with the early views now read from it, the top's stages 37 min, its global route
+  14 min); its detailed route (at least 2 h 10 min by this run's first two passes) and its sign-off
+  (1 h 41 to 1 h 57 min in the release runs) bound the run at about 6 to 7 hours.
+* The event inputs' hold at FF and the corner-dependent offset between the top's registers and the
+  input budgets' reference; the partition's hold of 5.7 ps against flat timing; its skew (78.5 ps)
+  and hold buffers (3,643); the output budget of ``scan_out[1]``; the out-of-shard budgets of shards
+  6 and 7, not checked on this run.
