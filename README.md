@@ -110,9 +110,9 @@ and the block's port figures in doc/integration.rst.
   those pins (integration notes, "Flat timing").
 - `make signoff` from a clean checkout has not been run to SIGNOFF PASS.
   With the top on the partition's early views, the top's stages reach its
-  detailed route 1 h 14 min after the start (r15_signoff's stage times);
+  detailed route about 1 h 20 min after the start (r15_signoff's stage times);
   the top's detailed route (top_r06_route's took 2 h 48 min on twelve
-  threads; r15's first pass alone 58 min on ten) and its sign-off (1 h 41
+  threads; r15's first two passes alone 2 h 11 min on ten) and its sign-off (1 h 41
   to 1 h 57 min) then bound it at about 6 to 7 hours (runs/r15_signoff.rst).
 - The rebuilt top's global-route database reads hold -10.8 ps at FF on
   event inputs, and the partition's early views of r15 (from its tree
