@@ -127,9 +127,20 @@ worst hold path differs with the parasitics' source::
     global route   evt_data[123] (in) 28.1 ps, capture clock 482.6 ps, input reference 407.3 ps   -10.8 ps
     placement      evt_data[123] (in) 57.2 ps, capture clock 451.8 ps, input reference 380.1 ps   +33.7 ps
 
-The event registers' clock is 72 to 75 ps after the mean arrival that the input budget counts from
-at FF; in top_r15_pins' run it was 82.1 ps before it at SS. Which estimate the routed layout follows
-was not known when this was written. The detailed route's first pass on ten threads took 58
+The input reference of 407.3 ps is a number in the stage's SDC (``5_1_grt.sdc``), which the flow
+writes at each stage from the constraints as they were computed when the tree stage sourced them.
+The mean clock arrival of the registers, computed again on the global-route database with the
+sign-off command's own procedure (``::clock_arrival::latencies``, a session of its own)::
+
+    slow   mean 692.9 ps over 5,928 registers; the 128 event arrival registers 710.8 ps
+    fast   mean 435.7 ps over 5,928 registers; the 128 event arrival registers 452.4 ps
+
+So the event registers sit about 17 ps after the mean at both corners, and the mean at FF has moved
+28.4 ps later than the reference that the stage's SDC holds: the hold miss on global-route
+parasitics comes from the stale reference, and with the mean of the same parasitics the path above
+would read about +17.6 ps. Sign-off computes the mean on its own parasitics. The stages after the
+tree do not source the level's constraints again, so their repair counts port budgets from the tree
+stage's estimate. The detailed route's first pass on ten threads took 58
 min and left 16,194 violations (3,450 M2 end-of-line keep-out, 1,729 M2 shorts, 1,007 M1 spacing);
 its second pass took 73 min and left 2,783; its third was at 2,513 violations 30% through at 14:56,
 when this record was written, and the run was to be stopped with the session. top_r06_route's
