@@ -115,7 +115,10 @@ and the block's port figures in doc/integration.rst.
   threads; r15's first two passes alone 2 h 11 min on ten) and its sign-off (1 h 41
   to 1 h 57 min) then bound it at about 6 to 7 hours (runs/r15_signoff.rst).
 - The rebuilt top's global-route database reads hold -10.8 ps at FF on
-  event inputs, and the partition's early views of r15 (from its tree
+  event inputs, against an input reference that the stage's SDC froze at
+  the tree stage (407.3 ps; the mean on global-route parasitics is 435.7
+  ps, which would give about +17.6 ps); and the partition's early views of
+  r15 (from its tree
   database) put its registers about 22 ps earlier at SS than its routed
   views do; views from its global-route database, which the flow now
   reads, put them 13.4 ps earlier (runs/r15_signoff.rst).
