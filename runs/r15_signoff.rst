@@ -142,8 +142,8 @@ would read about +17.6 ps. Sign-off computes the mean on its own parasitics. The
 tree do not source the level's constraints again, so their repair counts port budgets from the tree
 stage's estimate. The detailed route's first pass on ten threads took 58
 min and left 16,194 violations (3,450 M2 end-of-line keep-out, 1,729 M2 shorts, 1,007 M1 spacing);
-its second pass took 73 min and left 2,783; its third was at 2,513 violations 30% through at 14:56,
-when this record was written, and the run was to be stopped with the session. top_r06_route's
+its second pass took 73 min and left 2,783, its third 39 min and 2,057 (15:20); the fourth had
+started when this record was written, and the run was to be stopped with the session. top_r06_route's
 passes left 15,689, 2,719, 1,970, 28, 6, 6 and 0 in 2 h 48 min on twelve threads. The rebuilt top
 has therefore not been routed, extracted or signed off, and its own checks and flat timing have not
 been run.

@@ -42,10 +42,10 @@ make targets on commits 4c56903 to 0f3af15, not one `make signoff`):
   clock-pin slew 42.9 ps at TT, IR 0.23% / 0.25%, DRC 0, 67.46 mW. To GDS
   in 2 h 50 min on six threads, 2 h 19 min of it in detailed routing.
 - Top: the global route converged after two extra rounds, with no
-  overflow. Its detailed route left 16,194 and then 2,783 violations after
-  its first two passes (58 and 73 min on ten threads) and was stopped in
-  its third with the session; the top of the rebuilt flow has not been
-  routed or signed off.
+  overflow. Its detailed route left 16,194, 2,783 and 2,057 violations
+  after its first three passes (58, 73 and 39 min on ten threads) and was
+  stopped in its fourth with the session; the top of the rebuilt flow has
+  not been routed or signed off.
 
 ## Targets and measured results
 
