@@ -62,7 +62,7 @@ top_r14_flow             global route   (u)                          38 (u)
 top_r15_pins             global route   0.0        0        -13.0 (v) 0                    69.7%      37,153
 r15_signoff (partition)  sign-off       +1.3       0        +5.7                0          57.8%      29,504
 r15_signoff (top)        global route   0.0        0        -10.8 (v) 0                    69.7%      37,154
-r15_signoff (top)        detailed route                                         2,057 (w)
+r15_signoff (top)        detailed route                                         61 (w)    
 ======================== ============== ========== ======== ========= ========= ========== ========== ======
 
 (a) before hold repair, which follows the clock tree. (b) the global placer's weighted routing
@@ -95,8 +95,8 @@ not converged when the record was written (runs/top_r14_flow.rst). (v) ``tools/r
 the stage's database, event inputs at FF; the stage's own repair had ended at -1.4 ps
 (top_r15_pins) and +12.0 ps with its margin (r15_signoff). r15_signoff's partition row is the
 complete sign-off run of the rebuilt flow's own layout, with no ECO (SIGNOFF PASS, 28 passed); its
-picture is ``shard_r15_route.png`` (runs/r15_signoff.rst). (w) after the router's third pass; the
-run was stopped in its fourth with the session. (e) global routing with 50 extra
+picture is ``shard_r15_route.png`` (runs/r15_signoff.rst). (w) after the router's fourth pass; the
+run was stopped in its fifth with the session. (e) global routing with 50 extra
 iterations, after which the incremental route of the repair stopped on congestion (GRT-0232).
 shard_r07_grid measured static drop rather than timing: 2.73% with M5 straps every 5.4 um, 0.55%
 with straps every 1.35 um, against the shard's 0.5%, all estimates at 0.2 activity; sign-off's

@@ -142,8 +142,9 @@ would read about +17.6 ps. Sign-off computes the mean on its own parasitics. The
 tree do not source the level's constraints again, so their repair counts port budgets from the tree
 stage's estimate. The detailed route's first pass on ten threads took 58
 min and left 16,194 violations (3,450 M2 end-of-line keep-out, 1,729 M2 shorts, 1,007 M1 spacing);
-its second pass took 73 min and left 2,783, its third 39 min and 2,057 (15:20); the fourth had
-started when this record was written, and the run was to be stopped with the session. top_r06_route's
+its second pass took 73 min and left 2,783, its third 39 min and 2,057 (15:20), its fourth about
+20 min and 61 (15:40); the fifth had started when this record was written, and the run was to be
+stopped with the session. top_r06_route's
 passes left 15,689, 2,719, 1,970, 28, 6, 6 and 0 in 2 h 48 min on twelve threads. The rebuilt top
 has therefore not been routed, extracted or signed off, and its own checks and flat timing have not
 been run.
@@ -155,7 +156,7 @@ Not done and next
 * One ``make signoff`` from a clean checkout. From these stage times, the top reaches its detailed
   route about 1 h 20 min after the start (the partition's tree and views 17 min, 12 more for its
   global route with the early views now read from it, the top's stages 37 min, its global route
-  14 min); its detailed route (at least 2 h 11 min by this run's first two passes) and its sign-off
+  14 min); its detailed route (3 h 30 min through its fourth pass in this run) and its sign-off
   (1 h 41 to 1 h 57 min in the release runs) bound the run at about 6 to 7 hours.
 * The event inputs' hold at FF and the corner-dependent offset between the top's registers and the
   input budgets' reference; the partition's hold of 5.7 ps against flat timing; its skew (78.5 ps)

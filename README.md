@@ -42,10 +42,10 @@ make targets on commits 4c56903 to 0f3af15, not one `make signoff`):
   clock-pin slew 42.9 ps at TT, IR 0.23% / 0.25%, DRC 0, 67.46 mW. To GDS
   in 2 h 50 min on six threads, 2 h 19 min of it in detailed routing.
 - Top: the global route converged after two extra rounds, with no
-  overflow. Its detailed route left 16,194, 2,783 and 2,057 violations
-  after its first three passes (58, 73 and 39 min on ten threads) and was
-  stopped in its fourth with the session; the top of the rebuilt flow has
-  not been routed or signed off.
+  overflow. Its detailed route left 16,194, 2,783, 2,057 and 61 violations
+  after its first four passes (3 h 30 min on ten threads) and was stopped
+  in its fifth with the session; the top of the rebuilt flow has not been
+  routed or signed off.
 
 ## Targets and measured results
 
@@ -112,7 +112,7 @@ and the block's port figures in doc/integration.rst.
   With the top on the partition's early views, the top's stages reach its
   detailed route about 1 h 20 min after the start (r15_signoff's stage times);
   the top's detailed route (top_r06_route's took 2 h 48 min on twelve
-  threads; r15's first two passes alone 2 h 11 min on ten) and its sign-off (1 h 41
+  threads; r15's first four passes 3 h 30 min on ten) and its sign-off (1 h 41
   to 1 h 57 min) then bound it at about 6 to 7 hours (runs/r15_signoff.rst).
 - The rebuilt top's global-route database reads hold -10.8 ps at FF on
   event inputs, against an input reference that the stage's SDC froze at
