@@ -43,7 +43,7 @@ make targets on commits 4c56903 to 0f3af15, not one `make signoff`):
   in 2 h 50 min on six threads, 2 h 19 min of it in detailed routing.
 - Top: the global route converged after two extra rounds, with no
   overflow. Its detailed route left 16,194, 2,783, 2,057 and 61 violations
-  after its first four passes (3 h 30 min on ten threads) and was stopped
+  after its first four passes (about 3 h 20 min on ten threads) and was stopped
   in its fifth with the session; the top of the rebuilt flow has not been
   routed or signed off.
 
@@ -112,7 +112,7 @@ and the block's port figures in doc/integration.rst.
   With the top on the partition's early views, the top's stages reach its
   detailed route about 1 h 20 min after the start (r15_signoff's stage times);
   the top's detailed route (top_r06_route's took 2 h 48 min on twelve
-  threads; r15's first four passes 3 h 30 min on ten) and its sign-off (1 h 41
+  threads; r15's first four passes about 3 h 20 min on ten) and its sign-off (1 h 41
   to 1 h 57 min) then bound it at about 6 to 7 hours (runs/r15_signoff.rst).
 - The rebuilt top's global-route database reads hold -10.8 ps at FF on
   event inputs, against an input reference that the stage's SDC froze at
