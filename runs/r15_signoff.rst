@@ -157,7 +157,7 @@ Not done and next
   route about 1 h 20 min after the start (the partition's tree and views 17 min, 12 more for its
   global route with the early views now read from it, the top's stages 37 min, its global route
   14 min); its detailed route (about 3 h 20 min through its fourth pass in this run) and its sign-off
-  (1 h 41 to 1 h 57 min in the release runs) bound the run at about 6 to 7 hours.
+  (1 h 41 to 1 h 57 min in the release runs) bound the run at about 6.5 to 7 hours.
 * The event inputs' hold at FF and the corner-dependent offset between the top's registers and the
   input budgets' reference; the partition's hold of 5.7 ps against flat timing; its skew (78.5 ps)
   and hold buffers (3,643); the output budget of ``scan_out[1]``; the out-of-shard budgets of shards

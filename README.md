@@ -113,7 +113,8 @@ and the block's port figures in doc/integration.rst.
   detailed route about 1 h 20 min after the start (r15_signoff's stage times);
   the top's detailed route (top_r06_route's took 2 h 48 min on twelve
   threads; r15's first four passes about 3 h 20 min on ten) and its sign-off (1 h 41
-  to 1 h 57 min) then bound it at about 6 to 7 hours (runs/r15_signoff.rst).
+  to 1 h 57 min) then bound it at about 6.5 to 7 hours, over the 6.5-hour
+  target (runs/r15_signoff.rst).
 - The rebuilt top's global-route database reads hold -10.8 ps at FF on
   event inputs, against an input reference that the stage's SDC froze at
   the tree stage (407.3 ps; the mean on global-route parasitics is 435.7
