@@ -19,11 +19,12 @@ SIGNOFF_JOBS_upp_shard := 4
 SIGNOFF_JOBS_upp_top := 12
 OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
 results = build/$(1)/orfs/results/asap7/$(1)/base
+reports = build/$(1)/orfs/reports/asap7/$(1)/base
 
 # Stages, for each level. Each keeps its database and runs again only when the content of its inputs
 # changes (flow/common/stage.sh).
 define level_stages
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-placecheck $(1)-cts $(1)-grt $(1)-route $(1)-final
 
 $(1)-synth: $(2)
 	NUM_CORES=$(CORES_$(1)) $(STAGE) $(1) synth "" 1_synth.odb "do-yosys-canonicalize,do-yosys,do-1_synth"
@@ -32,14 +33,20 @@ $(1)-floorplan: $(1)-synth
 	NUM_CORES=$(CORES_$(1)) $(STAGE) $(1) floorplan synth 2_floorplan.odb do-floorplan
 
 $(1)-place: $(1)-floorplan
-	NUM_CORES=$(CORES_$(1)) $(STAGE) $(1) place floorplan 3_place.odb \
-	  "do-place,run RUN_SCRIPT=flow/common/check_placed.tcl RUN_LOG_NAME_STEM=3_6_check_placed" \
+	NUM_CORES=$(CORES_$(1)) $(STAGE) $(1) place floorplan 3_place.odb do-place
+
+# The placed database's checks (flow/common/check_placed.tcl) run beside the tree stage, on one
+# thread, and global routing waits for them. On the top they take 12 min, mostly in the two grid
+# checks (r15's top: 721 s).
+$(1)-placecheck: $(1)-place
+	NUM_CORES=1 $(STAGE) $(1) placecheck place $(call reports,$(1))/check_placed.rpt \
+	  "run RUN_SCRIPT=flow/common/check_placed.tcl RUN_LOG_NAME_STEM=3_6_check_placed" \
 	  flow/common/check_placed.tcl
 
 $(1)-cts: $(1)-place
 	NUM_CORES=$(CORES_$(1)) $(STAGE) $(1) cts place 4_cts.odb do-cts
 
-$(1)-grt: $(1)-cts
+$(1)-grt: $(1)-cts $(1)-placecheck
 	NUM_CORES=$(CORES_$(1)) $(STAGE) $(1) grt cts 5_1_grt.odb do-grt
 
 $(1)-route: $(1)-grt
@@ -209,11 +216,11 @@ signoff-checks: upp_top-final upp_shard-abstract-signoff check-floorplan
 	exit $$status
 
 signoff:
-	$(MAKE) -k -j 3 signoff-upp_shard signoff-upp_top signoff-checks
+	$(MAKE) -k -j 4 signoff-upp_shard signoff-upp_top signoff-checks
 
 # the landing test
 .PHONY: ci
-ci: signoff-ci upp_shard-place signoff-early check-floorplan check-floorplan-fails own-check-reset-sim scan-sim-shard
+ci: signoff-ci upp_shard-placecheck signoff-early check-floorplan check-floorplan-fails own-check-reset-sim scan-sim-shard
 
 .PHONY: model
 model:

@@ -82,12 +82,16 @@ bumps.
 Pins
 ----
 
-The signal pins stand on two edges, placed by ``flow/upp_top/pins.tcl`` from
-the shard and channel positions, and each group keeps its order along the
-edge. The positions below were extracted from the layout's pins and bumps in
-one OpenROAD session. West pins are 0.084 x 0.024
-um shapes on M4 at a pitch of 0.096 um, north pins 0.032 x 0.069 um shapes
-on M7 at a pitch of 0.128 um.
+The signal pins stand on two edges. The west groups are placed by
+``flow/upp_top/pins.tcl`` from the shard and channel positions; the north
+pins are placed before them, fixed, by ``flow/upp_top/north_pins.tcl`` on
+every second free track of M7 anywhere or of M5 above the channels, off the
+supply straps. Each group keeps its order along the edge. The positions
+below were extracted from the pins of run r15's top (its global-route
+database; pins do not move after the floorplan) in one OpenROAD session.
+West pins are 0.084 x 0.024 um shapes on M4 at a pitch of 0.096 um; north
+pins are 0.024 x 0.084 um shapes on M5 or 0.032 x 0.070 um shapes on M7, and
+a group over a channel alternates the two layers.
 
 .. list-table::
    :header-rows: 1
@@ -116,8 +120,8 @@ on M7 at a pitch of 0.128 um.
      - ``evt_valid``, ``evt_data[0:127]``, ``evt_resync``, ``evt_credit``,
        ``evt_link_up``
      - north
-     - M7
-     - x 195.536 to 212.304
+     - M5, M7
+     - x 198.492 to 206.544
      - west to east
    * - register port, clocks, resets
      - ``reg_req``, ``reg_write``, ``reg_addr[0:7]``, ``reg_wdata[0:31]``,
@@ -125,32 +129,32 @@ on M7 at a pitch of 0.128 um.
        ``reg_error``, ``reg_rdata[0:31]``, ``scan_en``, ``scan_in[16]``,
        ``scan_out[16]``
      - north
-     - M7
-     - x 408.784 to 419.280
+     - M5, M7
+     - x 406.236 to 411.280
      - west to east
    * - scan, column 0
      - ``scan_in[0:3]``, ``scan_out[0:3]``
      - north
      - M7
-     - x 194.256 to 195.152
+     - x 193.744 to 194.640
      - west to east
    * - scan, column 1
      - ``scan_in[4:7]``, ``scan_out[4:7]``
      - north
      - M7
-     - x 399.568 to 400.464
+     - x 400.016 to 400.912
      - west to east
    * - scan, column 2
      - ``scan_in[8:11]``, ``scan_out[8:11]``
      - north
      - M7
-     - x 605.776 to 606.672
+     - x 606.288 to 607.184
      - west to east
    * - scan, column 3
      - ``scan_in[12:15]``, ``scan_out[12:15]``
      - north
      - M7
-     - x 812.112 to 813.008
+     - x 812.304 to 813.840
      - west to east
 
 That is 264 pins on the west edge and 247 on the north edge, and none
@@ -253,8 +257,8 @@ nothing to time there.
 Clocks
 ------
 
-Both clock pins are on the north edge on M7, ``core_clk`` at x = 414.288 um
-and ``ref_clk`` at x = 414.416 um. Periods and uncertainties are given in the
+Both clock pins are on the north edge on M5, ``core_clk`` at x = 409.116 um
+and ``ref_clk`` at x = 409.212 um (run r15). Periods and uncertainties are given in the
 chapter Specification (Clocks, resets and modes). Each pin drives one buffer,
 after which the block's own tree begins. ``core_clk`` enters a trunk that
 feeds the eight shards' clock pins ahead of the top's registers, so that the

@@ -1,7 +1,10 @@
-# The flow stops at the placed database on a constraint that matches nothing, an unconstrained
-# endpoint, an illegal macro or an unconnected supply. The session reads the level's own constraint
-# files, not the flow's rewritten copy.
+# Global routing waits for these checks of the placed database: a constraint that matches nothing, an
+# unconstrained endpoint, an illegal macro or an unconnected supply stops the flow. The session reads
+# the level's own constraint files, not the flow's rewritten copy.
 source $::env(SCRIPTS_DIR)/util.tcl
+# the report that the stage keeps is written last, once every check has passed
+set summary $::env(REPORTS_DIR)/check_placed.rpt
+file delete -force $summary
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/3_place.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -79,3 +82,6 @@ foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $::env(REPORTS_DIR)/grid_$net.rpt
 }
 utl::info FLW 840 "constraints, endpoints, [llength $macros] macros and supplies checked"
+set report [open $summary w]
+puts $report "check_placed: constraints matched, every endpoint timed, [llength $macros] macros placed and apart, supplies joined"
+close $report

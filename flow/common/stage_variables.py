@@ -16,6 +16,7 @@ STAGES = {
     "synth": {"synth"},
     "floorplan": {"floorplan"},
     "place": {"place"},
+    "placecheck": {"place"},
     "cts": {"cts"},
     "grt": {"grt"},
     "route": {"route"},
