@@ -12,9 +12,12 @@ export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 LEVELS := upp_shard upp_top
 STAGE := flow/common/stage.sh
 # Threads of each level's stages and sign-off run, fixed so that a run repeats the recorded ones. The
-# partition's sign-off runs beside the top's stages, and the top's sign-off beside the own checks.
+# partition's sign-off runs beside the top's stages, and the top's sign-off beside the own checks. The
+# top's detailed route bounds make signoff: on thirteen threads its first pass took 47.4 min against
+# 57.9 min on ten, with the same 16,194 violations (r15's top). Beside the partition's route on six, the
+# machine's 15 cores run 19 threads for a while, and the two routers need about 40 GB of its 47.
 CORES_upp_shard := 6
-CORES_upp_top := 10
+CORES_upp_top := 13
 SIGNOFF_JOBS_upp_shard := 4
 SIGNOFF_JOBS_upp_top := 12
 OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
