@@ -40,6 +40,11 @@ export POST_CTS_TCL = flow/common/post_cts.tcl
 
 # routing: clock nets on M4 and above (clock_layers.tcl)
 export PRE_GLOBAL_ROUTE_TCL = flow/common/clock_layers.tcl
+# Hold rounds after global routing, each judged on the stage's own routes (post_global_route.tcl),
+# until hold reaches the 8.3 ps that the margins above ask of the partition.
+export POST_GLOBAL_ROUTE_TCL = flow/common/post_global_route.tcl
+export GRT_HOLD_FLOOR_PS = 8.3
+export GRT_HOLD_ROUNDS = 4
 export CLOCK_MIN_ROUTING_LAYER = M4
 
 # scan

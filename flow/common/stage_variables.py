@@ -32,6 +32,7 @@ UNREAD = {"NUM_CORES"}
 # The clock tree's are read again by global routing and the ECO, which follow the tree stage anyway.
 # The routing stages are two: global route with its repair (grt), then detailed route (route).
 OWN = {"SCAN_BUFFER": "place", "SRAM_CLOCK_BUFFER": "cts", "CLOCK_MIN_ROUTING_LAYER": "grt",
+       "GRT_HOLD_FLOOR_PS": "grt", "GRT_HOLD_ROUNDS": "grt",
        "CLOCK_SPLIT_TCL": "cts", "CLOCK_LEAF_SLEW_PS": "cts", "CLOCK_LEAF_UM": "cts", "CLOCK_LEVEL_TCL": "cts",
        "CLOCK_LEVEL_BUFFERS": "cts"}
 
