@@ -1,0 +1,123 @@
+top_r15_route: r15's top routed from its global route, and what bounds make signoff
+===================================================================================
+
+r15's top (runs/r15_signoff.rst) had converged in global routing and was stopped in its detailed
+route's fifth pass when the session ended. This run takes its global-route database
+(``5_1_grt.odb``, commit 44329ba's top on the partition's tree-stage views) in the same worktree and
+build folder (``/var/cache/wt15``, ``/var/cache/upp_run15``, commit 0f3af15) through detailed
+routing on thirteen threads, then through the final stage, the top's sign-off on the routed
+partition's views and the own checks. The detailed route ran as ORFS's own targets
+(``do-5_2_route``, ``do-5_3_fillcell``, ``do-5_route``, ``do-5_route.sdc``) with ``NUM_CORES=13``; the
+route stage's stamp was then written from its unchanged inputs, so that ``make upp_top-final``
+kept it. The route stage of 0f3af15 still held the global route, which r15 had run.
+
+Detailed route on thirteen threads
+----------------------------------
+
+The router's results repeat r15's pass for pass (same violation counts), and its passes are faster
+than on ten threads (r15, where the partition's sign-off ran beside it for part of the time; two
+hold experiments of two threads each ran beside this run's third pass)::
+
+    pass                    violations   13 threads     10 threads (r15)
+    0                       16,194       47 min 25 s    57 min 53 s
+    1                        2,783       63 min 53 s    73 min 34 s
+    2                        2,057       32 min 27 s    42 min 39 s
+    3                           61       21 min 07 s    19 min 47 s
+    4 (guides tiles)            16       10 min 47 s    stopped
+    5 (guides tiles)             9        2 min 18 s
+    6 (guides tiles)             9           34 s
+    7 (stubborn tiles)           0       16 min 11 s
+    detailed route                       3 h 14 min 49 s (34 h 18 min of CPU)
+    route stage from global route        12,003 s (3 h 20 min), with pin access, fill and copies
+
+965,298 um of wire and 538,210 vias. Peak memory was 24.2 GB in the second pass. The top's stages now run on thirteen threads
+(``CORES_upp_top``, commit 4f29d37); the partition's detailed route on six runs beside the top's
+for a while in ``make signoff``, 19 threads on the machine's 15 cores, and the two routers need
+about 40 GB of its 47.
+
+Why the top's detailed route is long
+------------------------------------
+
+The top's standard cells are sparse: 6,200 um2 of cells (taps included) on about 109,000 um2 of spine
+and channels outside the shards; in 10 um bins of its global-route database, 323 of 532 occupied bins
+are under 10% and the densest is 63.8% (x 240 to 250 um, y 180 to 190 um). The "69.7% utilization" of
+the stage reports counts the shards' outlines as cells. The router's cost comes instead from the
+wire and the fixed shapes:
+
+* 965,681 um of wire after the first pass (the partition: 319,494 um) and 539,284 vias;
+* the router's region query holds 9.7 million V1 shapes (the M1 and M2 rails joined along their
+  length over every row of the spine and channels; the partition's, 1.7 million), 1.9 million V7
+  and 6.3 million V8 shapes (the bump-fed grid above M7);
+* the first pass's progress comes in uneven steps (10% of the work tiles in 1.2 to 9 min), so a few
+  tiles bound each step.
+
+First-pass violations are 3,450 M2 end-of-line keep-out, 1,729 M2 shorts, 1,601 M2 rechecks and 1,007
+M1 spacing. This record does not locate them on the die; the router wrote no report before its fifth
+pass.
+
+Placement checks as a stage of their own
+----------------------------------------
+
+``flow/common/check_placed.tcl`` took 721 s of the top's 1,617 s place stage in r15, on one thread,
+timed in a copy that printed the clock after each part: 31 s to load, 10 s for the constraints and
+``check_setup``, under 1 s for the macros and ``check_placement``, 290 s for the supply connection
+loop and the VDD grid check, 379 s for the VSS grid check. The checks now form a stage of their own,
+``placecheck`` (commit 08011e0), which runs beside the tree stage on one thread; global routing waits
+for it, and the stage keeps ``check_placed.rpt``, written once every check has passed. ``make
+signoff`` runs four jobs so that the check does not wait for a free job. The landing test runs the
+partition's ``placecheck`` (CI_RC=0 on 08011e0, 1,025 s, in a clean clone with an empty HOME and
+four cores, beside this run).
+
+The event inputs' hold at FF after global routing
+-------------------------------------------------
+
+r15's record read the event inputs' hold of -10.8 ps at FF on the global-route database as the
+product of a stale input reference, frozen by the tree stage. That reading was wrong on both counts.
+
+* The reference is where it should be. ``tools/port_reference.tcl`` (new; a session of its own on
+  the stage's database with global-route parasitics, the level's constraints sourced once with the
+  tree built, both corners loaded as in the flow) finds the reference pin that ``at_mean_arrival``
+  picks, ``u_event.op_data_west[18]``, at 693.3 ps at SS and 435.7 ps at FF, -0.1 and -0.2 ps from
+  the registers' mean (``ref_clk``: +2.8 and +0.5 ps). The 407.3 ps in the hold report is that pin's
+  early arrival under the constraints' derates, which a hold check reads, not a mean.
+* The loss comes from the stage's own repair. Its hold round ended at +12.0 ps (its margin) in the
+  stage's session, on estimates that, for the nets of the buffers it inserts, come from placement
+  until the incremental global route at the end of the stage routes them. Routed, the long port nets
+  run on the upper layers and come out faster. A copy of r15's global-route stage on its tree
+  database (``build/test_grt``, two threads, the stage's own settings plus a hook that reports after
+  the stage's repair) reads -10.8 ps at FF on the stage's routes right after that repair.
+
+The flow now runs hold rounds after global routing, each judged on the stage's own routes
+(``flow/common/post_global_route.tcl``, commit 3c253a3), until hold reaches 8.3 ps or four rounds
+have run. Tried in the same way on r15's tree databases (``build/test_grt2``,
+``build/test_grt_shard``)::
+
+    top         after the stage's repair   hold -10.8 ps at FF, +1.4 at SS; setup 0.0 (the lock-up latch)
+                round 1 (20 buffers)       hold  -2.0 ps at FF, +15.8 at SS
+                round 2 (2 buffers)        hold +12.0 ps at FF, +15.8 at SS; setup 0.0
+    partition   after the stage's repair   hold +11.6 ps at FF, +15.6 at SS; setup +10.7 at SS; no round
+
+The top in this record was routed from r15's global route, without the rounds.
+
+The partition's skew: where it comes from
+-----------------------------------------
+
+On r15's routed partition at SS (the own check's session, ``6_final.spef``), the 5,479 register
+clock pins arrive between 337.8 and 416.3 ps. The 24 latest, 413.7 to 416.3 ps, are all
+``u_engine.write_word`` registers behind the write gate, on the two buffers that the leaf split
+(``flow/common/clock_split.tcl``) made for them, ``clock_leaf_split_4`` and ``_5``. The next-latest
+sink arrives at 386.1 ps, so without those 24 the spread would be 48.3 ps. The split buffers stand at
+x = 73 um, by their registers, 43 um west of the buffer that feeds them
+(``clkbuf_2_0_0_u_engine.u_write_gate.gated_clk``, x = 115.9 um); that wire gives their inputs a
+133 ps edge at SS, and they add 55 ps each. The tree builder had put the gate's leaf buffers at
+x = 115.9 um, far from these registers. The earliest sinks, 337.8 to 345 ps, are gated storage
+entries of the ingress (``u_ingress.g_storage[4]``, ``[5]``, ``[7]``). The fix belongs in the tree
+stage (the split buffer's feed, or sink clustering that puts the gate's leaves by their registers)
+and needs a partition run; it was not made in this session.
+
+Final stage, sign-off and own checks
+------------------------------------
+
+The final stage (``make upp_top-final``, ten threads as 0f3af15 pins them) started at 19:22 UTC,
+once the route stage was done; the top's sign-off (``signoff run signoff/upp_top.toml -j 12
+--record``) and the own checks follow it. Their results are added here when they finish.

@@ -108,24 +108,33 @@ and the block's port figures in doc/integration.rst.
   limit and flat timing, which misses setup at SS on the lookup inputs of
   shards 6 and 7 because the partition's views leave out the slow edge at
   those pins (integration notes, "Flat timing").
-- `make signoff` from a clean checkout has not been run to SIGNOFF PASS.
-  With the top on the partition's early views, the top's stages reach its
-  detailed route about 1 h 20 min after the start (r15_signoff's stage times);
-  the top's detailed route (top_r06_route's took 2 h 48 min on twelve
-  threads; r15's first four passes about 3 h 20 min on ten) and its sign-off (1 h 41
-  to 1 h 57 min) then bound it at about 6.5 to 7 hours, over the 6.5-hour
-  target (runs/r15_signoff.rst).
-- The rebuilt top's global-route database reads hold -10.8 ps at FF on
-  event inputs, against an input reference that the stage's SDC froze at
-  the tree stage (407.3 ps; the mean on global-route parasitics is 435.7
-  ps, which would give about +17.6 ps); and the partition's early views of
-  r15 (from its tree
+- `make signoff` from a clean checkout has not been run to SIGNOFF PASS,
+  and from the stage times measured so far it does not fit in one session.
+  The top reaches its detailed route about 1 h 10 min after the start (r15's
+  stage times, with the placed-database checks now beside the tree stage);
+  its detailed route took 3 h 15 min on thirteen threads (3 h 20 min for the
+  route stage, top_r15_route), and its sign-off took 1 h 41 to 1 h 57 min in
+  the release runs, so the run needs about 6 h 40 min, over the 6.5-hour
+  target. The router's time goes to the top's 965 mm of wire and the
+  fixed shapes of its rails and bump grid, not to cell density
+  (runs/top_r15_route.rst).
+- The event inputs' hold at FF after global routing came from the stage's
+  own repair, which estimates its new buffers' nets from placement until
+  they are routed (r15's top: +12.0 ps in the repair, -10.8 ps on the
+  routes); the flow now runs hold rounds on the stage's routes
+  (flow/common/post_global_route.tcl: +12.0 ps on the same database after
+  two rounds), which no routed layout has used yet. The input reference
+  was where it should be (runs/top_r15_route.rst; r15's record had read
+  it as stale). The partition's early views of r15 (from its tree
   database) put its registers about 22 ps earlier at SS than its routed
   views do; views from its global-route database, which the flow now
   reads, put them 13.4 ps earlier (runs/r15_signoff.rst).
 - The rebuilt partition misses the own skew limit (78.5 ps at SS, 53.1 ps
   at FF) with 3,643 hold buffers (release 2,197); its hold slack at
-  sign-off is 5.7 ps. The top missed the output budgets of shards 6 and 7
+  sign-off is 5.7 ps. Of the 78.5 ps at SS, 30.2 ps come from 24 write-word
+  registers behind two leaf-split buffers that stand 43 um from the buffer
+  feeding them (413.7 to 416.3 ps, the next sink 386.1 ps); the fix belongs
+  in the tree stage and needs a partition run (runs/top_r15_route.rst). The top missed the output budgets of shards 6 and 7
   at global route in top_r14_flow, not yet checked on r15.
 - The weaknesses found on the way, each with its figure, are listed in
   doc/release-1.0.rst ("Open").
@@ -134,18 +143,19 @@ and the block's port figures in doc/integration.rst.
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout.
 It runs the sign-off command's lock, design, bench and mutant checks for both
-levels, the partition's flow through global placement, the sign-off early
-checks of both levels, the floorplan check with its planted faults, the
-four-state simulation after reset, and the scan shift simulation of the
-partition's chains.
+levels, the partition's flow through placement and its placed-database
+checks, the sign-off early checks of both levels, the floorplan check with
+its planted faults, the four-state simulation after reset, and the scan
+shift simulation of the partition's chains.
 
 | target | what it does |
 |---|---|
 | `make ci` | the landing test above |
-| `make upp_shard-place`, `make upp_top-place` | one level up to a stage (also `-synth`, `-floorplan`, `-cts`, `-route`, `-final`) |
+| `make upp_shard-place`, `make upp_top-place` | one level up to a stage (also `-synth`, `-floorplan`, `-placecheck`, `-cts`, `-grt`, `-route`, `-final`) |
 | `make upp_shard-abstract-signoff` | the partition's LEF and Liberty for each corner from its routed layout, and the views with the on-chip derates in the input constraints, which time the top at sign-off |
 | `make upp_shard-eco` | a closing ECO on the partition's routed layout that splits slow clock leaves (variant `eco`), outside `make signoff` |
 | `make upp_top-picture` | the picture above |
+| `make -f $FLOW_HOME/Makefile ... run RUN_SCRIPT=tools/report_stage.tcl` (or `tools/port_reference.tcl`) `REPORT_STAGE=5_1_grt` | a stage database's slack, worst paths and cell counts (or the port budgets' reference pin against each corner's mean), for runs/ |
 | `make handoff` | the views for chip integration in `build/handoff/` (doc/integration.rst, "Hand-off views") |
 | `make own-checks`, `make own-checks-fails` | the project's own checks beside the sign-off command, and each on a planted fault |
 | `make scan-sim-shard`, `make scan-sim-top`, `make scan-sim-fails` | shift simulation through every scan chain, and a cut link that it must refuse |
