@@ -139,16 +139,19 @@ foreach inst [$block getInsts] {
 source $::env(SCAN_STITCH_TCL)
 
 # The stitch drives each scan output from its chain's last flop; it gets a port buffer of its own,
-# as buffer_ports gave the other outputs.
+# as buffer_ports gave the other outputs. The names leave out the port's brackets: sign-off's
+# extraction of r15's top could not match scan_out[8]_buffer and the other 16 in the netlist, and left
+# their 34 nets without parasitics (top_r15_route).
 set scan_master [[ord::get_db] findMaster $::env(SCAN_BUFFER)]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [llength [$net getITerms]] == 1} {
     continue
   }
-  set buffer [odb::dbInst_create $block $scan_master "[$bterm getName]_buffer"]
+  set stem [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $scan_master "${stem}_buffer"]
   [$buffer findITerm A] connect $net
-  set port_net [odb::dbNet_create $block "[$bterm getName]_port"]
+  set port_net [odb::dbNet_create $block "${stem}_port"]
   $bterm disconnect
   $bterm connect $port_net
   [$buffer findITerm Y] connect $port_net
