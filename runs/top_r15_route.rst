@@ -118,6 +118,59 @@ and needs a partition run; it was not made in this session.
 Final stage, sign-off and own checks
 ------------------------------------
 
-The final stage (``make upp_top-final``, ten threads as 0f3af15 pins them) started at 19:22 UTC,
-once the route stage was done; the top's sign-off (``signoff run signoff/upp_top.toml -j 12
---record``) and the own checks follow it. Their results are added here when they finish.
+``make upp_top-final`` (0f3af15, ten threads) kept every earlier stage ("inputs unchanged") and took
+1,177 s, most of it the flow's final report, whose drop analysis gives VDD 1.78% and VSS 1.68% at SS
+(top_r06_route's flow, before the bump grid moved into the flow: 5.98% and 7.04%). Sign-off's own
+figures follow.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/upp_top.toml -j 12 --record`` on 0f3af15 in the worktree, from 19:46 UTC, on
+the routed partition's sign-off views (r15)::
+
+SIGNOFFTBD
+
+Three misses are understood:
+
+* ``parasitics``: 34 of 37,696 loaded nets have no or partial parasitics at every corner. They are
+  the 17 ``scan_out[N]_port`` nets and the 17 nets into the scan outputs' port buffers
+  (``_01036_`` into ``scan_out[2]_buffer``, ``net25726`` into ``scan_out[10]_buffer`` and so on):
+  ``flow/upp_top/global_place.tcl`` named these buffers and nets from the port's name with its
+  brackets, and the extraction's nets could not be matched to them. Fixed in commit d38c89d
+  (``scan_out_8_buffer``); not yet on a layout.
+* ``electrical``: 11 pins over the 320 ps transition limit at SS, 2 at TT and FF. The worst are the
+  inputs of port buffers that stand at the spine's north edge, 145 um below their north pins:
+  ``input331/A`` (``reg_wdata[15]``, an M5 pin over the centre channel) 374.2 ps and ``input90/A``
+  (``evt_data[41]``, an M5 pin over the event channel) 370.5 ps; ``input372/A`` (``scan_in[5]``, an
+  M7 pin over shard 1) 327.7 ps; four ``wire`` buffers on the ``scan_in[14]`` net at 322 to 324 ps;
+  and three repair buffers' outputs in the spine (``place20625/Y`` 349.0 ps, ``place21089/Y``,
+  ``place20342/Y``). The channels hold no rows, so nothing can stand nearer those pins; the long
+  port wires need a lower-resistance route (M7, or a wider rule) or a repeater site in the channels.
+* ``clocks``: clock-pin slew 118.9 ps at TT on 2 of 6,038 pins, ``scan_lockup_15/CLK``: the lock-up
+  latch at (589.1, 201.4) um hangs on ``net25742``, driven by ``wire25743`` at (497.4, 255.7) um, about
+  146 um away.
+
+Own checks
+~~~~~~~~~~
+
+``make -k own-checks CHECK_DIR=build/checks_r15_top`` in the worktree, on both levels' final
+databases:
+
+* Top floorplan: 9 of 9 pass (channels 9.70 to 9.74 um with 0 cells, 264 west and 247 north pins,
+  the keep-out and the sensor's shapes clean). SLVT share 11.1% (4,126 of 37,154 cells).
+* Shard budgets at every placement: all 32 pass in func and in shift mode. The lookup inputs of
+  shards 6 and 7 use 378.0 and 377.4 ps of their 480 ps (top_r13_close: 575.4 and 557.3 ps); the
+  worst output is ``u_shard6`` ``ret_valid[0]``, 601.4 of 690 ps.
+* Clocks: the top's skew misses 30 ps, 98.6 ps at SS and 66.9 ps at FF (top_r13_close: 105.0 and
+  77.7). The shards' registers stand +47.6 to +51.5 ps after the top's mean at SS in the west
+  column pairs (shards 0 to 3), +33.6 and +34.4 in shards 4 and 5, +19.2 in shards 6 and 7 (30 ps
+  allowed; at FF, shards 0 to 3 miss at +38.4 to +40.0). The top's tree was built against the
+  partition's tree-stage views, whose registers stood 21.8 ps earlier at SS than the routed views'
+  (r15_signoff); the flow now reads the global-route views (13.4 ps).
+* Four-state reset simulation: passes.
+* Flat timing, func mode: SS setup -23.9 ps (TNS -82.0 ps), hold +5.7 ps; FF setup +81.4 ps, hold
+  +4.0 ps; 0 unannotated and 0 partly annotated drivers. The worst path is ``evt_data[105]`` into
+  ``u_event.arrival_data[105]``: after the 550 ps budget, the port net's 99.7 ps and five hold
+  buffers with 211.1 ps of the path.
+FLATREST

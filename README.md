@@ -42,10 +42,17 @@ make targets on commits 4c56903 to 0f3af15, not one `make signoff`):
   clock-pin slew 42.9 ps at TT, IR 0.23% / 0.25%, DRC 0, 67.46 mW. To GDS
   in 2 h 50 min on six threads, 2 h 19 min of it in detailed routing.
 - Top: the global route converged after two extra rounds, with no
-  overflow. Its detailed route left 16,194, 2,783, 2,057 and 61 violations
-  after its first four passes (about 3 h 20 min on ten threads) and was stopped
-  in its fifth with the session; the top of the rebuilt flow has not been
-  routed or signed off.
+  overflow. Routed from that global route on thirteen threads in the next
+  session (runs/top_r15_route.rst): 0 violations after eight passes,
+  3 h 15 min. Its sign-off on the routed partition's views fails
+  (TOPVERDICT): 34 nets without parasitics (the scan outputs' port buffers
+  were named with the port's brackets, fixed since), 11 pins over the
+  transition limit at SS (port nets from north pins 145 um above the
+  spine, whose channels hold no rows), and 118.9 ps of clock-pin slew on
+  one lock-up latch. Its own checks: the shard budgets pass at every
+  placement (shards 6 and 7 use 378 of 480 ps), the floorplan and reset
+  checks pass, the skew misses (98.6 ps at SS), and flat timing misses
+  setup at SS by 23.9 ps on an event input.
 
 ## Targets and measured results
 
