@@ -63,6 +63,8 @@ top_r15_pins             global route   0.0        0        -13.0 (v) 0         
 r15_signoff (partition)  sign-off       +1.3       0        +5.7                0          57.8%      29,504
 r15_signoff (top)        global route   0.0        0        -10.8 (v) 0                    69.7%      37,154
 r15_signoff (top)        detailed route                                         61 (w)    
+top_r15_route            detailed route                                         0                     37,154
+top_r15_route            sign-off (x)   0.0        0        -19.0               0          69.7%
 ======================== ============== ========== ======== ========= ========= ========== ========== ======
 
 (a) before hold repair, which follows the clock tree. (b) the global placer's weighted routing
@@ -96,7 +98,11 @@ the stage's database, event inputs at FF; the stage's own repair had ended at -1
 (top_r15_pins) and +12.0 ps with its margin (r15_signoff). r15_signoff's partition row is the
 complete sign-off run of the rebuilt flow's own layout, with no ECO (SIGNOFF PASS, 28 passed); its
 picture is ``shard_r15_route.png`` (runs/r15_signoff.rst). (w) after the router's fourth pass; the
-run was stopped in its fifth with the session. (e) global routing with 50 extra
+run was stopped in its fifth with the session. (x) the complete sign-off run of r15's top routed
+from its global route on thirteen threads (runs/top_r15_route.rst): SIGNOFF FAIL, 23 groups pass, failed power, ir, parasitics, slack, clocks and electrical; func setup WNS 0.0 ps
+is a lock-up latch, the next endpoint +14.9 ps; hold misses at every corner on ``evt_data[69]``
+(-21.7 ps SS, -17.9 TT, -19.0 FF); ``top_r15_route.png`` (``make upp_top-picture``) shows its
+layout. (e) global routing with 50 extra
 iterations, after which the incremental route of the repair stopped on congestion (GRT-0232).
 shard_r07_grid measured static drop rather than timing: 2.73% with M5 straps every 5.4 um, 0.55%
 with straps every 1.35 um, against the shard's 0.5%, all estimates at 0.2 activity; sign-off's

@@ -127,9 +127,26 @@ Sign-off
 ~~~~~~~~
 
 ``signoff run signoff/upp_top.toml -j 12 --record`` on 0f3af15 in the worktree, from 19:46 UTC, on
-the routed partition's sign-off views (r15)::
+the routed partition's sign-off views (r15), 6,260 s::
 
-SIGNOFFTBD
+    SIGNOFF FAIL upp_top (not signed off): 23 passed; failed: power, ir, parasitics, slack, clocks,
+    electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Passed among others: lvs (7 of 7, 2,013 s), routing (6 of 6, 4,068 s), drc (3 of 3, 6,249 s: the
+deck on 673 of 3,362 windows, 666,817 markers in the 16 rules that stock blocks break too, not
+judged), grid, equiv, rtl, gatesim, sdc, constrained, corners, macros, goals. Func setup: SS 0.0 ps
+(a lock-up latch that borrows; the next endpoint +14.9 ps), TT +45.3 ps, FF +99.1 ps. ``power`` and
+``ir`` could not run: their session stopped on the parasitics ("instance scan_out\[2\]_buffer:A not
+found"), the same naming fault as below, so this layout has no sign-off drop figure. The run wrote
+its 18 figures to the worktree's ``runs/signoff.csv`` (``--record``); main's ``runs/signoff.csv`` keeps
+the signed-off layouts' figures, since this layout is not signed off.
+
+``slack`` fails on hold at every corner, on one event input: ``evt_data[69]`` into
+``u_event.arrival_data[69]``, -21.7 ps at SS (1 endpoint), -17.9 ps at TT, -19.0 ps at FF (4
+endpoints, -29.2 ps in all), both modes. The path has no hold buffer: the port, 34.6 ps, and
+``wire18730``, a long-wire buffer (BUFx12f), 43.6 ps, into the register. This is the class that the
+new hold rounds after global routing address (above).
+
 
 Three misses are understood:
 
@@ -145,8 +162,13 @@ Three misses are understood:
   (``evt_data[41]``, an M5 pin over the event channel) 370.5 ps; ``input372/A`` (``scan_in[5]``, an
   M7 pin over shard 1) 327.7 ps; four ``wire`` buffers on the ``scan_in[14]`` net at 322 to 324 ps;
   and three repair buffers' outputs in the spine (``place20625/Y`` 349.0 ps, ``place21089/Y``,
-  ``place20342/Y``). The channels hold no rows, so nothing can stand nearer those pins; the long
-  port wires need a lower-resistance route (M7, or a wider rule) or a repeater site in the channels.
+  ``place20342/Y``). The channels hold no rows, so nothing can stand nearer those pins. The global
+  route's guides (``route.guide``) put the 145 um run of both worst nets on M3, the thinnest vertical
+  layer (``reg_wdata[15]``: 145.4 um of M3, 2.7 um of M5), and of the 230 north port nets in the
+  guides, 75 carry more than 100 um of M3, 120 more than 100 um of M5 and 35 of M7; the picture
+  (M2 to M4 drawn) shows those M3 runs in both channels. The top's global route has no layer
+  adjustment (the partition's has M3 at 0.45); the long port nets need M5 or M7, or a repeater site in
+  the channels.
 * ``clocks``: clock-pin slew 118.9 ps at TT on 2 of 6,038 pins, ``scan_lockup_15/CLK``: the lock-up
   latch at (589.1, 201.4) um hangs on ``net25742``, driven by ``wire25743`` at (497.4, 255.7) um, about
   146 um away.
@@ -173,4 +195,14 @@ databases:
   +4.0 ps; 0 unannotated and 0 partly annotated drivers. The worst path is ``evt_data[105]`` into
   ``u_event.arrival_data[105]``: after the 550 ps budget, the port net's 99.7 ps and five hold
   buffers with 211.1 ps of the path.
-FLATREST
+* Flat timing, shift mode: SS setup +375.7 ps, FF setup +635.2 ps; hold +5.7 and +4.0 ps. On
+  ``evt_data[69]`` flat timing's hold passes where sign-off's misses by 21.7 ps at SS: the two
+  sessions count the port budgets from different reference pins (flat: a register inside shard 4;
+  sign-off, on the partition's views: ``u_counters.narrow_count[229]``). The difference was not
+  analysed further.
+* ``make own-checks-fails``: "own checks refused every planted fault".
+* The scan shift simulation of both levels' final netlists was still running (``vvp``, over 25 min)
+  when this record was written, and has no result here.
+
+The layout picture, ``runs/top_r15_route.png`` (``make upp_top-picture``, M2 to M4 wires drawn),
+shows the M3 runs of the north port nets down both channels.

@@ -45,11 +45,14 @@ make targets on commits 4c56903 to 0f3af15, not one `make signoff`):
   overflow. Routed from that global route on thirteen threads in the next
   session (runs/top_r15_route.rst): 0 violations after eight passes,
   3 h 15 min. Its sign-off on the routed partition's views fails
-  (TOPVERDICT): 34 nets without parasitics (the scan outputs' port buffers
-  were named with the port's brackets, fixed since), 11 pins over the
-  transition limit at SS (port nets from north pins 145 um above the
-  spine, whose channels hold no rows), and 118.9 ps of clock-pin slew on
-  one lock-up latch. Its own checks: the shard budgets pass at every
+  (**SIGNOFF FAIL upp_top**, 23 passed, 6,260 s; DRC, LVS and routing
+  pass): 34 nets without parasitics, which also stopped the power and drop
+  checks (the scan outputs' port buffers were named with the port's
+  brackets, fixed since); hold -21.7 ps at SS and -19.0 ps at FF on one
+  event input (the class the new hold rounds after global routing
+  address); 11 pins over the transition limit at SS (north port nets
+  routed 145 um down the channels on M3); and 118.9 ps of clock-pin slew
+  on one lock-up latch. Its own checks: the shard budgets pass at every
   placement (shards 6 and 7 use 378 of 480 ps), the floorplan and reset
   checks pass, the skew misses (98.6 ps at SS), and flat timing misses
   setup at SS by 23.9 ps on an event input.
