@@ -144,8 +144,9 @@ the signed-off layouts' figures, since this layout is not signed off.
 ``slack`` fails on hold at every corner, on one event input: ``evt_data[69]`` into
 ``u_event.arrival_data[69]``, -21.7 ps at SS (1 endpoint), -17.9 ps at TT, -19.0 ps at FF (4
 endpoints, -29.2 ps in all), both modes. The path has no hold buffer: the port, 34.6 ps, and
-``wire18730``, a long-wire buffer (BUFx12f), 43.6 ps, into the register. This is the class that the
-new hold rounds after global routing address (above).
+``wire18730``, a long-wire buffer (BUFx12f), 43.6 ps, into the register. The new hold rounds after global routing (above) target
+such misses; on r15's global-route parasitics this path was not among the worst two event inputs at
+FF, so whether the rounds reach it is unproven.
 
 
 Three misses are understood:

@@ -49,8 +49,9 @@ make targets on commits 4c56903 to 0f3af15, not one `make signoff`):
   pass): 34 nets without parasitics, which also stopped the power and drop
   checks (the scan outputs' port buffers were named with the port's
   brackets, fixed since); hold -21.7 ps at SS and -19.0 ps at FF on one
-  event input (the class the new hold rounds after global routing
-  address); 11 pins over the transition limit at SS (north port nets
+  event input (the new hold rounds after global routing target such
+  misses, but this path was not among the worst on the global-route
+  parasitics, so their effect on it is unproven); 11 pins over the transition limit at SS (north port nets
   routed 145 um down the channels on M3); and 118.9 ps of clock-pin slew
   on one lock-up latch. Its own checks: the shard budgets pass at every
   placement (shards 6 and 7 use 378 of 480 ps), the floorplan and reset
