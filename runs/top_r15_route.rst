@@ -202,8 +202,8 @@ databases:
   sign-off, on the partition's views: ``u_counters.narrow_count[229]``). The difference was not
   analysed further.
 * ``make own-checks-fails``: "own checks refused every planted fault".
-* The scan shift simulation of both levels' final netlists was still running (``vvp``, over 25 min)
-  when this record was written, and has no result here.
+* Scan shift simulation of both levels' final netlists (``make scan-sim-top`` with the final
+  databases and chains, ``build/scan_sim_final``): ``SCAN PASS: 17 chains, 49790 flops``.
 
 The layout picture, ``runs/top_r15_route.png`` (``make upp_top-picture``, M2 to M4 wires drawn),
 shows the M3 runs of the north port nets down both channels.

@@ -55,7 +55,7 @@ make targets on commits 4c56903 to 0f3af15, not one `make signoff`):
   routed 145 um down the channels on M3); and 118.9 ps of clock-pin slew
   on one lock-up latch. Its own checks: the shard budgets pass at every
   placement (shards 6 and 7 use 378 of 480 ps), the floorplan and reset
-  checks pass, the skew misses (98.6 ps at SS), and flat timing misses
+  checks and the scan shift through all 17 chains pass, the skew misses (98.6 ps at SS), and flat timing misses
   setup at SS by 23.9 ps on an event input.
 
 ## Targets and measured results
