@@ -196,19 +196,24 @@ foreach pin [lsort -integer -index 1 $pins] {
 # rising edge and the latch closes on the next one, nearly a cycle later, while the link out of the
 # latch, which has only the half cycle after the latch opens, stays short (top_r03_cts: a latch beside
 # its shard missed setup by 152.3 ps on its way to a share at the other end of the spine).
+# The latch's clock is the top's own core_clk, which the trunk then hangs on the column leaf beside
+# it like the top's flops, so that the tree builder reaches it. On the shard's feed net (the trunk
+# buffer beside the shard pin) it was a sink that the tree builder does not build: r15's top
+# (top_r15_route) had scan_lockup_15 146 um from its feed, behind a repair wire buffer, at 118.9 ps
+# of clock-pin slew at TT against 60. Clocked level with the top's flops, the shard's last flop
+# still has the whole cycle to reach the latch, and its hold is that of any flop-to-flop link.
 proc chain_lockup {block master chain shard_output first_flop} {
   set net [$shard_output getNet]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block "shard_scan_out_$chain"]
     $shard_output connect $net
   }
-  set shard [$shard_output getInst]
   lassign [$first_flop getLocation] x y
   set latch [odb::dbInst_create $block $master "scan_lockup_$chain"]
   $latch setLocation $x $y
   $latch setPlacementStatus PLACED
   [$latch findITerm D] connect $net
-  [$latch findITerm CLK] connect [[$shard findITerm core_clk] getNet]
+  [$latch findITerm CLK] connect [[$block findBTerm core_clk] getNet]
   set out [odb::dbNet_create $block "scan_lockup_out_$chain"]
   [$latch findITerm Q] connect $out
   return $out
