@@ -84,11 +84,22 @@ if {$mode eq "shift"} {
   set ref_scan_budget 4000
 }
 
+# The flow asks 30 ps more hold of the core_clk inputs than sign-off does. Their wires run 140 um
+# from the pins to the spine, where the flow's estimate and the extraction part most: on r15's top the
+# global-route estimate gave evt_data[69] 23.7 fF against 9.5 fF extracted (a lone M3 run with little
+# coupling), so the flow read +16.4 ps of hold at SS where sign-off read -21.7 ps (top_r15_route). The
+# estimate errs slow on these wires, so the flow's setup on them is pessimistic too.
+if {$mode eq "flow"} {
+  set input_hold -30
+} else {
+  set input_hold 0
+}
+
 # header and result streams
 set stream_inputs [get_ports {hdr0_valid hdr0_data[*] hdr1_valid hdr1_data[*] res0_ready res1_ready}]
 set stream_outputs [get_ports {hdr0_ready hdr1_ready res0_valid res0_data[*] res1_valid res1_data[*]}]
 set_input_delay {*}$core_outside -max $header_budget $stream_inputs
-set_input_delay {*}$core_outside -min 0 $stream_inputs
+set_input_delay {*}$core_outside -min $input_hold $stream_inputs
 set_output_delay {*}$core_outside -max $header_budget $stream_outputs
 set_output_delay {*}$core_outside -min 0 $stream_outputs
 
@@ -96,7 +107,7 @@ set_output_delay {*}$core_outside -min 0 $stream_outputs
 set event_inputs [get_ports {evt_valid evt_data[*] evt_resync}]
 set event_outputs [get_ports {evt_credit evt_link_up}]
 set_input_delay {*}$core_outside -max $event_budget $event_inputs
-set_input_delay {*}$core_outside -min 0 $event_inputs
+set_input_delay {*}$core_outside -min $input_hold $event_inputs
 set_output_delay {*}$core_outside -max $event_budget $event_outputs
 set_output_delay {*}$core_outside -min 0 $event_outputs
 
@@ -116,7 +127,7 @@ set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3
   scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]
   scan_out[15]}]
 set_input_delay {*}$core_outside -max $core_scan_budget $core_scan_inputs
-set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_input_delay {*}$core_outside -min $input_hold $core_scan_inputs
 set_output_delay {*}$core_outside -max $core_scan_budget $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 set_input_delay {*}$ref_outside -max $ref_scan_budget [get_ports {scan_in[16]}]
