@@ -55,6 +55,12 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_st
 
 # placement
 export PLACE_DENSITY = 0.30
+# Repair sizes the top's drivers for a third less than the 320 ps limit, where the partition's leave a
+# fifth (settings.mk). The spine's lookup buses run in parallel for hundreds of micrometres, and
+# extraction gives their wires more coupling than the estimate's average: in r15's top three BUFx2
+# placement buffers driving lkp_data to two shards each carried 34 to 41 fF of coupling on 48 to
+# 51 fF, and sign-off read 333 to 349 ps on them at SS (top_r15_route).
+export SLEW_MARGIN = 35
 export POST_DETAIL_PLACE_TCL = flow/upp_top/place_repair.tcl
 
 # clock tree: the core_clk trunk with the shard pins ahead of the top's registers, then the tree below
