@@ -46,7 +46,8 @@ export POST_PDN_TCL = flow/upp_top/power_grid.tcl
 export GRID_SCRIPTS = flow/upp_top/bumps.tcl flow/upp_top/bump_grid.tcl
 export PRE_FINAL_REPORT_TCL = flow/upp_top/final_report.tcl
 
-# routing
+# routing; before global routing, the clock layers and M3 closed in the north channels
+export PRE_GLOBAL_ROUTE_TCL = flow/upp_top/pre_global_route.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 # The event link's wires jog over the shards near its pins, where only M7 is free; top_r03_cts
