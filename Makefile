@@ -67,7 +67,7 @@ eco_results = build/upp_shard/orfs/results/asap7/upp_shard/eco
 upp_shard-eco: upp_shard-final
 	NUM_CORES=$(CORES_upp_shard) $(STAGE) upp_shard eco final $(eco_results)/6_final.gds \
 	  "run RUN_SCRIPT=flow/upp_shard/eco.tcl RUN_LOG_NAME_STEM=7_eco ECO_RESULTS=$(eco_results),do-6_report FLOW_VARIANT=eco,do-gds FLOW_VARIANT=eco" \
-	  flow/upp_shard/eco.tcl flow/upp_shard/eco_common.tcl flow/common/clock_split.tcl flow/common/clock_layers.tcl
+	  flow/upp_shard/eco.tcl flow/upp_shard/eco_common.tcl flow/common/eco_route.tcl flow/common/clock_split.tcl flow/common/clock_layers.tcl
 
 # The top's stages read the shard's early views, written from its global-route database, so that the
 # top starts once the partition's tree is built and levelled and runs beside the partition's detailed
@@ -151,10 +151,15 @@ TOP_PICTURE_DIR ?= build/upp_top
 .PHONY: upp_top-picture
 upp_top-picture:
 	mkdir -p $(TOP_PICTURE_DIR)
-	DEF_DB=$(call results,upp_top)/6_final.odb DEF_FILE=$(TOP_PICTURE_DIR)/6_final.def $(OPENROAD) tools/write_def.tcl
+	DEF_DB=$(TOP_RESULTS)/6_final.odb DEF_FILE=$(TOP_PICTURE_DIR)/6_final.def $(OPENROAD) tools/write_def.tcl
 	klayout -zz -r tools/layout_image.py -rd design=$(TOP_PICTURE_DIR)/6_final.def \
 	  -rd lefs="$(PICTURE_LEFS) $(SHARD_ABSTRACT)/upp_shard.lef views/pvt_sensor.lef" -rd routed=1 -rd plan=1 \
 	  -rd out=$(TOP_PICTURE_DIR)/6_final_plan.png
+
+# The top's sign-off layout: the closing ECO's variant of its routed database (upp_top-eco), which
+# sign-off, the own checks, the scan simulation, the picture and the hand-off read.
+TOP_ECO_RESULTS := build/upp_top/orfs/results/asap7/upp_top/eco
+TOP_RESULTS := $(TOP_ECO_RESULTS)
 
 # checks
 BAD_FLOORPLAN := build/upp_shard/bad_floorplan
@@ -197,7 +202,7 @@ signoff-early: upp_shard-place upp_top-synth
 
 # The scan shift simulation of both levels' sign-off netlists, on the chains that the flow stitched.
 SCAN_FINAL = SCAN_SIM=build/scan_sim_final SCAN_SHARD_DB=$(call results,upp_shard)/6_final.odb \
-  SCAN_TOP_DB=$(call results,upp_top)/6_final.odb SCAN_SHARD_CHAINS=$(call results,upp_shard)/scan_chains.txt \
+  SCAN_TOP_DB=$(TOP_RESULTS)/6_final.odb SCAN_SHARD_CHAINS=$(call results,upp_shard)/scan_chains.txt \
   SCAN_TOP_CHAINS=$(call results,upp_top)/scan_chains.txt SCAN_SHARD_STAGE= SCAN_TOP_STAGE=
 
 # Both levels to GDS, the top on the routed shard's views, then the sign-off and the own checks. The
@@ -209,10 +214,10 @@ SIGNOFF_RECORD ?= --record
 signoff-upp_shard: upp_shard-abstract-signoff
 	signoff run signoff/upp_shard.toml -j $(SIGNOFF_JOBS_upp_shard) $(SIGNOFF_RECORD)
 
-signoff-upp_top: upp_top-final upp_shard-abstract-signoff
-	signoff run signoff/upp_top.toml -j $(SIGNOFF_JOBS_upp_top) $(SIGNOFF_RECORD)
+signoff-upp_top: upp_top-eco upp_shard-abstract-signoff
+	signoff run signoff/upp_top.toml -D layout=eco -j $(SIGNOFF_JOBS_upp_top) $(SIGNOFF_RECORD)
 
-signoff-checks: upp_top-final upp_shard-abstract-signoff check-floorplan
+signoff-checks: upp_top-eco upp_shard-abstract-signoff check-floorplan
 	status=0; \
 	$(MAKE) -k own-checks own-checks-fails scan-sim-shard scan-sim-fails || status=1; \
 	$(MAKE) scan-sim-top $(SCAN_FINAL) || status=1; \
@@ -220,6 +225,34 @@ signoff-checks: upp_top-final upp_shard-abstract-signoff check-floorplan
 
 signoff:
 	$(MAKE) -k -j 4 signoff-upp_shard signoff-upp_top signoff-checks
+
+# The top's closing ECO on its routed database (flow/upp_top/eco.tcl). Its decisions come from the
+# routed layout timed as sign-off times it, one corner a session (flow/upp_top/eco_slacks.tcl): the
+# flow's extracted parasitics, the partition's sign-off views and func mode. Endpoints under the scan
+# limits are listed; the ECO aims at the targets. The setup scan reaches far enough that a hold buffer
+# added at an endpoint that only the other corner lists has room for three (at 38.5 ps each at SS,
+# r15's top). With nothing to mend it routes nothing, and the variant's final report and GDS follow
+# either way.
+ECO_DIR := build/upp_top/eco
+ECO_SETTINGS := ECO_HOLD_SCAN_PS=20 ECO_SETUP_SCAN_PS=150 ECO_HOLD_TARGET_PS=3 ECO_SETUP_TARGET_PS=3 \
+  ECO_HOLD_CELL=BUFx2_ASAP7_75t_R
+eco_libs = $(call kit_cells,$(corner_name_$(1))) $(sensor_lib_$(1)) $(SHARD_ABSTRACT_SIGNOFF)/upp_shard_$(1).lib
+eco_slacks = CHECK_DB=$(call results,upp_top)/6_final.odb CHECK_LIBERTY="$(call eco_libs,$(1))" \
+  CHECK_PARASITICS=$(call results,upp_top)/6_final.spef CHECK_SDC=flow/upp_top/upp_top.sdc CHECK_MODE=func \
+  CHECK_CORNER=$(1) CHECK_TREE=1 ECO_SLACKS=$(ECO_DIR)/slacks_$(1).tsv $(ECO_SETTINGS) \
+  $(OPENROAD) flow/upp_top/eco_slacks.tcl > $(ECO_DIR)/slacks_$(1).log 2>&1
+.PHONY: upp_top-eco
+upp_top-eco: upp_top-final upp_shard-abstract-signoff
+	mkdir -p $(ECO_DIR)
+	$(call eco_slacks,slow) & slow=$$!; $(call eco_slacks,fast) & fast=$$!; \
+	  wait $$slow || { tail -5 $(ECO_DIR)/slacks_slow.log; exit 1; }; \
+	  wait $$fast || { tail -5 $(ECO_DIR)/slacks_fast.log; exit 1; }
+	NUM_CORES=$(CORES_upp_top) $(STAGE) upp_top eco final $(TOP_ECO_RESULTS)/6_final.gds \
+	  "run RUN_SCRIPT=flow/upp_top/eco.tcl RUN_LOG_NAME_STEM=7_eco ECO_RESULTS=$(TOP_ECO_RESULTS) \
+	  ECO_SLACKS_SLOW=$(ECO_DIR)/slacks_slow.tsv ECO_SLACKS_FAST=$(ECO_DIR)/slacks_fast.tsv $(ECO_SETTINGS),\
+	  do-6_report FLOW_VARIANT=eco,do-gds FLOW_VARIANT=eco" \
+	  flow/upp_top/eco.tcl flow/common/eco_route.tcl flow/upp_top/pre_global_route.tcl \
+	  $(ECO_DIR)/slacks_slow.tsv $(ECO_DIR)/slacks_fast.tsv
 
 # the landing test
 .PHONY: ci

@@ -17,49 +17,15 @@ estimate_parasitics -global_routing
 report_state "before"
 
 # places before the edits, so that moved cells are found afterwards
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
+set before [eco_snapshot $block]
 
 # clock leaves whose sinks see a slow edge, split as the tree stage splits them
 source $::env(CLOCK_SPLIT_TCL)
 split_slow_leaves $block $::env(CLOCK_LEAF_SLEW_PS) $::env(CLOCK_LEAF_UM) eco_clock_split
 
 legalize_new $block $before
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[[$inst getMaster] getType] ne "CORE" && ![string match CORE* [[$inst getMaster] getType]]} {
-    continue
-  }
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getLocation]
-    && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-check_placement -verbose
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::info FLW 873 "[dict size $touched] nets routed again"
-
-global_route -end_incremental
-
 file mkdir $::env(ECO_RESULTS)
-detailed_route -output_drc $::env(ECO_RESULTS)/eco_drc.rpt -droute_end_iter 64 -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+eco_reroute $block $before $::env(ECO_RESULTS)/eco_drc.rpt
 
 write_db $::env(ECO_RESULTS)/6_1_fill.odb
 write_sdc -no_timestamp $::env(ECO_RESULTS)/6_1_fill.sdc

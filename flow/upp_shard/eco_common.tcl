@@ -14,19 +14,4 @@ proc report_state {label} {
     slew misses [sta::max_slew_violation_count]"
 }
 
-# Only new and changed cells are legalized; the others stay where they were routed.
-proc legalize_new {block before} {
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-}
+source flow/common/eco_route.tcl
