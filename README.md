@@ -165,6 +165,7 @@ shift simulation of the partition's chains.
 | `make upp_shard-place`, `make upp_top-place` | one level up to a stage (also `-synth`, `-floorplan`, `-placecheck`, `-cts`, `-grt`, `-route`, `-final`) |
 | `make upp_shard-abstract-signoff` | the partition's LEF and Liberty for each corner from its routed layout, and the views with the on-chip derates in the input constraints, which time the top at sign-off |
 | `make upp_shard-eco` | a closing ECO on the partition's routed layout that splits slow clock leaves (variant `eco`), outside `make signoff` |
+| `make upp_top-eco` | the top's closing ECO on its routed layout (variant `eco`, which sign-off and the own checks read): the layout timed as sign-off times it, one corner a session, then hold buffers added where hold would miss and taken out where setup would miss, and the changed nets routed again; part of `make signoff` |
 | `make upp_top-picture` | the picture above |
 | `make -f $FLOW_HOME/Makefile ... run RUN_SCRIPT=tools/report_stage.tcl` (or `tools/port_reference.tcl`) `REPORT_STAGE=5_1_grt` | a stage database's slack, worst paths and cell counts (or the port budgets' reference pin against each corner's mean), for runs/ |
 | `make handoff` | the views for chip integration in `build/handoff/` (doc/integration.rst, "Hand-off views") |
@@ -172,7 +173,7 @@ shift simulation of the partition's chains.
 | `make scan-sim-shard`, `make scan-sim-top`, `make scan-sim-fails` | shift simulation through every scan chain, and a cut link that it must refuse |
 | `make model` | the Murphi models (outside CI, about 5 minutes) |
 | `make -f tests/formal/formal.mk formal-counters`, `formal-survivors` | the proofs of the counter snapshot and of the three surviving mutants, with `-bad` variants that must fail |
-| `make signoff` | both levels to GDS, then the sign-off run of each level and the own checks, the partition's sign-off beside the top's stages (hours; each stage's time goes to `build/stage_times.tsv`) |
+| `make signoff` | both levels to GDS, the top's closing ECO, then the sign-off run of each level and the own checks, the partition's sign-off beside the top's stages (hours; each stage's time goes to `build/stage_times.tsv`) |
 
 Only SIGNOFF PASS of the sign-off command is signed off. Stage databases stay
 under `build/`, and a stage is redone only when the content of its inputs
