@@ -65,6 +65,9 @@ r15_signoff (top)        global route   0.0        0        -10.8 (v) 0         
 r15_signoff (top)        detailed route                                         61 (w)    
 top_r15_route            detailed route                                         0                     37,154
 top_r15_route            sign-off (x)   0.0        0        -19.0               0          69.7%
+r16_signoff (partition)  sign-off (y)   +1.3       0        +5.7                0          57.8%      29,504
+r16_signoff (top)        global route   -19.2 (z)           +6.9 (z)  0                               38,905
+r16_signoff (top)        detailed route                                         0
 ======================== ============== ========== ======== ========= ========= ========== ========== ======
 
 (a) before hold repair, which follows the clock tree. (b) the global placer's weighted routing
@@ -102,7 +105,12 @@ run was stopped in its fifth with the session. (x) the complete sign-off run of 
 from its global route on thirteen threads (runs/top_r15_route.rst): SIGNOFF FAIL, 23 groups pass, failed power, ir, parasitics, slack, clocks and electrical; func setup WNS 0.0 ps
 is a lock-up latch, the next endpoint +14.9 ps; hold misses at every corner on ``evt_data[69]``
 (-21.7 ps SS, -17.9 TT, -19.0 FF); ``top_r15_route.png`` (``make upp_top-picture``) shows its
-layout. (e) global routing with 50 extra
+layout. (y) the partition of the first single ``make signoff`` from an empty build folder
+(runs/r16_signoff.rst): SIGNOFF PASS, 28 passed, with the same recorded figures as r15's layout to the
+last digit. (z) the flow's own figures at the end of the stage (``FLW-0900``, the stage's routes, in
+the flow's mode, which asks 30 ps more hold of the core_clk inputs than sign-off), not
+``tools/report_stage.tcl``; the setup miss is on event inputs, whose channel wires the estimate
+makes slow (runs/r16_signoff.rst). (e) global routing with 50 extra
 iterations, after which the incremental route of the repair stopped on congestion (GRT-0232).
 shard_r07_grid measured static drop rather than timing: 2.73% with M5 straps every 5.4 um, 0.55%
 with straps every 1.35 um, against the shard's 0.5%, all estimates at 0.2 activity; sign-off's

@@ -58,6 +58,20 @@ make targets on commits 4c56903 to 0f3af15, not one `make signoff`):
   checks and the scan shift through all 17 chains pass, the skew misses (98.6 ps at SS), and flat timing misses
   setup at SS by 23.9 ps on an event input.
 
+The first single `make signoff` from an empty build folder (r16,
+runs/r16_signoff.rst) started at 22:09 UTC on commit cf99b28, with the top's
+flow changes of 8aa25d5, 84f5f63 and 8c360c9 (lock-up latches on the top's
+tree, 30 ps more hold on the core_clk inputs in the flow, a slew margin of
+35%, M3 closed in the north channels) checked out before the stages that
+read them. Its partition gives **SIGNOFF PASS upp_shard, 28 passed** with
+r15's figures to the last digit. The top reached its detailed route 1 h
+31 min after the start; the route was killed once for memory (an ECO test
+run beside it) and started again, and routed with 0 violations in 3 h 9 min
+on thirteen threads (969,515 um, 550,313 vias). The top's final stage, its new closing
+ECO stage (`make upp_top-eco`) and its sign-off have not run; the next
+`make signoff` resumes there. From these times `make signoff` does not fit
+in one session (about 6 h 40 min plus the ECO).
+
 ## Targets and measured results
 
 Bench figures are from `signoff run ... --only bench` on commit 238fcd8 (the
@@ -119,22 +133,27 @@ and the block's port figures in doc/integration.rst.
   limit and flat timing, which misses setup at SS on the lookup inputs of
   shards 6 and 7 because the partition's views leave out the slow edge at
   those pins (integration notes, "Flat timing").
-- `make signoff` from a clean checkout has not been run to SIGNOFF PASS,
-  and from the stage times measured so far it does not fit in one session.
-  The top reaches its detailed route about 1 h 10 min after the start (r15's
-  stage times, with the placed-database checks now beside the tree stage);
-  its detailed route took 3 h 15 min on thirteen threads (3 h 20 min for the
-  route stage, top_r15_route), and its sign-off took 1 h 41 to 1 h 57 min in
-  the release runs, so the run needs about 6 h 40 min, over the 6.5-hour
-  target. The router's time goes to the top's 965 mm of wire and the
-  fixed shapes of its rails and bump grid, not to cell density
-  (runs/top_r15_route.rst).
+- `make signoff` from a clean checkout has not been run to SIGNOFF PASS.
+  Its first single run (r16) signed off the partition and routed the top;
+  the top's final stage, closing ECO and sign-off remain. From its stage
+  times the run does not fit in one session: the top reaches its detailed
+  route 1 h 31 min after the start, the route takes 3 h 9 min on thirteen
+  threads (longer beside the partition's), and the final stage (about
+  20 min), the ECO (not yet timed) and the top's sign-off (1 h 41 to
+  1 h 57 min in the release runs) follow, about 6 h 40 min without the ECO.
+  The router's time goes to the top's 970 mm of wire and the fixed shapes
+  of its rails and bump grid, not to cell density (runs/top_r15_route.rst).
 - The event inputs' hold at FF after global routing came from the stage's
   own repair, which estimates its new buffers' nets from placement until
   they are routed (r15's top: +12.0 ps in the repair, -10.8 ps on the
   routes); the flow now runs hold rounds on the stage's routes
   (flow/common/post_global_route.tcl: +12.0 ps on the same database after
-  two rounds), which no routed layout has used yet. The input reference
+  two rounds); r16's top ran them (four rounds, +6.9 ps at FF in the
+  flow's mode, which asks 30 ps more of the core_clk inputs than sign-off)
+  and is routed but not yet extracted. The new closing ECO
+  (`make upp_top-eco`) matched r15's sign-off hold and setup to 0.1 ps in
+  its timing sessions, but its routing step has not yet completed in any
+  run (runs/r16_signoff.rst). The input reference
   was where it should be (runs/top_r15_route.rst; r15's record had read
   it as stale). The partition's early views of r15 (from its tree
   database) put its registers about 22 ps earlier at SS than its routed
