@@ -143,8 +143,9 @@ package upp_ref_model;
       return count;
     endfunction
 
-    // a walk from subtable 0 with the key of stash entry `entry`; returns 1 if the last victim stays parked
-    function bit walk(input int shard, input key_t key, input int entry);
+    // a walk from subtable 0 with the key of stash entry `entry`, at most `limit` bucket writes; returns 1 if the
+    // last victim stays parked
+    function bit walk(input int shard, input key_t key, input int entry, input int limit);
       int table_index;
       int bucket;
       int slot;
@@ -165,10 +166,10 @@ package upp_ref_model;
         moves++;
         victim_buckets = buckets_of(victim);
         stash_valid[shard][entry] = 1'b1;
-        stash_parked[shard][entry] = moves == MOVE_LIMIT;
+        stash_parked[shard][entry] = moves == limit;
         stash_key[shard][entry] = victim;
         stash_buckets[shard][entry] = victim_buckets;
-        if (moves == MOVE_LIMIT) begin
+        if (moves == limit) begin
           return 1'b1;
         end
         table_index = 1 - table_index;
@@ -229,7 +230,7 @@ package upp_ref_model;
           return;
         end
       end
-      void'(walk(shard, key, pick));
+      void'(walk(shard, key, pick, RETRY_MOVE_LIMIT));
     endfunction
 
     function bit [2:0] operate(input bit [1:0] opcode, input key_t key);
@@ -263,7 +264,7 @@ package upp_ref_model;
             if (outcome == OUTCOME_TABLE_FULL) begin
               for (int index = 0; index < STASH_DEPTH; index++) begin
                 if (!stash_valid[shard][index]) begin
-                  outcome = walk(shard, key, index) ? OUTCOME_PARKED : OUTCOME_DONE;
+                  outcome = walk(shard, key, index, MOVE_LIMIT) ? OUTCOME_PARKED : OUTCOME_DONE;
                   break;
                 end
               end
@@ -445,6 +446,10 @@ package upp_ref_model;
               if (outcome != OUTCOME_TABLE_FULL) begin
                 group_count[hash_value]++;
               end
+            end
+            // outside the groups, the engine rules decide a create that a full table rejects or that parks
+            if (engine_on && !group_hash.exists(hash_value)) begin
+              outcome = engine_outcome;
             end
             if (outcome != OUTCOME_TABLE_FULL) begin
               push_state(key, next, cycle);

@@ -16,7 +16,8 @@ module upp_tb;
   // counted at edge N. Latencies, windows and acknowledges are counted that way. EDGE_SHIFT = 1 counts
   // instead the edge at which the register changes.
   localparam int EDGE_SHIFT = 0;
-  localparam int RESET_EFFECT_EDGES = 4;
+  localparam int CORE_RESET_EFFECT_EDGES = 3;
+  localparam int REF_RESET_EFFECT_EDGES = 4;
   localparam int REF_ACK_EDGES = 3 + EDGE_SHIFT;
   localparam int CORE_ACK_EDGES_MAX = 9 + EDGE_SHIFT;
   localparam int RESYNC_FALL_EDGES = 2 + EDGE_SHIFT;
@@ -114,6 +115,10 @@ module upp_tb;
   // random numbers of the bench's own, so that a run repeats on every simulator
   bit [63:0] random_state;
 
+  function automatic bit [63:0] seed_state(input int unsigned value);
+    return 64'h9e37_79b9_7f4a_7c15 ^ (64'(value) * 64'h0000_0100_0000_01b3);
+  endfunction
+
   function automatic bit [31:0] random32();
     random_state = random_state ^ (random_state << 13);
     random_state = random_state ^ (random_state >> 7);
@@ -178,9 +183,9 @@ module upp_tb;
   session_model model;
 
   typedef enum int {CORE_RUN, CORE_FALLING, CORE_RESET, CORE_CLEARING} core_state_t;
-  typedef enum int {GEN_IDLE, GEN_MIXED, GEN_SHARD, GEN_AVOID, GEN_ONE_KEY, GEN_LIST, GEN_FRESH} gen_mode_t;
+  typedef enum int {GEN_IDLE, GEN_MIXED, GEN_SHARD, GEN_AVOID, GEN_ONE_KEY, GEN_LIST, GEN_FRESH, GEN_STEADY} gen_mode_t;
   typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM, READY_SPANS} ready_mode_t;
-  typedef enum int {AUTO_WORKLOAD, AUTO_FILL, AUTO_SHARD, AUTO_CHURN} auto_kind_t;
+  typedef enum int {AUTO_WORKLOAD, AUTO_FILL, AUTO_SHARD, AUTO_CHURN, AUTO_STEADY} auto_kind_t;
 
   typedef struct {
     key_t key;
@@ -264,8 +269,13 @@ module upp_tb;
   bit evt_anticipated_now = 1'b0;
   bit resync_request = 1'b0;
   longint events_sent = 0;
+  bit evt_catch_up = 1'b0;
   event_keys_t event_history [$];
   key_t fill_order [$];
+
+  // event pairs of the steady load, present as far as the sender knows
+  event_keys_t steady_pairs [$];
+  bit steady_delete = 1'b0;
 
   // lookup window and phase figures
   bit window_open = 1'b0;
@@ -448,11 +458,50 @@ module upp_tb;
     return keys_event(OP_MODIFY, keys);
   endfunction
 
+  // a TEID and a UE key in different shards, both noted as used at once so that a batch has no repeat
+  function automatic event_keys_t split_event_keys();
+    event_keys_t keys;
+    key_t teid_key;
+    key_t ue_key;
+    keys.ue_type = random_ue_type();
+    teid_key = fresh_key(TYPE_TEID, -1, -1);
+    ue_key = fresh_key(keys.ue_type, -1, model.shard_of(teid_key));
+    model.note_known(teid_key);
+    model.note_known(ue_key);
+    keys.teid = teid_key[31:0];
+    keys.ue_key = ue_key[63:0];
+    return keys;
+  endfunction
+
+  function automatic bit [127:0] steady_create();
+    event_keys_t keys;
+    keys = split_event_keys();
+    steady_pairs.push_back(keys);
+    event_history.push_back(keys);
+    return keys_event(OP_CREATE, keys);
+  endfunction
+
+  // deletes of present pairs and creates of fresh ones in turn
+  function automatic bit [127:0] steady_event();
+    event_keys_t keys;
+    int index;
+    steady_delete = !steady_delete;
+    if (!steady_delete || steady_pairs.size() == 0) begin
+      return steady_create();
+    end
+    index = random_below(steady_pairs.size());
+    keys = steady_pairs[index];
+    steady_pairs[index] = steady_pairs[steady_pairs.size() - 1];
+    steady_pairs.pop_back();
+    return keys_event(OP_DELETE, keys);
+  endfunction
+
   function automatic bit [127:0] next_auto_event();
     case (auto_kind)
       AUTO_FILL: return fill_event();
       AUTO_SHARD: return shard_event();
       AUTO_CHURN: return churn_event();
+      AUTO_STEADY: return steady_event();
       default: return workload_event();
     endcase
   endfunction
@@ -466,6 +515,16 @@ module upp_tb;
     end
     if (choice < 78) begin
       return make_key(TYPE_INVALID, random64());
+    end
+    return fresh_key(2'(random_below(3)), -1, -1);
+  endfunction
+
+  // three in four from the present pairs, the rest fresh
+  function automatic key_t steady_key();
+    event_keys_t keys;
+    if (random_below(4) != 0 && steady_pairs.size() > 0) begin
+      keys = steady_pairs[random_below(steady_pairs.size())];
+      return chance(50) ? teid_of(keys) : ue_of(keys);
     end
     return fresh_key(2'(random_below(3)), -1, -1);
   endfunction
@@ -616,7 +675,7 @@ module upp_tb;
       if (core_state == CORE_RUN || core_state == CORE_CLEARING) begin
         core_state = CORE_FALLING;
       end
-      if (reset_edges == RESET_EFFECT_EDGES) begin
+      if (reset_edges == CORE_RESET_EFFECT_EDGES) begin
         core_state = CORE_RESET;
         core_checks_on = 1'b1;
         core_reset_effect();
@@ -864,6 +923,7 @@ module upp_tb;
               GEN_ONE_KEY: key = one_key;
               GEN_LIST: key = gen_list[random_below(gen_list.size())];
               GEN_FRESH: key = fresh_key(2'(random_below(3)), focus_shard, -1);
+              GEN_STEADY: key = steady_key();
               default: key = mixed_key();
             endcase
           end
@@ -936,7 +996,7 @@ module upp_tb;
         events_sent++;
         if (evt_interval > 0) begin
           evt_due = evt_due + evt_interval;
-          if (evt_due + 4 * evt_interval < cycle) begin
+          if (!evt_catch_up && evt_due + 4 * evt_interval < cycle) begin
             evt_due = cycle;
           end
         end
@@ -986,27 +1046,20 @@ module upp_tb;
     else fail($sformatf("assertion: sender credits %0d, events held %0d", credits, block_held));
   end
 
-  // no output may depend combinationally on an input, so none changes between edges
-  bit [1:0] between_hdr_ready;
-  bit [1:0] between_res_valid;
-  bit [95:0] between_res_data;
-  bit [1:0] between_link;
+  // no output may depend combinationally on an input, so each changes only in the time step of its clock's edge
+  realtime core_edge_time = -1.0;
+  realtime ref_edge_time = -1.0;
 
   always @(posedge core_clk) begin
-    #(period_ns * 0.1 * 1ns);
-    between_hdr_ready = hdr_ready;
-    between_res_valid = res_valid;
-    between_res_data = {res_data[1], res_data[0]};
-    between_link = {evt_credit, evt_link_up};
-    #(period_ns * 0.8 * 1ns);
-    if (core_checks_on && (between_hdr_ready != hdr_ready || between_res_valid != res_valid
-        || between_res_data != {res_data[1], res_data[0]} || between_link != {evt_credit, evt_link_up})) begin
+    core_edge_time = $realtime;
+  end
+
+  always @(hdr_ready or res_valid or res_data[0] or res_data[1] or evt_credit or evt_link_up) begin
+    if (core_checks_on && $realtime != core_edge_time) begin
       fail("a core_clk output changed between clock edges");
     end
   end
 
-  bit between_ack;
-  bit [32:0] between_reg;
   bit ref_checks_on = 1'b0;
   int ref_reset_edges = 0;
   longint ref_release_cycle = 0;
@@ -1014,11 +1067,11 @@ module upp_tb;
   bit reg_exempt = 1'b0;
 
   always @(posedge ref_clk) begin
-    #(ref_period_ns * 0.1 * 1ns);
-    between_ack = reg_ack;
-    between_reg = {reg_error, reg_rdata};
-    #(ref_period_ns * 0.8 * 1ns);
-    if (ref_checks_on && (between_ack != reg_ack || between_reg != {reg_error, reg_rdata})) begin
+    ref_edge_time = $realtime;
+  end
+
+  always @(reg_ack or reg_error or reg_rdata) begin
+    if (ref_checks_on && $realtime != ref_edge_time) begin
       fail("a ref_clk output changed between clock edges");
     end
   end
@@ -1027,7 +1080,7 @@ module upp_tb;
     ref_cycle++;
     if (!ref_rst_n) begin
       ref_reset_edges++;
-      if (ref_reset_edges >= RESET_EFFECT_EDGES) begin
+      if (ref_reset_edges >= REF_RESET_EFFECT_EDGES) begin
         ref_checks_on = 1'b1;
         if (reg_ack !== 1'b0) begin
           fail("reg_ack not low in ref reset");
@@ -1082,6 +1135,23 @@ module upp_tb;
   bit [31:0] reg_command_data;
   bit [31:0] reg_result_data;
   bit reg_result_failed;
+
+  // request dropped after an acknowledge, and the acknowledge seen low again
+  task automatic end_request(input string what);
+    int edges;
+    #(ref_period_ns * 0.25 * 1ns);
+    reg_req = 1'b0;
+    edges = 0;
+    do begin
+      @(posedge ref_clk);
+      edges++;
+    end while (reg_ack !== 1'b0 && edges < 600);
+    if (reg_ack !== 1'b0) begin
+      fail({"reg_ack stays high after the request ", what, "fell"});
+    end
+    reg_busy = 1'b0;
+    reg_last_end = $realtime;
+  endtask
 
   task automatic reg_access(input bit write, input bit [7:0] address, input bit [31:0] data, output bit [31:0] read_data,
                             output bit failed);
@@ -1143,18 +1213,7 @@ module upp_tb;
           fail($sformatf("register %02h acknowledged after %0d edges, above %0d", address, edges, CORE_ACK_EDGES_MAX));
         end
       end
-      #(ref_period_ns * 0.25 * 1ns);
-      reg_req = 1'b0;
-      edges = 0;
-      do begin
-        @(posedge ref_clk);
-        edges++;
-      end while (reg_ack !== 1'b0 && edges < 600);
-      if (reg_ack !== 1'b0) begin
-        fail($sformatf("reg_ack stays high after the request for %02h fell", address));
-      end
-      reg_busy = 1'b0;
-      reg_last_end = $realtime;
+      end_request($sformatf("for %02h ", address));
       if (trace_registers) begin
         $display("TRACE: ref cycle %0d: %s %02h data %08h error %0d, acknowledged after %0d edges%s", ref_cycle,
                  write ? "write" : "read", address, write ? reg_command_data : read_data, failed, last_ack_edges,
@@ -1671,8 +1730,8 @@ module upp_tb;
     lookups_per_cycle = real'(window_lookups) / real'(window_end - window_start);
     event_interval = window_events > 1 ? real'(window_last_event - window_first_event) / real'(window_events - 1) : 0.0;
     $display("FIGURE lookups_per_cycle %0.4f", lookups_per_cycle);
-    $display("FIGURE event_interval_cycles %0.3f", event_interval);
     $display("FIGURE dispatch_stall_cycles %0d", window_stalls);
+    info($sformatf("one event due every 16 cycles: %0.3f cycles per event", event_interval));
     load_text = "";
     for (int shard = 0; shard < SHARDS; shard++) begin
       load_text = {load_text, $sformatf(" %0d/%0d", shard_lookups[shard], model.shard_ops[shard])};
@@ -1910,14 +1969,15 @@ module upp_tb;
     check_counters(1'b1);
   endtask
 
-  task automatic run_churn();
+  // three groups of keys that share a hash, under random load and churn
+  task automatic churn_groups();
     key_t group [$];
     key_t groups [$];
     int group_shards [3];
     int fill_events;
     int churn_cycles;
     int expected_stash;
-    fill_events = plusarg_int("fill", 6500);
+    fill_events = plusarg_int("fill", 1000);
     churn_cycles = plusarg_int("cycles", 4000);
 
     // three groups of eleven keys that share a hash, eight in slots and three parked
@@ -1985,6 +2045,126 @@ module upp_tb;
       end
     end
     check_counters(1'b0);
+  endtask
+
+  // one random fill near full load, then one event due every 16 cycles, alternately a delete of a present pair and a
+  // create of a fresh one, under a lookup on both streams in every cycle. The sender sends a due event whenever it
+  // holds a credit, so it catches up after a wait.
+  task automatic steady_measure(input int fill_events, input int measure_cycles, output real interval,
+                                output longint backlog, output longint middle_backlog);
+    longint start;
+    longint sent_base;
+    longint sent;
+    int parked;
+    real lookups_per_cycle;
+
+    // random fill
+    steady_pairs.delete();
+    event_history.delete();
+    steady_delete = 1'b0;
+    evt_interval = 0;
+    for (int index = 0; index < fill_events; index++) begin
+      evt_queue.push_back(steady_create());
+    end
+    wait_quiet();
+    parked = 0;
+    for (int shard = 0; shard < SHARDS; shard++) begin
+      parked += model.engine.parked_count(shard);
+    end
+    info($sformatf("fill of %0d events: outcomes done %0d parked %0d table full %0d, %0d parked entries", fill_events,
+                   model.outcome_count[OUTCOME_DONE], model.outcome_count[OUTCOME_PARKED],
+                   model.outcome_count[OUTCOME_TABLE_FULL], parked));
+
+    // steady load
+    model.settle_cycles = 2000;
+    gen_mode[0] = GEN_STEADY;
+    gen_mode[1] = GEN_STEADY;
+    gen_rate[0] = 100;
+    gen_rate[1] = 100;
+    wait_core(200);
+    open_window();
+    start = cycle + 1;
+    sent_base = events_sent;
+    auto_kind = AUTO_STEADY;
+    evt_catch_up = 1'b1;
+    evt_interval = 16;
+    evt_due = start;
+    evt_auto = 1'b1;
+    wait_core(measure_cycles / 2);
+    middle_backlog = (cycle - start) / 16 + 1 - (events_sent - sent_base);
+    wait_core(measure_cycles - measure_cycles / 2);
+    window_open = 1'b0;
+    evt_auto = 1'b0;
+    sent = events_sent - sent_base;
+    backlog = (cycle - start) / 16 + 1 - sent;
+    interval = real'(cycle - start + 1) / real'(sent);
+    lookups_per_cycle = real'(window_lookups) / real'(cycle - start + 1);
+    info($sformatf("steady load: %0d cycles, %0d events sent, %0.4f lookups per cycle", cycle - start + 1, sent,
+                   lookups_per_cycle));
+    if (lookups_per_cycle < 2.0) begin
+      fail($sformatf("%0.4f lookups per cycle near full load, required 2.0", lookups_per_cycle));
+    end
+    stop_traffic();
+    evt_catch_up = 1'b0;
+    wait_quiet();
+    model.settle_cycles = 0;
+  endtask
+
+  // groups under churn, then the event interval near full load over several random fills
+  task automatic run_churn();
+    int fills;
+    int fill_events;
+    int measure_cycles;
+    int unsigned first_fill_seed;
+    int unsigned fill_seed;
+    real interval;
+    real worst;
+    longint backlog;
+    longint middle_backlog;
+    key_t keys [$];
+    fills = plusarg_int("fills", 3);
+    fill_events = plusarg_int("steady_fill", 7450);
+    measure_cycles = plusarg_int("steady_cycles", 16000);
+    // with seed 1 the fills are 17 to 19. Fill 17 leaves 17 parked keys, the most of fills 1 to 24 without a
+    // rejected create, so its deletes start the most retries.
+    first_fill_seed = plusarg_int("fill_seed", 16 + seed);
+    churn_groups();
+
+    // each fill on a table cleared by a core reset, with the groups forgotten
+    avoid_hash.delete();
+    model.group_hash.delete();
+    model.engine_on = 1'b1;
+    worst = 0.0;
+    for (int fill = 0; fill < fills; fill++) begin
+      core_reset_pulse(minimum_reset_ns());
+      wait_link_up();
+      fill_seed = first_fill_seed + fill;
+      random_state = seed_state(fill_seed);
+      steady_measure(fill_events, measure_cycles, interval, backlog, middle_backlog);
+      info($sformatf("fill seed %0d: %0.3f cycles per event, backlog %0d at the end and %0d at the middle", fill_seed,
+                     interval, backlog, middle_backlog));
+      if (interval > worst) begin
+        worst = interval;
+      end
+      if (backlog > middle_backlog) begin
+        fail($sformatf("fill seed %0d: event backlog still growing, %0d at the middle and %0d at the end", fill_seed,
+                       middle_backlog, backlog));
+      end
+      check_counters(1'b1);
+    end
+    $display("FIGURE event_interval_cycles %0.3f", worst);
+    if (worst > 16.0) begin
+      fail($sformatf("event interval %0.3f cycles near full load, limit 16", worst));
+    end
+
+    // every key of the last fill where the engine rules put it
+    foreach (event_history[index]) begin
+      keys.push_back(teid_of(event_history[index]));
+      keys.push_back(ue_of(event_history[index]));
+    end
+    probe_exact(keys, "steady load near full load");
+    check_counters(1'b1);
+    expect_engine_outcomes();
   endtask
 
   // four events held by a starved shard, then one more without a credit
@@ -2272,7 +2452,53 @@ module upp_tb;
     end
   endtask
 
+  // a core reset that falls a given time after a core_clk edge, under headers of stored keys on both streams and
+  // events; every port output of the core domain is sampled low from the third edge after the fall
+  task automatic reset_outputs_low(input real phase_ns);
+    bit [5:0] outputs [4];
+    realtime fall;
+    string text;
+    prefill(20);
+    gen_list.delete();
+    for (int index = fill_order.size() - 40; index < fill_order.size(); index++) begin
+      gen_list.push_back(fill_order[index]);
+    end
+    gen_mode[0] = GEN_LIST;
+    gen_mode[1] = GEN_LIST;
+    gen_rate[0] = 100;
+    gen_rate[1] = 100;
+    auto_kind = AUTO_WORKLOAD;
+    evt_interval = 8;
+    evt_due = cycle;
+    evt_auto = 1'b1;
+    wait_core(random_range(60, 120));
+    @(posedge core_clk);
+    #(phase_ns * 1ns);
+    fall = $realtime;
+    core_rst_n = 1'b0;
+    for (int edge_index = 0; edge_index < 4; edge_index++) begin
+      @(posedge core_clk);
+      outputs[edge_index] = {hdr_ready, res_valid, evt_credit, evt_link_up};
+    end
+    #(fall + minimum_reset_ns() * 1ns - $realtime);
+    core_rst_n = 1'b1;
+    stop_traffic();
+    text = "";
+    for (int edge_index = 0; edge_index < 4; edge_index++) begin
+      text = {text, $sformatf(" %06b", outputs[edge_index])};
+    end
+    info($sformatf("core reset %0.2f ns after an edge: hdr_ready, res_valid, evt_credit, evt_link_up at edges 1 to 4:%s",
+                   phase_ns, text));
+    if (outputs[2] != 6'd0 || outputs[3] != 6'd0) begin
+      fail($sformatf("core reset %0.2f ns after an edge: outputs %06b at edge 3 and %06b at edge 4, all low from edge 3",
+                     phase_ns, outputs[2], outputs[3]));
+    end
+    wait_link_up();
+    wait_quiet();
+  endtask
+
   task automatic run_resets();
+    real reset_phases [6] = '{0.07, 0.23, 0.39, 0.56, 0.72, 0.91};
     bit [31:0] value;
     bit [31:0] scratch;
     key_t old_keys [$];
@@ -2420,6 +2646,11 @@ module upp_tb;
       check_counters(1'b1);
     end
 
+    // port outputs in a core reset that falls at six phases of core_clk
+    foreach (reset_phases[index]) begin
+      reset_outputs_low(reset_phases[index]);
+    end
+
     // a core reset in each cycle of a register crossing, for a read and for a write
     for (int delay = 0; delay < crossing_cycles; delay++) begin
       reset_in_access(1'b0, delay, random_range(0, 9));
@@ -2489,7 +2720,51 @@ module upp_tb;
     end
   endtask
 
+  // a read of a core register whose request is first sampled at edge R + first_edge, where R is the first ref_clk
+  // edge that samples ref_rst_n high after a ref reset alone, with the core domain idle and out of reset
+  task automatic ref_reset_then_read(input int first_edge);
+    bit [31:0] expected;
+    bit [31:0] value;
+    bit failed;
+    int edges;
+    expected = 32'(model.events_accepted);
+    wait_core(520);
+    @(posedge ref_clk);
+    #(ref_period_ns * 0.25 * 1ns);
+    ref_rst_n = 1'b0;
+    repeat (8) @(posedge ref_clk);
+    #(ref_period_ns * 0.25 * 1ns);
+    ref_rst_n = 1'b1;
+    repeat (first_edge) @(posedge ref_clk);
+    #(ref_period_ns * 0.25 * 1ns);
+    reg_busy = 1'b1;
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = ADDR_EVT_ACCEPTED;
+    reg_wdata = 32'd0;
+    edges = 0;
+    do begin
+      @(posedge ref_clk);
+      edges++;
+    end while (reg_ack !== 1'b1 && edges < 600);
+    value = reg_rdata;
+    failed = reg_error;
+    info($sformatf("EVT_ACCEPTED read first sampled at edge R+%0d after a ref reset: acknowledged after %0d edges, %s",
+                   first_edge, edges, $sformatf("reg_error %0d data %0d", failed, value)));
+    if (reg_ack !== 1'b1) begin
+      fail($sformatf("read first sampled at edge R+%0d after a ref reset not acknowledged", first_edge));
+    end else if (failed || value != expected) begin
+      fail($sformatf("read of EVT_ACCEPTED first sampled at edge R+%0d after a ref reset: reg_error %0d data %0d, %s",
+                     first_edge, failed, value, $sformatf("expected no error and %0d", expected)));
+    end else if (first_edge > 4 && edges > CORE_ACK_EDGES_MAX) begin
+      fail($sformatf("read first sampled at edge R+%0d after a ref reset acknowledged after %0d edges, above %0d", first_edge,
+                     edges, CORE_ACK_EDGES_MAX));
+    end
+    end_request("");
+  endtask
+
   task automatic run_regport_sensor();
+    int first_edges [6] = '{2, 3, 4, 5, 6, 9};
     bit [31:0] value;
     bit failed;
     int kind;
@@ -2598,6 +2873,16 @@ module upp_tb;
     sensor_start(4'd9);
     sensor_expect(4'd9, sensor_starts);
     sensor_starts++;
+    check_counters(1'b1);
+
+    // a core register read right after a ref reset alone
+    for (int index = 0; index < 3; index++) begin
+      evt_queue.push_back(keys_event(OP_CREATE, fresh_event_keys(-1, -1)));
+    end
+    wait_quiet();
+    foreach (first_edges[index]) begin
+      ref_reset_then_read(first_edges[index]);
+    end
     check_counters(1'b1);
   endtask
 
@@ -3326,10 +3611,10 @@ module upp_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     ref_period_ns = 10.014;
     ref_phase_ns = 3.37;
-    watchdog_us = 150.0;
+    watchdog_us = test_name == "churn" ? 400.0 : 150.0;
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     trace_registers = $test$plusargs("trace_registers");
-    random_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'h0000_0100_0000_01b3);
+    random_state = seed_state(seed);
     tag_counter[0] = 12'(random32());
     tag_counter[1] = 12'(random32());
     model = new();
