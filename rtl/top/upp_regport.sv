@@ -103,16 +103,17 @@ module upp_regport (
   assign bad_access = !(ref_register | core_register) | (reg_write & read_only);
 
   // core reset state and acknowledge, both seen in ref_clk
+  // These carry core-domain state, so a ref reset alone must not clear them.
   sync_bit u_core_state_sync (
     .clk(ref_clk),
-    .rst_n(ref_rst_n),
+    .rst_n(1'b1),
     .d(core_rst_n),
     .q(core_up)
   );
 
   sync_bit u_ack_sync (
     .clk(ref_clk),
-    .rst_n(ref_rst_n),
+    .rst_n(1'b1),
     .d(core_ack),
     .q(core_ack_synced)
   );
