@@ -60,6 +60,8 @@ module upp_event (
   logic         link_up_next;
   logic [2:0]   credit_owed;
   logic         credit_send;
+  logic         link_up_register;
+  logic         credit_register;
 
   // Port register. An event is judged in the cycle it arrives, against the link state the sender saw
   // and the events held here including the one in this register, and enters the queue one cycle later.
@@ -220,10 +222,10 @@ module upp_event (
     if (!rst_n) begin
       resync_active <= 1'b0;
       resync_timer <= '0;
-      evt_link_up <= 1'b0;
+      link_up_register <= 1'b0;
     end else begin
       resync_active <= resync_next;
-      evt_link_up <= link_up_next;
+      link_up_register <= link_up_next;
       if (resync_pulse) begin
         resync_timer <= 4'(RESYNC_HOLD);
       end else if (|resync_timer) begin
@@ -249,11 +251,15 @@ module upp_event (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      evt_credit <= 1'b0;
+      credit_register <= 1'b0;
     end else begin
-      evt_credit <= credit_send;
+      credit_register <= credit_send;
     end
   end
+
+  // The reset gates both outputs, so they are low at the edge at which the reset clears the link.
+  assign evt_link_up = link_up_register & rst_n;
+  assign evt_credit = credit_register & rst_n;
 
   // counted outcomes
   assign event_accepted = write;

@@ -12,6 +12,7 @@ module upp_ingress (
   output logic [5:0]  head_hash
 );
 
+  logic        ready_register;
   logic        accept;
   logic        head_free;
   logic        head_load;
@@ -124,12 +125,15 @@ module upp_ingress (
   end
 
   // ready
+  // The reset gates the output, so it is low at the edge at which the reset clears the stream.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hdr_ready <= 1'b0;
+      ready_register <= 1'b0;
     end else begin
-      hdr_ready <= table_ready & !skid_valid_next & room_next;
+      ready_register <= table_ready & !skid_valid_next & room_next;
     end
   end
+
+  assign hdr_ready = ready_register & rst_n;
 
 endmodule

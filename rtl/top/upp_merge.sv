@@ -236,8 +236,9 @@ module upp_merge (
     assign result_stash[s] = out_data[s][14];
   end
 
-  assign res0_valid = res_valid[0];
-  assign res1_valid = res_valid[1];
+  // gated by the reset, as the stream ready is
+  assign res0_valid = res_valid[0] & rst_n;
+  assign res1_valid = res_valid[1] & rst_n;
   // a miss returns zeros in the session, QoS and stash fields
   assign res0_data = {out_data[0][43], {29{out_data[0][43]}} & out_data[0][42:14], 4'b0000, out_data[0][13:0]};
   assign res1_data = {out_data[1][43], {29{out_data[1][43]}} & out_data[1][42:14], 4'b0000, out_data[1][13:0]};
