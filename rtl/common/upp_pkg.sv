@@ -13,7 +13,7 @@ package upp_pkg;
   localparam int EVENT_CREDITS = 4;
   localparam int STASH_DEPTH = 16;
   localparam int MOVE_LIMIT = 32;
-  localparam int RETRY_MOVE_LIMIT = 32;
+  localparam int RETRY_MOVE_LIMIT = 4;
   localparam int BUCKET_BITS = 8;
   localparam int HASH_BITS = 19;
 

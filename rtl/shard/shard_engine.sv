@@ -137,6 +137,7 @@ module shard_engine
   logic [WORD_BITS-1:0]     plan_source;
   logic                     plan_guard;
   logic                     plan_park;
+  logic [MOVE_BITS-1:0]     walk_limit;
   logic [1:0]               guard_mismatch;
   logic                     write_clk;
   logic [3:0]               write_mask;
@@ -397,11 +398,15 @@ module shard_engine
 
   assign plan_guard = guard_mismatch[plan_subtable];
 
+  // A retry after a delete walks a shorter way, since a near-full shard would spend most of a
+  // create's walk on it and hold up the operations queued behind.
+  assign walk_limit = in_retry ? MOVE_BITS'(RETRY_MOVE_LIMIT) : MOVE_BITS'(MOVE_LIMIT);
+
   always_comb begin
     if (plan_kind == KIND_FIRST) begin
-      plan_park = MOVE_LIMIT == 1;
+      plan_park = walk_limit == MOVE_BITS'(1);
     end else if (plan_kind == KIND_MOVE) begin
-      plan_park = moves + MOVE_BITS'(1) == MOVE_BITS'(MOVE_LIMIT);
+      plan_park = moves + MOVE_BITS'(1) == walk_limit;
     end else begin
       plan_park = 1'b0;
     end
