@@ -56,8 +56,9 @@ O1, and L5 (capacity and event rate at full load) into O3 and O4.
        settles near 64 cycles near full load.
      - medium
      - A parked entry whose own bucket was freed is written at once, and at
-       most one other parked entry is retried per delete, in turn.
-     - churn (``event_interval_cycles``)
+       most one other parked entry is retried per delete, in turn, with a
+       walk of at most 4 moves.
+     - churn (``event_interval_cycles`` at 14,900 keys)
    * - O5
      - A duplicate create, a parked victim, a full stash or a delete of a
        missing key is decided in the shard, which had no output for it, so
@@ -157,8 +158,9 @@ Second review
        reset. Assertion then reached the design flops at no defined edge.
      - high
      - ``reset_sync`` is a chain of two plain flops, so assertion and
-       release both reach the design on a clock edge. The outputs are
-       sampled low from the fourth edge after the pin falls.
+       release both reach the design on a clock edge. The core outputs are
+       sampled low from the third edge after the pin falls, and the register
+       port's from the fourth.
      - resets, clock-domain crossing check
    * - 3
      - A core reset during a register read cleared the crossing's held read

@@ -108,8 +108,10 @@ Choices of the engine
 A walk reserves the lowest-numbered free stash entry. Where several parked
 entries belong to a bucket that a delete freed, the lowest-numbered one is
 placed. The retry takes the first parked entry at or after the round-robin
-pointer, and the pointer then moves to the entry after it. A freed stash
-entry keeps its old key, with its valid bit clear.
+pointer, and the pointer then moves to the entry after it. The counter that
+gives the victim slot (section Moves) and the round-robin pointer are 0
+after a core reset. A freed stash entry keeps its old key, with its valid
+bit clear.
 
 Modify and delete
 -----------------
@@ -127,9 +129,14 @@ Then at most one other parked entry, taken in turn from a round-robin
 pointer, is retried. The retry reads both of its buckets. If either has a
 free slot, the entry is written there (subtable 0 first) and its stash entry
 is freed. Otherwise it walks as a create does from step 1, starting in
-subtable 0 and using its own stash entry for the victims, and after 32
-writes the last victim stays parked. The delete's outcome is reported, and
-the retry has none of its own.
+subtable 0 and using its own stash entry for the victims, and after
+``RETRY_MOVE_LIMIT`` = 4 writes the last victim stays parked. The delete's
+outcome is reported, and the retry has none of its own.
+
+The retry walk is kept short because near full load few long walks find a
+free slot, and a delete that waits for one holds up every operation queued
+behind it. A shard then falls behind the event link (chapter Interface,
+Throughput).
 
 An operation with opcode 3 never reaches a shard, because the top counts
 such events and sends no operation for them. A shard that received one
@@ -153,13 +160,13 @@ create into a free slot, modify of a slot     5           2
 delete of a slot with no parked entry         7           2
 create that makes ``k`` bucket writes         3k + 2      k + 1
 create parked after 32 writes                 98          33
-delete with a parked placement and a retry    109         37
+delete with a parked placement and a retry    25          9
 walk that ends parked
 ============================================= =========== =============
 
 Each bucket write of a walk after the first adds three cycles. The engine's
-work for one operation is bounded by 36 accesses for a create and 40 for a
-delete, and the longest cases above take 33 and 37.
+work for one operation is bounded by 36 accesses for a create and 12 for a
+delete, and the longest cases above take 33 and 9.
 
 Clear after reset
 -----------------

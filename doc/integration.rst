@@ -349,9 +349,10 @@ ports accept transfers again.
    * - ``core_rst_n``
      - 8 ``ref_clk`` periods (80 ns)
      - headers and events are taken from edge 262 of ``core_clk``, counted
-       from the first edge that samples the pin high (258 to 270 allowed),
-       and register accesses to core registers fail for 2 to 3 ``ref_clk``
-       cycles more
+       from the first edge that samples the pin high (258 to 270 allowed).
+       An access to a core register whose request is first sampled within 2
+       ``ref_clk`` cycles after the core's synchronized reset is released may
+       still fail
    * - ``ref_rst_n``
      - 8 ``ref_clk`` periods (80 ns)
      - register requests are taken once the synchronized reset is released,
@@ -359,8 +360,11 @@ ports accept transfers again.
 
 Both clocks must run while a reset is low, because the synchronizers pass
 assertion as well as release on clock edges. The two resets need no order.
-Each may be asserted alone, in mid-traffic, or together with the other. The
-outputs of a domain are low from the fourth edge after its reset pin falls.
+Each may be asserted alone, in mid-traffic, or together with the other.
+``hdr*_ready``, ``res*_valid``, ``evt_credit`` and ``evt_link_up`` are
+sampled low from the third ``core_clk`` edge after ``core_rst_n`` falls, and
+the register port's outputs from the fourth ``ref_clk`` edge after
+``ref_rst_n`` falls.
 The constraints bound the wire from each reset pin to its synchronizer to
 1.0 ns and check no hold there, and sign-off leaves 834.6 ps of that bound at
 SS.
@@ -492,9 +496,10 @@ For each copy the chip must keep:
 - no wiring of its own over the block, on any layer up to M9
 - the budgets of the next section at every port, counted from the mean clock
   arrival at the block's port registers
-- the processor's round trip on the event link shorter than the 16
-  ``core_clk`` edges for which ``evt_link_up`` stays low after a resync
-  (chapter Interface, Event link)
+- the processor's round trip on the event link at most 14 ``core_clk``
+  edges, counted from the edge that samples ``evt_link_up`` to the edge at
+  which the block samples the sender's reply to it (chapter Interface, Event
+  link)
 - both clocks running during each reset, and ``scan_en`` low in functional
   mode
 

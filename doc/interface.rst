@@ -116,6 +116,12 @@ has been written since that key was last read. The cycles saved go to the
 shard's insert engine, so that one full-rate flow on both streams (one key)
 stops neither lookups nor events.
 
+One event every 16 cycles is an average over a long run. Meanwhile a shard
+whose operation queue is full holds the event link, and events wait at the
+sender until credits return. The rate holds up to a table load of 14,900
+random keys (91% of the slots), the load at which the churn run measures it
+(chapter Specification, Table and capacity).
+
 A stream whose keys all map to one shard (many distinct keys) is limited
 to one lookup per cycle in that shard, and that shard's insert engine then
 gets an SRAM cycle only when its queue is empty. Its operations wait in its
@@ -132,9 +138,9 @@ Backpressure
 
 ``res*_ready`` may be low for any number of cycles. Each stream has a
 reorder buffer of 32 entries. When a stream has 32 lookups in flight its
-``hdr*_ready`` is low. A result transfer is counted one cycle late, so after
-a stall ``hdr*_ready`` rises one cycle later than the free entry would
-allow. Results are never dropped.
+``hdr*_ready`` is low. After such a stall, ``hdr*_ready`` is first sampled
+high at the second edge after the edge that transfers the stream's next
+result. Results are never dropped.
 
 Event link
 ----------
@@ -147,7 +153,8 @@ bits      field    meaning
 [103:98]  qos      QoS flow
 [97:96]   ue_type  1 IPv4 UE address, 2 IPv6 /64 prefix
 [95:64]   teid     TEID, stored as a type 0 key zero-extended to 64 bits
-[63:0]    ue_key   UE key of type ``ue_type``
+[63:0]    ue_key   UE key of type ``ue_type``, all 64 bits stored as given;
+                   the sender zero-extends a 32-bit key
 ========= ======== =========================================================
 
 Every event becomes two independent per-key operations: one on the TEID key
@@ -156,22 +163,22 @@ own key hashes to. A create inserts each key with the event's session and
 QoS. A modify replaces the session and QoS of each key that is present. A
 delete removes each key. An event whose ``ue_type`` is 0 or 3 performs only
 its TEID operation and counts one ``OP_INVALID``. An event with opcode 3
-performs no operation and counts only ``EVT_IGNORED``, whatever its
-``ue_type``.
+performs no operation and counts in ``EVT_ACCEPTED`` and ``EVT_IGNORED``
+only, whatever its ``ue_type``.
 
 Credits. The block holds ``EVENT_CREDITS`` = 4 events. While ``evt_link_up``
 is low the sender holds no credit and sends nothing. Each rise of
 ``evt_link_up`` returns all four credits. The block also sends them as four
 one-cycle pulses on ``evt_credit`` in consecutive cycles, the first at the
 edge at which ``evt_link_up`` is first sampled high or at the next edge. A
-sender may take the four credits at the rise and send an event in the first
-cycle of link-up, and then it does not count these four pulses. Each later
-pulse returns the credit of one event. It is sent when the event's last
-operation goes onto the operation bus, or when an opcode 3 event is taken
-from the event FIFO. The sender spends one credit per cycle with
-``evt_valid`` high. An event that arrives while ``evt_link_up`` is low or
-when the block holds four events is discarded and counted in
-``EVT_DROPPED``.
+resync pulse ends them. A sender may take the four credits at the rise and
+send an event in the first cycle of link-up, and then it does not count
+these four pulses. Each later pulse returns the credit of one event. It is
+sent when the event's last operation goes onto the operation bus, or when an
+opcode 3 event is taken from the event FIFO. The sender spends one credit
+per cycle with ``evt_valid`` high. An event that arrives while
+``evt_link_up`` is low or when the block holds four events is discarded and
+counted in ``EVT_DROPPED``.
 
 Resync. A sender that restarts pulses ``evt_resync`` for one cycle, unless
 it sees ``evt_link_up`` low, in which case it sends no pulse and waits for
@@ -179,11 +186,15 @@ the rise. ``evt_link_up`` is sampled low from the second edge after the
 edge that samples the pulse. The block sends on every operation of the
 events that it holds, drops the credits that it still owed, returns no
 credit meanwhile, and then raises ``evt_link_up`` with a full return of four
-credits. ``evt_link_up`` stays low until the 16th edge after the pulse,
-longer than the sender's round trip, and until the event FIFO is empty. The
-block ignores a pulse that arrives while ``evt_link_up`` is low. After its
-pulse the sender ignores ``evt_credit`` and sends nothing until it has seen
-``evt_link_up`` low, and counts its credits from the next rise. Without these two rules a restarted sender can spend a credit pulse
+credits. ``evt_link_up`` is sampled high again at the 16th edge after the
+pulse at the earliest, and only once the event FIFO is empty. A pulse
+sampled while ``evt_link_up`` is still high starts the count of 16 edges
+again. The block ignores a pulse that arrives while ``evt_link_up`` is low.
+After its pulse the sender ignores ``evt_credit`` and sends nothing until it
+has seen ``evt_link_up`` low, and counts its credits from the next rise.
+Counted from the edge that samples ``evt_link_up`` to the edge at which the
+block samples the sender's reply to it, the sender's round trip is at most
+14 edges. Without these rules a restarted sender can spend a credit pulse
 that was sent before the block saw the resync, or a second pulse can start
 a second resync, and in both cases an event is discarded without the sender
 knowing.
@@ -214,7 +225,7 @@ parked         create done, but a displaced key found no place in 32
 A parked key is found by lookups like any other. On a delete, a parked key
 whose own candidate bucket was freed by that delete is moved there at once,
 and one other parked key, taken in turn, is retried with a new walk of up
-to 32 moves.
+to 4 moves.
 
 Register port
 -------------
@@ -231,16 +242,23 @@ low.
 Access times count ``ref_clk`` edges from the edge that first samples
 ``reg_req`` high. An access to a register in the ref_clk domain is
 acknowledged at the second edge, that is the third edge after ``reg_req``
-rises. An access to a register in the core_clk domain crosses both ways
-through synchronizers and is acknowledged no later than the eighth edge.
+rises. An access to an unmapped address and a write to a read-only register
+are acknowledged at the second edge. An access to a register in the core_clk
+domain crosses both ways through synchronizers and is acknowledged no later
+than the eighth edge.
 
 ``reg_error`` is high with ``reg_ack`` and ``reg_rdata`` is zero when the
 address is not mapped, when a read-only register is written, or when the
-register is in the core_clk domain and that domain is in reset. The core
-domain counts as in reset for a further 2 to 3 ``ref_clk`` cycles after its
-synchronized reset is released, so an access in that time still fails. A
-failed access changes nothing. While ``ref_rst_n`` is low ``reg_ack`` is low
-and no request is taken.
+register is in the core_clk domain and that domain is in reset. An access
+whose request is first sampled within 2 ``ref_clk`` cycles after the core's
+synchronized reset is released may still fail. A failed access changes
+nothing.
+
+``reg_ack`` is sampled low from the fourth ``ref_clk`` edge after
+``ref_rst_n`` falls, and no request is taken until the synchronized reset is
+released. A ref reset alone does not make a later access to a core register
+fail. An access cut off by ``ref_rst_n`` is not acknowledged, and a
+``CONTROL`` write in it may or may not take effect.
 
 Registers
 ^^^^^^^^^
@@ -264,7 +282,8 @@ addr   name              clock access contents
 0x07   LOOKUP_MISS_HI    core  RO     bits [63:32], as held at the last read of 0x06
 0x08   STASH_HIT_LO      core  RO     hits found in a stash, bits [31:0]
 0x09   STASH_HIT_HI      core  RO     bits [63:32], as held at the last read of 0x08
-0x10   EVT_ACCEPTED      core  RO     events accepted from the link
+0x10   EVT_ACCEPTED      core  RO     events accepted from the link, opcode 3
+                                      included
 0x11   EVT_IGNORED       core  RO     events with opcode 3
 0x12   EVT_DROPPED       core  RO     events discarded (no credit, or link down)
 0x13   OP_DONE           core  RO     operations with outcome done
@@ -280,6 +299,8 @@ addr   name              clock access contents
                                       read: [3:0] channel, [8] busy, [9] hold-off
 0x21   SENSOR_RESULT     ref   RO     [11:0] code, [19:16] channel, [31] valid
 ====== ================= ===== ====== ===========================================
+
+Bits not listed read 0 and are ignored on write.
 
 The 64-bit counters are read low word first. A read of a ``*_LO`` register
 returns the low word and copies the high word of the same count, at the same
@@ -315,10 +336,14 @@ Resets
 
 Both resets are asserted and released asynchronously at the pins and
 synchronized inside the block, assertion included, so every register enters
-and leaves reset on a clock edge. The reset passes a two-flop synchronizer
-and then the output registers, so the outputs of the domain are sampled low
-from the fourth edge after the pin falls. Transfers accepted before that
-edge are lost with the rest of the domain's state.
+and leaves reset on a clock edge. The reset passes a two-flop synchronizer.
+``hdr*_ready``, ``res*_valid``, ``evt_credit`` and ``evt_link_up`` are gated
+by the synchronized core reset and are sampled low from the third
+``core_clk`` edge after ``core_rst_n`` falls. ``reg_ack``, ``reg_error`` and
+``reg_rdata`` come from registers that the synchronized ref reset clears,
+and are sampled low from the fourth ``ref_clk`` edge after ``ref_rst_n``
+falls. Transfers accepted before those edges are lost with the rest of the
+domain's state.
 
 ============ ============== ===================================================
 reset        minimum length effect

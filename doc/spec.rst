@@ -170,14 +170,33 @@ keys) more than the mean, and a two-choice, four-slot table with a 32-move
 bound rejects its first insert below full load. The fill run loads the table
 with random keys and prints the number of keys at the first rejected insert
 (``FIGURE keys_at_first_reject``). That figure, not the slot count, is the
-number to set against the required 16,384 keys. With seed 1 the run
-measured 15,611 keys, and seeds 2, 3 and 5 gave 14,979, 15,452 and 15,531.
-The table therefore rejects its first insert 4.7% to 8.6% short of the
-required 16,384 keys.
+number to set against the required 16,384 keys. Five fills gave these
+figures:
+
+======================================= ==================== ===============
+fill                                    keys at first reject short of 16,384
+======================================= ==================== ===============
+seed 1 (run top_r02_place)              15,682               4.3%
+seed 2, without the event port register 14,979               8.6%
+seed 3, without the event port register 15,452               5.7%
+seed 5, without the event port register 15,531               5.2%
+another random fill                     14,821               9.5%
+======================================= ==================== ===============
+
+The spread over these five fills is 4.3% to 9.5% short of the required
+16,384 keys. Each figure is one measurement and bounds nothing, so another
+set of keys can reject earlier.
 
 The work of the engine for one operation is bounded as the chapter Shard
-pipeline and insert engine gives (Operation timing). Near full load the
-churn run prints the sustained event interval.
+pipeline and insert engine gives (Operation timing). The churn run measures
+the sustained event interval near full load. It fills the table with 14,900
+random keys (91% of the slots) three times, from fill seeds 17, 18 and 19,
+and on each fill runs 16,000 cycles with two lookups a cycle and one event
+due every 16 cycles, deletes of present keys and creates of fresh ones in
+turn. It prints the worst fill's cycles per event
+(``FIGURE event_interval_cycles``) and fails above 16. At that load the
+fullest shard's stash can fill, and creates are then rejected as table full
+(10 in the measurement on fill 17).
 
 Clocks, resets and modes
 ------------------------
@@ -198,9 +217,13 @@ request level into core_clk and the acknowledge back into ref_clk. The
 ref_clk side holds the write flag, the address and the written bit
 (``CONTROL[0]`` is the only core bit that is written) from the start of an
 access. The core_clk side's 32-bit read register is not reset and loads only
-on a read, at the edge at which the acknowledge rises. The reset state
-reaches ref_clk 2 to 3 cycles after the core domain leaves reset, which is
-why an access in that time still fails.
+on a read, at the edge at which the acknowledge rises. The core reset state
+reaches ref_clk through two flops, and the ref_clk side checks it one edge
+after it first samples a request, so an access that starts just after the
+core domain leaves reset may still fail, as the chapter Interface gives
+(Register port). The ref_clk synchronizers of the core reset state and of
+the acknowledge are not reset by ``ref_rst_n``, which is why a ref reset
+alone makes no core access fail.
 
 Each counter counts in 16-bit segments, with the carry between segments
 registered, and a register read waits while a carry is pending. The low and
