@@ -519,13 +519,13 @@ run on a shared machine and vary with its load.
 =============================== =============================================== =========== ====== =======
 model                           size                                            states      time   verdict
 =============================== =============================================== =========== ====== =======
-``event_link.m``                2 event credits, 2 shards, operation queues     1,675,256   32 s   pass
+``event_link.m``                2 event credits, 2 shards, operation queues     1,675,256   27 s   pass
                                 of 2
-``dispatch.m``                  2 streams, 2 shards, queues of 2, reorder       2,921,323   90 s   pass
+``dispatch.m``                  2 streams, 2 shards, queues of 2, reorder       2,921,323   69 s   pass
                                 buffers of 2, 2 keys
-``shard_cycle.m``               2 buckets per subtable, 1 slot, stash of 2,     122,942     5 s    pass
-                                3 keys, 2 moves
-``shard_cycle.m``, 4 keys       as above with 4 keys                            2,238,441   140 s  pass
+``shard_cycle.m``               2 buckets per subtable, 1 slot, stash of 2,     122,942     4 s    pass
+                                3 keys, 2 moves (1 for a retry)
+``shard_cycle.m``, 4 keys       as above with 4 keys                            2,257,377   109 s  pass
 =============================== =============================================== =========== ====== =======
 
 Event link and operation credits

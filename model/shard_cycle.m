@@ -4,6 +4,7 @@ const
   STASH: 2;
   KEYS: 3;
   MOVES: 2;
+  RETRY_MOVES: 1;
 
   -- 0 the specified design; 1 the stash entry of a placed victim is freed
   -- one edge before its slot is written; 2 the engine has no version guard;
@@ -74,6 +75,7 @@ var
   walk_entry: stash_t;
   walk_table: table_t;
   moves: 0..MOVES;
+  walk_retry: boolean;
   turn: slot_t;
   early_victim: entry_t;
   retry_pointer: stash_t;
@@ -325,13 +327,14 @@ begin
   undefine walk_entry;
   undefine walk_table;
   undefine moves;
+  undefine walk_retry;
   undefine freed_table;
   undefine freed_bucket;
 end;
 
 -- first move of a walk: key over the victim slot of subtable 0, victim into
 -- the walk's stash entry at the same edge, read of the victim's other bucket
-procedure start_walk(k: key_t; d: data_t; e: stash_t);
+procedure start_walk(k: key_t; d: data_t; e: stash_t; retry: boolean);
 var slots: array [slot_t] of entry_t;
 var victim: entry_t;
 begin
@@ -347,6 +350,7 @@ begin
   walk_entry := e;
   walk_table := 1;
   moves := 1;
+  walk_retry := retry;
   phase := walk;
 end;
 
@@ -447,7 +451,7 @@ begin
       finish_op();
     elsif sram_free then
       if guard(0) then
-        start_walk(op_key, op_data, free_stash());
+        start_walk(op_key, op_data, free_stash(), false);
       endif;
     endif;
 
@@ -475,7 +479,7 @@ begin
           write_bucket(t, slots);
           clear_stash_entry(walk_entry);
           finish_op();
-        elsif moves = MOVES then
+        elsif (walk_retry & moves = RETRY_MOVES) | moves = MOVES then
           stash[walk_entry].parked := true;
           finish_op();
         else
@@ -562,7 +566,7 @@ begin
         endif;
       elsif guard(0) then
         k := stash[walk_entry].key;
-        start_walk(k, stash[walk_entry].data, walk_entry);
+        start_walk(k, stash[walk_entry].data, walk_entry, true);
       endif;
     endif;
   endswitch;
@@ -605,6 +609,7 @@ begin
   undefine walk_entry;
   undefine walk_table;
   undefine moves;
+  undefine walk_retry;
   turn := 0;
   undefine early_victim;
   retry_pointer := 0;
