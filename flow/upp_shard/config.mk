@@ -23,6 +23,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.50
 
+# Repair sizes drivers for a third less than the 320 ps limit, as the top's do. With a fifth, r17's
+# routed partition read 324 ps at SS on one gate input (_22844_/B) where the estimate had left room.
+export SLEW_MARGIN = 35
+
 # Clock tree. The ECO on shard_r10 split the leaves whose sinks saw an edge over 55 ps at the slow
 # corner into groups within 20 um of a buffer of the leaf's size. The tree builder now clusters sinks
 # as tightly, and the clock gates' and SRAM buffers' inputs within 40 um, where it had run up to 80 um

@@ -62,12 +62,19 @@ set_load 10 [all_outputs]
 # delay is the top register's fastest clock-to-output; outputs need no more than the top's own hold.
 set outside [at_mean_arrival core_clk]
 set input_max 350
+set input_min 20
 set output_max 350
 if {$mode eq "shift"} {
   set input_max 4000
   set output_max 4000
 }
+# The flow asks 30 ps more hold of the inputs than sign-off does. On r17's routed partition sign-off
+# read -8.1 ps at SS from op_data[0] into the operation queue, whose entries sit on a levelled gated
+# branch 67 ps after the ports' reference; the flow's repair had left them within its 12 ps margin.
+if {$mode eq "flow"} {
+  set input_min -10
+}
 set_input_delay {*}$outside -max $input_max [all_inputs -no_clocks]
-set_input_delay {*}$outside -min 20 [all_inputs -no_clocks]
+set_input_delay {*}$outside -min $input_min [all_inputs -no_clocks]
 set_output_delay {*}$outside -max $output_max [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
