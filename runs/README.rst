@@ -68,6 +68,8 @@ top_r15_route            sign-off (x)   0.0        0        -19.0               
 r16_signoff (partition)  sign-off (y)   +1.3       0        +5.7                0          57.8%      29,504
 r16_signoff (top)        global route   -19.2 (z)           +6.9 (z)  0                               38,905
 r16_signoff (top)        detailed route                                         0
+r17_signoff (partition)  sign-off (aa)  +1.4       0        -1.2                0
+r17_signoff (top)        global route   -18.5 (z)           +8.0 (z)  0
 ======================== ============== ========== ======== ========= ========= ========== ========== ======
 
 (a) before hold repair, which follows the clock tree. (b) the global placer's weighted routing
@@ -110,7 +112,9 @@ layout. (y) the partition of the first single ``make signoff`` from an empty bui
 last digit. (z) the flow's own figures at the end of the stage (``FLW-0900``, the stage's routes, in
 the flow's mode, which asks 30 ps more hold of the core_clk inputs than sign-off), not
 ``tools/report_stage.tcl``; the setup miss is on event inputs, whose channel wires the estimate
-makes slow (runs/r16_signoff.rst). (e) global routing with 50 extra
+makes slow (runs/r16_signoff.rst). (aa) the partition of r17, the layout run of the repaired RTL
+(runs/r17_signoff.rst): SIGNOFF FAIL, 25 passed, failed slack (hold -8.1 ps at SS on 7 ``op_data``
+inputs into the operation queue) and electrical (one pin at 324 ps against 320 at SS). (e) global routing with 50 extra
 iterations, after which the incremental route of the repair stopped on congestion (GRT-0232).
 shard_r07_grid measured static drop rather than timing: 2.73% with M5 straps every 5.4 um, 0.55%
 with straps every 1.35 um, against the shard's 0.5%, all estimates at 0.2 activity; sign-off's

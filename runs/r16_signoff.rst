@@ -1,5 +1,5 @@
-r16: one make signoff from an empty build folder (in progress)
-==============================================================
+r16: one make signoff from an empty build folder (ended unfinished)
+===================================================================
 
 The first run of ``make signoff`` as one command from an empty build folder, in a worktree of main
 with its own build folder (``/var/cache/upp_run16``), started at 22:09:43 UTC on commit cf99b28.
@@ -141,6 +141,11 @@ therefore untried.
 
 Not done
 --------
+
+The run ended here. Its build folder was lost with the machine before the next session, so its
+top was never finished; the next run, r17 (runs/r17_signoff.rst), started again from an empty
+folder on the repaired RTL.
+
 
 * The top's final stage, its closing ECO, its sign-off and the own checks: the next ``make signoff``
   in this worktree resumes at the final stage (every stage up to the route has its stamp).

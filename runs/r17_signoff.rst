@@ -1,0 +1,108 @@
+r17: make signoff on the repaired RTL, from an empty build folder
+================================================================
+
+The layout run for the three RTL repairs (a core register access after a ref_clk reset alone, the
+core outputs low at the edge at which a core reset acts, the 4-move retry walk after a delete). It
+ran as one ``make signoff`` in a worktree of main with its own build folder
+(``/var/cache/upp_run17``), started at 15:37:58 UTC, on a machine whose earlier build folders were
+gone, so every stage ran. The RTL was copied into the worktree at the start and is byte for byte
+that of commits b305ab6, d555df9 and 5d9346a; the worktree was checked out at e3a91de (the same RTL,
+with the testbench and documents) before the partition's sign-off started, so sign-off read that
+commit's bench. ``stage.sh`` fingerprinted every stage's inputs.
+
+Stage times (``build/stage_times.tsv`` of the run)
+--------------------------------------------------
+
+=========== ================ =================== ========= =======
+level       stage            start (UTC)         seconds   threads
+=========== ================ =================== ========= =======
+upp_shard   synth            15:37:58            108       6
+upp_shard   floorplan        15:39:48            95        6
+upp_shard   place            15:41:26            329       6
+upp_shard   placecheck       15:46:57            66        1
+upp_shard   cts              15:46:57            353       6
+upp_shard   grt              15:52:53            889       6
+upp_shard   abstract_early   16:07:44            70        6
+upp_shard   route            16:07:45            8,795     6
+upp_shard   final            18:34:22            215       6
+upp_shard   abstract         18:37:59            108       6
+upp_shard   abstract_signoff 18:39:49            255       6
+upp_top     synth            16:09:29            140       13
+upp_top     floorplan        16:12:34            132       13
+upp_top     place            16:15:19            865       13
+upp_top     placecheck       16:30:23            718       1
+upp_top     cts              16:30:20            420       13
+upp_top     grt              16:42:53            1,574     13
+upp_top     route            17:09:07            running   13
+=========== ================ =================== ========= =======
+
+The top reached its detailed route 1 h 31 min after the start, as in r16.
+
+The partition
+-------------
+
+Detailed route: 0 violations after 2 h 21 min of routing (passes 10,938, 1,670, 1,096, 42, 1, 1,
+0), 322,897 um of wire, 347,758 vias, peak 17.4 GB. Its picture, from ``make upp_shard-picture
+PICTURE_STAGE=6_final ROUTED=1`` in the run's worktree, is ``shard_r17_route.png``.
+
+``signoff run signoff/upp_shard.toml -j 4 --record``, started by ``make signoff`` at 18:44 and
+done at 19:32 (48 min, the mutants group last): **SIGNOFF FAIL upp_shard: 25 passed; failed: slack,
+electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record**
+(``build/signoff/upp_shard`` of the run). The run wrote its 17 figures into the worktree's
+runs/signoff.csv; main's runs/signoff.csv keeps the signed-off r15 layout's figures.
+
+=================================== ====================================================
+check                               result
+=================================== ====================================================
+hold, func and shift                SS -8.1 ps (7 of 11,873 endpoints, -39.1 ps in all),
+                                    TT -0.2 ps (1), FF -1.2 ps (2); every one from
+                                    ``op_data`` into ``u_engine.g_op_entry[*].stored``
+setup, func                         SS +1.4 ps, TT +125.3 ps, FF +189.8 ps
+slew                                SS 324 ps on ``_22844_/B`` (limit 320), TT and FF pass
+clock-pin slew, port skew           45.7 ps at TT (limit 60), 24.0 ps at SS (limit 50)
+IR drop                             VDD 0.22%, VSS 0.23% (limit 0.5%)
+power                               67.4 mW, TT, workload
+DRC, LVS, routing                   pass (258 rules), pass, 0 violations on 31,820 nets
+bench, gatesim, mutants, coverage   pass; gatesim on both netlists (2,540 s); mutants
+                                    30 of 30 and 19 of 20; lines 99.3%, branches 98.6%
+=================================== ====================================================
+
+The hold misses are input paths. ``op_data[0]`` arrives 20 ps after the ports' reference register
+(``u_ingress.g_storage[2].stored[7]``, clock at 369 ps at SS) and reaches
+``u_engine.g_op_entry[1].stored[0]`` through one port buffer (437.6 ps); that entry's clock comes
+through its clock gate, the gated branch and one levelling buffer at 436.0 ps. The flow's repair
+had left these endpoints within its 12 ps margin on the global-route estimate, and extraction took
+the rest. r16's partition, with the old engine, met hold by 5.7 ps on another tree. The slew miss is
+one gate input whose net the estimate gave less coupling than extraction.
+
+Fix for the next run (commit f5a8f8b): the partition's flow asks 30 ps more hold of its inputs than
+sign-off does (``flow/upp_shard/upp_shard.sdc``, as the top does for its core_clk inputs) and sizes
+its drivers with a 35% slew margin (``flow/upp_shard/config.mk``, as the top does). Both count from
+the partition's synthesis, so they need the partition's stages again; r17 went on with the layout it
+had. The 7 endpoints and the one pin would also suit a closing ECO on the routed partition, which
+the flow does not have for hold; none was run, since its route and the partition's sign-off (about
+an hour together) would not have ended before the session's landing, and the partition's ECO route
+beside the top's (24.6 GB) risked the top's route for memory.
+
+The top
+-------
+
+Global route: no overflow, 1,050,465 um, 403,375 vias. The repair after global routing inserted 592
+buffers on 545 nets; the stage's repair 179 hold buffers and the hold rounds 13 more, after which
+hold on the stage's own routes stayed at 8.0 ps at FF (``FLW-0902``, under the 8.3 ps floor) and
+setup read -18.5 ps at SS, both in the flow's mode (r16: +6.9 and -19.2 ps).
+
+Detailed route, on thirteen threads beside the partition's route (to 18:34) and sign-off (to
+19:32): violations after each pass 15,760 (57.4 min), 2,629 (64.6 min), 1,842, 40, in line with
+r16's 16,253, 3,000, 1,980, 78. The route was still running when this record was written.
+
+Not done
+--------
+
+* The partition is not signed off: the next run rebuilds it with the flow fixes above.
+* The top's final stage, its closing ECO, its sign-off and the own checks, which ``make signoff``
+  in this worktree runs next. The top's sign-off will read the views of this failing partition
+  layout; the next run rebuilds both levels with the flow fixes of f5a8f8b.
+* ``make signoff`` does not fit in one session (about 7 h 15 min from these times and r16's: the
+  top's route ends about 4 h 45 min after the start, then about 20 min of final stage, the ECO and
+  1 h 45 min of top sign-off).

@@ -68,15 +68,34 @@ r15's figures to the last digit. The top reached its detailed route 1 h
 31 min after the start; the route was killed once for memory (an ECO test
 run beside it) and started again, and routed with 0 violations in 3 h 9 min
 on thirteen threads (969,515 um, 550,313 vias). The top's final stage, its new closing
-ECO stage (`make upp_top-eco`) and its sign-off have not run; the next
-`make signoff` resumes there. From these times `make signoff` does not fit
-in one session (about 6 h 40 min plus the ECO).
+ECO stage (`make upp_top-eco`) and its sign-off never ran: its build
+folder was lost with the machine.
+
+Three RTL repairs followed, each with a testbench check that failed before it
+(commits d13a00e to 5d9346a): a core register access right after a ref_clk
+reset alone no longer fails, the core outputs (`hdr*_ready`, `res*_valid`,
+`evt_credit`, `evt_link_up`) are low from the third core_clk edge after
+`core_rst_n` falls, at the edge at which the reset clears the logic behind
+them, and a retry walk after a delete stops after 4 moves, so the event
+link keeps one event every 16 cycles near full load (churn run, 14,900 keys,
+three fills: 16.000 cycles; 18.713 on one fill before the repair). Their
+layout run, r17 (runs/r17_signoff.rst), is one `make signoff` from an empty
+build folder started at 15:38 UTC. Its partition routed with 0 violations
+but **fails sign-off** (SIGNOFF FAIL upp_shard, 25 passed): hold at SS
+-8.1 ps on 7 `op_data` inputs into the operation queue, and one pin at 324 ps
+against the 320 ps slew limit. The flow now asks 30 ps more hold of the
+partition's inputs and sizes its drivers with a 35% slew margin (f5a8f8b),
+which the next run builds with. The top was being routed on the
+partition's views as the session ended (runs/r17_signoff.rst gives how
+far); its final stage, closing ECO and sign-off have not run.
 
 ## Targets and measured results
 
 Bench figures are from `signoff run ... --only bench` on commit 238fcd8 (the
 RTL frozen at 709fecc, with one change for a failing test) and from the
-sign-off runs. Partition figures are from shard_r13_budgets (run on commit
+sign-off runs, but for the event interval, mutants and coverage, which are
+from the repaired RTL (commits e3a91de to 1e2405c: CI's sign-off groups and
+`--only coverage`, and r17's partition sign-off). Partition figures are from shard_r13_budgets (run on commit
 53841c6, shard_r12_eco's layout, ECO commit 580562c), and top figures from
 top_r13_close's sign-off run and its own checks (`build/checks_r13_close`),
 both on commit e1cc51a, but for flat timing, which is from its corrected
@@ -87,15 +106,15 @@ view and are estimates.
 | target (requirement) | limit | measured | run |
 |---|---|---|---|
 | sustained lookups per cycle | at least 2.0 | 2.0000 | bench, workload |
-| event interval, cycles | at most 16 | 16.000 | bench, workload |
+| event interval, cycles | at most 16 | 16.000, worst of three fills at 14,900 keys (91%), two lookups a cycle, deletes and creates in turn | bench, churn |
 | dispatch stall cycles | none planned | 0 | bench, workload |
 | latency, header to result, cycles | at most 13 | 10 | bench, latency |
 | capacity, keys | 16,384 | 15,682 at the first rejected insert | bench, fill, seed 1 |
 | present key always found, no duplicates | always | no miss in twelve runs, and the Murphi shard model passes | bench, `make model` |
 | event and dispatch credits | no loss, no deadlock | Murphi models pass | `make model` |
 | 64-bit counter read through the 32-bit port | one value | proved, k-induction depth 2 | `formal-counters` |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 / 18, partition 30 / 19, and the three survivors proved unable to change an output (specification, "Surviving mutants") | sign-off runs, `formal-survivors` |
-| RTL coverage, lines and branches | 90% | partition 99.3% / 98.6%, top 99.7% / 98.9% | sign-off runs |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 / 19, partition 30 / 19; the three survivors of the frozen RTL were proved unable to change an output (specification, "Surviving mutants") | CI's sign-off groups on e3a91de, r17, `formal-survivors` |
+| RTL coverage, lines and branches | 90% | partition 99.3% / 98.6%, top 99.7% / 99.0% | `--only coverage` on 1e2405c, r17 |
 | partition cells | about 24,000 | 23,936 at synthesis, 27,503 routed | shard_r13_budgets |
 | top cells | about 16,000 | 36,796 routed (reorder buffers) | top_r13_close |
 | partition outline, utilization | 56% | 196.56 x 140.40 um, 56% placed | shard_r13_budgets |
@@ -134,15 +153,24 @@ and the block's port figures in doc/integration.rst.
   shards 6 and 7 because the partition's views leave out the slow edge at
   those pins (integration notes, "Flat timing").
 - `make signoff` from a clean checkout has not been run to SIGNOFF PASS.
-  Its first single run (r16) signed off the partition and routed the top;
-  the top's final stage, closing ECO and sign-off remain. From its stage
-  times the run does not fit in one session: the top reaches its detailed
-  route 1 h 31 min after the start, the route takes 3 h 9 min on thirteen
-  threads (longer beside the partition's), and the final stage (about
-  20 min), the ECO (not yet timed) and the top's sign-off (1 h 41 to
-  1 h 57 min in the release runs) follow, about 6 h 40 min without the ECO.
-  The router's time goes to the top's 970 mm of wire and the fixed shapes
-  of its rails and bump grid, not to cell density (runs/top_r15_route.rst).
+  r17 (runs/r17_signoff.rst), on the repaired RTL, failed the partition's
+  sign-off on hold at SS (-8.1 ps, 7 input endpoints) and one slew pin
+  (324 ps against 320); the flow fixes of f5a8f8b have not yet run.
+  The top's final stage, closing ECO and sign-off have not run. From the stage times the run does not fit in one session: the
+  top reaches its detailed route 1 h 31 min after the start, the route takes
+  about 3 h on thirteen threads beside the partition's, and the final stage,
+  the closing ECO and the top's sign-off (1 h 41 to 1 h 57 min in the release
+  runs) follow. The router's time goes to the top's 970 mm of wire and the
+  fixed shapes of its rails and bump grid, not to cell density
+  (runs/top_r15_route.rst).
+- The 4-move retry walk after a delete trades capacity under churn for the
+  event rate: on the churn run's fill 17 (14,900 keys) the fullest shard's
+  stash filled and 10 creates were rejected as table full in the
+  16,000-cycle measurement, against 1 with the 32-move walk (the capacity
+  row of `signoff/pending`). At 15,300 keys a scratch run (not committed)
+  gave 16.17 cycles an event on 1 of 6 seeds, so the rate is shown up to
+  14,900 keys only. The fill run's first rejected insert (creates alone) is
+  unchanged.
 - The event inputs' hold at FF after global routing came from the stage's
   own repair, which estimates its new buffers' nets from placement until
   they are routed (r15's top: +12.0 ps in the repair, -10.8 ps on the
@@ -209,7 +237,10 @@ Release 1.0 hands over the layouts that give SIGNOFF PASS, shard_r13_budgets
 and top_r13_close, with the views of `make handoff`. Their sign-off
 configuration is that of commit d582c8a, on which the top's `--release` run
 was made; the partition's ran on 70c3201, whose configuration and layouts
-are the same. The release notes are doc/release-1.0.rst.
+are the same. The release notes are doc/release-1.0.rst. The six ECO stages
+that made the release's top layout are kept in `flow/release-1.0/` as they
+were at d582c8a, whose Makefile runs them; this tree's Makefile and CI do
+not.
 
 | item | entry |
 |---|---|
@@ -227,7 +258,7 @@ are the same. The release notes are doc/release-1.0.rst.
 | `rtl/` | `common/` package and wrappers, `shard/` the partition, `top/` the top level and the sensor stub |
 | `tb/` | testbench, reference model, simulation models of the SRAM, the clock gate and the sensor |
 | `model/` | Murphi models of the event link, the dispatch credits and the shard engine |
-| `flow/` | flow settings and hooks by level, constraints by mode |
+| `flow/` | flow settings and hooks by level, constraints by mode; `release-1.0/` the release's top ECO scripts, not run |
 | `views/` | the sensor's LEF and Liberty, written from its data sheet |
 | `signoff/` | sign-off configurations, the locked limits, the pending list |
 | `tests/` | formal proofs, planted-fault generators of the own checks, model counterexamples |
