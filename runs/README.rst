@@ -70,6 +70,7 @@ r16_signoff (top)        global route   -19.2 (z)           +6.9 (z)  0         
 r16_signoff (top)        detailed route                                         0
 r17_signoff (partition)  sign-off (aa)  +1.4       0        -1.2                0
 r17_signoff (top)        global route   -18.5 (z)           +8.0 (z)  0
+r17_signoff (top)        detailed route                                         0
 ======================== ============== ========== ======== ========= ========= ========== ========== ======
 
 (a) before hold repair, which follows the clock tree. (b) the global placer's weighted routing

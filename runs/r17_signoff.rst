@@ -33,7 +33,7 @@ upp_top     place            16:15:19            865       13
 upp_top     placecheck       16:30:23            718       1
 upp_top     cts              16:30:20            420       13
 upp_top     grt              16:42:53            1,574     13
-upp_top     route            17:09:07            running   13
+upp_top     route            17:09:34            12,004    13
 =========== ================ =================== ========= =======
 
 The top reached its detailed route 1 h 31 min after the start, as in r16.
@@ -93,8 +93,23 @@ hold on the stage's own routes stayed at 8.0 ps at FF (``FLW-0902``, under the 8
 setup read -18.5 ps at SS, both in the flow's mode (r16: +6.9 and -19.2 ps).
 
 Detailed route, on thirteen threads beside the partition's route (to 18:34) and sign-off (to
-19:32): violations after each pass 15,760 (57.4 min), 2,629 (64.6 min), 1,842, 40, in line with
-r16's 16,253, 3,000, 1,980, 78. The route was still running when this record was written.
+19:32) and CI trials:
+
+========== ============ ======== ================
+pass       violations   minutes  r16 (violations)
+========== ============ ======== ================
+0          15,760       57.4     16,253
+1          2,629        64.6     3,000
+2          1,842        33.1     1,980
+3          40           17.7     78
+4          16           2.5      5
+5          13           0.6
+6          0            19.4
+========== ============ ======== ================
+
+**0 violations** after 3 h 15 min 18 s of routing (the route stage: 12,004 s, ending 20:29), 966,704
+um of wire, 545,400 vias, peak 24.6 GB. The top's final stage started at 20:29 and was running at
+the session's landing.
 
 Not done
 --------
@@ -103,6 +118,6 @@ Not done
 * The top's final stage, its closing ECO, its sign-off and the own checks, which ``make signoff``
   in this worktree runs next. The top's sign-off will read the views of this failing partition
   layout; the next run rebuilds both levels with the flow fixes of f5a8f8b.
-* ``make signoff`` does not fit in one session (about 7 h 15 min from these times and r16's: the
-  top's route ends about 4 h 45 min after the start, then about 20 min of final stage, the ECO and
-  1 h 45 min of top sign-off).
+* ``make signoff`` does not fit in one session: the top's route ended 4 h 52 min after the start,
+  and the final stage (about 20 min), the ECO and the top's sign-off (1 h 41 to 1 h 57 min in the
+  release runs) follow, about 7 h 15 min in all.

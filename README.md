@@ -85,9 +85,9 @@ but **fails sign-off** (SIGNOFF FAIL upp_shard, 25 passed): hold at SS
 -8.1 ps on 7 `op_data` inputs into the operation queue, and one pin at 324 ps
 against the 320 ps slew limit. The flow now asks 30 ps more hold of the
 partition's inputs and sizes its drivers with a 35% slew margin (f5a8f8b),
-which the next run builds with. The top was being routed on the
-partition's views as the session ended (runs/r17_signoff.rst gives how
-far); its final stage, closing ECO and sign-off have not run.
+which the next run builds with. The top routed with 0 violations in 3 h
+15 min on thirteen threads (966,704 um, 545,400 vias), ending 4 h 52 min
+after the start; its final stage, closing ECO and sign-off have not run.
 
 ## Targets and measured results
 
