@@ -108,16 +108,39 @@ pass       violations   minutes  r16 (violations)
 ========== ============ ======== ================
 
 **0 violations** after 3 h 15 min 18 s of routing (the route stage: 12,004 s, ending 20:29), 966,704
-um of wire, 545,400 vias, peak 24.6 GB. The top's final stage started at 20:29 and was running at
-the session's landing.
+um of wire, 545,400 vias, peak 24.6 GB. The final stage took 1,299 s (20:30 to 20:52).
+
+The closing ECO (``make upp_top-eco``) ran for the first time end to end and stopped with an error.
+Its timing sessions (flow's extraction, func mode, the partition's sign-off views of this failing
+layout; ``build/upp_top/eco/slacks_*.tsv``) read:
+
+=========== ============================================= ==========================================
+corner      worst setup                                   worst hold
+=========== ============================================= ==========================================
+SS          -55.0 ps, ``u_event.arrival_data[79]``        -14.2 ps, ``u_shard0/scan_in[1]``
+            (708 endpoints under 150 ps)
+FF          +75.1 ps, ``scan_lockup_13``                  -11.2 ps, ``u_shard0/scan_in[1]``
+=========== ============================================= ==========================================
+
+The event inputs miss setup at SS, as the global route's -18.5 ps foretold, now by up to 55 ps on
+extracted wires, each behind one or more hold buffers. The edit took one hold buffer out of each of
+nine event-input paths (``FLW-0909``, ``arrival_data[0]`` at -15.0 ps to ``arrival_data[114]`` at
+-36.2 ps) and then stopped in ``remove_buffers`` with ``GRT-0703`` ("No segment was found in the
+routing that connects to the pin position", ``flow/upp_top/eco.tcl`` line 144): the buffers are
+removed while the global router's incremental mode holds the routed nets, whose wires still end at
+the removed buffer's pins. The removals need the nets' wires destroyed first (as the added buffers'
+nets are) or the removal outside the incremental session; that fix has not been made or tried. No
+variant database was written, so the top's sign-off and the own checks did not start
+(``make: *** [Makefile:227: signoff] Error 2``).
 
 Not done
 --------
 
 * The partition is not signed off: the next run rebuilds it with the flow fixes above.
-* The top's final stage, its closing ECO, its sign-off and the own checks, which ``make signoff``
-  in this worktree runs next. The top's sign-off will read the views of this failing partition
-  layout; the next run rebuilds both levels with the flow fixes of f5a8f8b.
+* The top's closing ECO (stopped by ``GRT-0703``, above), its sign-off and the own checks. The
+  event inputs' setup window at SS (-55.0 ps) and the core scan input of shard 0 (-14.2 ps hold)
+  need fixes at their cause as well as the ECO's removal fix; the next run rebuilds both levels with
+  the flow fixes of f5a8f8b.
 * ``make signoff`` does not fit in one session: the top's route ended 4 h 52 min after the start,
   and the final stage (about 20 min), the ECO and the top's sign-off (1 h 41 to 1 h 57 min in the
   release runs) follow, about 7 h 15 min in all.

@@ -87,7 +87,10 @@ against the 320 ps slew limit. The flow now asks 30 ps more hold of the
 partition's inputs and sizes its drivers with a 35% slew margin (f5a8f8b),
 which the next run builds with. The top routed with 0 violations in 3 h
 15 min on thirteen threads (966,704 um, 545,400 vias), ending 4 h 52 min
-after the start; its final stage, closing ECO and sign-off have not run.
+after the start. Its closing ECO ran for the first time and stopped in
+its removal of hold buffers (`GRT-0703`), after its timing sessions read
+setup at SS -55.0 ps on the event inputs and hold -14.2 ps on a scan input
+of shard 0; the top's sign-off has not run.
 
 ## Targets and measured results
 
@@ -156,7 +159,9 @@ and the block's port figures in doc/integration.rst.
   r17 (runs/r17_signoff.rst), on the repaired RTL, failed the partition's
   sign-off on hold at SS (-8.1 ps, 7 input endpoints) and one slew pin
   (324 ps against 320); the flow fixes of f5a8f8b have not yet run.
-  The top's final stage, closing ECO and sign-off have not run. From the stage times the run does not fit in one session: the
+  The top routed with 0 violations; its closing ECO stopped on `GRT-0703`
+  while removing hold buffers from event-input paths that miss setup at SS
+  by up to 55 ps, and its sign-off has not run. From the stage times the run does not fit in one session: the
   top reaches its detailed route 1 h 31 min after the start, the route takes
   about 3 h on thirteen threads beside the partition's, and the final stage,
   the closing ECO and the top's sign-off (1 h 41 to 1 h 57 min in the release
