@@ -59,22 +59,57 @@ $(1)-final: $(1)-route
 	NUM_CORES=$(CORES_$(1)) $(STAGE) $(1) final route 6_final.gds "do-finish,do-gds"
 endef
 
-# The partition's closing ECO on its routed database, a variant of its own from which the flow's final
-# report and GDS steps run. It splits clock leaves that the tree stage left slow; with that split in
-# the tree stage it is not part of make signoff, whose partition layout is the flow's own.
-eco_results = build/upp_shard/orfs/results/asap7/upp_shard/eco
+# Each level's closing ECO on its routed database (flow/common/eco.tcl), a variant of its own, eco,
+# from which the flow's final report and GDS steps run: the sign-off layout. Its decisions come from
+# the routed layout timed as sign-off times it, one corner a session (flow/common/eco_slacks.tcl): the
+# flow's extracted parasitics, the level's sign-off constraints in func mode and, at the top, the
+# partition's sign-off views. Endpoints under the scan limits are listed; the ECO aims at the targets.
+# The setup scan reaches far enough that a hold buffer added at an endpoint that only the other corner
+# lists has room for three (at 38.5 ps each at SS, r15's top). Pins within the slew margin of the
+# cells' 320 ps limit get a larger driver. With nothing to mend it routes nothing, and the variant's
+# final report and GDS follow either way. The partition's hold target leaves room for the 4 to 6 ps
+# by which hold inside a block read worse in flat timing than alone.
+eco_results = build/$(1)/orfs/results/asap7/$(1)/eco
+eco_dir = build/$(1)/eco
+ECO_SETTINGS_COMMON := ECO_HOLD_SCAN_PS=20 ECO_SETUP_SCAN_PS=150 ECO_SLEW_LIMIT_PS=320 ECO_SLEW_MARGIN_PCT=5 \
+  ECO_HOLD_CELL=BUFx2_ASAP7_75t_R
+ECO_SETTINGS_upp_shard := $(ECO_SETTINGS_COMMON) ECO_HOLD_TARGET_PS=6 ECO_SETUP_TARGET_PS=3 \
+  ECO_LAYERS_TCL=flow/upp_shard/route_layers.tcl
+ECO_SETTINGS_upp_top := $(ECO_SETTINGS_COMMON) ECO_HOLD_TARGET_PS=3 ECO_SETUP_TARGET_PS=10 \
+  ECO_LAYERS_TCL=flow/upp_top/pre_global_route.tcl
+eco_libs_upp_shard = $(call kit_cells,$(corner_name_$(1))) $(CHECK_LIB_DIR)/fakeram_256x128.lib
+eco_libs_upp_top = $(call kit_cells,$(corner_name_$(1))) $(sensor_lib_$(1)) $(SHARD_ABSTRACT_SIGNOFF)/upp_shard_$(1).lib
+eco_sdc_upp_shard := flow/upp_shard/upp_shard.sdc flow/upp_shard/upp_shard_drivers.sdc flow/upp_shard/upp_shard_budgets.sdc
+eco_sdc_upp_top := flow/upp_top/upp_top.sdc
+# eco_slacks LEVEL CORNER
+eco_slacks = CHECK_DB=$(call results,$(1))/6_final.odb CHECK_LIBERTY="$(call eco_libs_$(1),$(2))" \
+  CHECK_PARASITICS=$(call results,$(1))/6_final.spef CHECK_SDC="$(eco_sdc_$(1))" CHECK_MODE=func \
+  CHECK_CORNER=$(2) CHECK_TREE=1 ECO_SLACKS=$(call eco_dir,$(1))/slacks_$(2).tsv $(ECO_SETTINGS_$(1)) \
+  $(OPENROAD) flow/common/eco_slacks.tcl > $(call eco_dir,$(1))/slacks_$(2).log 2>&1
+# eco_stage LEVEL [GDS ARGUMENTS]
+eco_stage = mkdir -p $(call eco_dir,$(1)); \
+  $(call eco_slacks,$(1),slow) & slow=$$!; $(call eco_slacks,$(1),fast) & fast=$$!; \
+  wait $$slow || { tail -5 $(call eco_dir,$(1))/slacks_slow.log; exit 1; }; \
+  wait $$fast || { tail -5 $(call eco_dir,$(1))/slacks_fast.log; exit 1; }; \
+  NUM_CORES=$(CORES_$(1)) $(STAGE) $(1) eco final $(call eco_results,$(1))/6_final.gds \
+  "run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco ECO_RESULTS=$(call eco_results,$(1)) \
+  ECO_SLACKS_SLOW=$(call eco_dir,$(1))/slacks_slow.tsv ECO_SLACKS_FAST=$(call eco_dir,$(1))/slacks_fast.tsv \
+  $(ECO_SETTINGS_$(1)),do-6_report FLOW_VARIANT=eco,do-gds FLOW_VARIANT=eco $(2)" \
+  flow/common/eco.tcl flow/common/eco_route.tcl $(patsubst ECO_LAYERS_TCL=%,%,$(filter ECO_LAYERS_TCL=%,$(ECO_SETTINGS_$(1)))) \
+  $(call eco_dir,$(1))/slacks_slow.tsv $(call eco_dir,$(1))/slacks_fast.tsv
+SHARD_RESULTS := $(call eco_results,upp_shard)
+
 .PHONY: upp_shard-eco
 upp_shard-eco: upp_shard-final
-	NUM_CORES=$(CORES_upp_shard) $(STAGE) upp_shard eco final $(eco_results)/6_final.gds \
-	  "run RUN_SCRIPT=flow/upp_shard/eco.tcl RUN_LOG_NAME_STEM=7_eco ECO_RESULTS=$(eco_results),do-6_report FLOW_VARIANT=eco,do-gds FLOW_VARIANT=eco" \
-	  flow/upp_shard/eco.tcl flow/upp_shard/eco_common.tcl flow/common/eco_route.tcl flow/common/clock_split.tcl flow/common/clock_layers.tcl
+	$(call eco_stage,upp_shard)
 
 # The top's stages read the shard's early views, written from its global-route database, so that the
 # top starts once the partition's tree is built and levelled and runs beside the partition's detailed
 # route. Its settings live in flow/upp_top/.
 $(eval $(call level_stages,upp_shard,))
 $(eval $(call level_stages,upp_top,upp_shard-abstract-early))
-# the top's GDS holds the partition's sign-off layout
+# the top's final GDS holds the partition's routed layout, and its ECO's GDS the partition's ECO
+# layout (upp_top-eco)
 upp_top-final: upp_shard-final
 
 .PHONY: synth floorplan place cts grt route final
@@ -109,9 +144,9 @@ upp_shard-abstract-early: upp_shard-$(early_stage)
 	  "$(call abstract_runs,$(call results,upp_shard)/$(EARLY_SOURCE).odb,$(SHARD_EARLY),abstract_early)" \
 	  flow/common/abstract.tcl flow/upp_shard/upp_shard.sdc
 
-upp_shard-abstract: upp_shard-final
-	NUM_CORES=$(CORES_upp_shard) $(STAGE) upp_shard abstract final $(SHARD_ABSTRACT)/upp_shard_fast.lib \
-	  "$(call abstract_runs,$(call results,upp_shard)/6_final.odb,$(SHARD_ABSTRACT),abstract)" \
+upp_shard-abstract: upp_shard-eco
+	NUM_CORES=$(CORES_upp_shard) $(STAGE) upp_shard abstract eco $(SHARD_ABSTRACT)/upp_shard_fast.lib \
+	  "$(call abstract_runs,$(SHARD_RESULTS)/6_final.odb,$(SHARD_ABSTRACT),abstract)" \
 	  flow/common/abstract.tcl flow/upp_shard/upp_shard.sdc
 
 # The shard's views for the top's sign-off: those of its routed layout with each input's setup and
@@ -119,7 +154,7 @@ upp_shard-abstract: upp_shard-final
 # write_timing_model leaves out (tools/view_margins.tcl). The LEF is the abstract's. The top's flow
 # reads the plain views.
 SHARD_ABSTRACT_SIGNOFF := build/upp_shard/abstract_signoff
-shard_layout_db := $(call results,upp_shard)/6_final.odb
+shard_layout_db := $(SHARD_RESULTS)/6_final.odb
 view_margins_run = run RUN_SCRIPT=tools/view_margins.tcl RUN_LOG_NAME_STEM=view_margins_$(1) VIEW_CORNER=$(1) \
   VIEW_DB=$(shard_layout_db) VIEW_SDC=flow/upp_shard/upp_shard.sdc \
   VIEW_IN=$(SHARD_ABSTRACT)/upp_shard_$(1).lib VIEW_OUT=$(SHARD_ABSTRACT_SIGNOFF)/upp_shard_$(1).lib
@@ -130,7 +165,7 @@ upp_shard-abstract-signoff: upp_shard-abstract
 	  tools/view_margins.tcl flow/upp_shard/upp_shard.sdc $(foreach corner,slow typical fast,$(SHARD_ABSTRACT)/upp_shard_$(corner).lib)
 
 # A picture of one of the shard's stages for runs/: PICTURE_STAGE=5_route ROUTED=1 for wires, and
-# PICTURE_RESULTS=$(eco_results) for the closing ECO's layout.
+# PICTURE_RESULTS=$(SHARD_RESULTS) for the closing ECO's layout.
 PICTURE_STAGE ?= 3_place
 PICTURE_RESULTS ?= $(call results,upp_shard)
 ROUTED ?= 0
@@ -201,7 +236,7 @@ signoff-early: upp_shard-place upp_top-synth
 	signoff run signoff/upp_top.toml --early $(call results,upp_top)/1_2_yosys.v
 
 # The scan shift simulation of both levels' sign-off netlists, on the chains that the flow stitched.
-SCAN_FINAL = SCAN_SIM=build/scan_sim_final SCAN_SHARD_DB=$(call results,upp_shard)/6_final.odb \
+SCAN_FINAL = SCAN_SIM=build/scan_sim_final SCAN_SHARD_DB=$(SHARD_RESULTS)/6_final.odb \
   SCAN_TOP_DB=$(TOP_RESULTS)/6_final.odb SCAN_SHARD_CHAINS=$(call results,upp_shard)/scan_chains.txt \
   SCAN_TOP_CHAINS=$(call results,upp_top)/scan_chains.txt SCAN_SHARD_STAGE= SCAN_TOP_STAGE=
 
@@ -212,7 +247,7 @@ SCAN_FINAL = SCAN_SIM=build/scan_sim_final SCAN_SHARD_DB=$(call results,upp_shar
 # Each run records its main figures in runs/signoff.csv, the record of the layout it signs off.
 SIGNOFF_RECORD ?= --record
 signoff-upp_shard: upp_shard-abstract-signoff
-	signoff run signoff/upp_shard.toml -j $(SIGNOFF_JOBS_upp_shard) $(SIGNOFF_RECORD)
+	signoff run signoff/upp_shard.toml -D layout=eco -j $(SIGNOFF_JOBS_upp_shard) $(SIGNOFF_RECORD)
 
 signoff-upp_top: upp_top-eco upp_shard-abstract-signoff
 	signoff run signoff/upp_top.toml -D layout=eco -j $(SIGNOFF_JOBS_upp_top) $(SIGNOFF_RECORD)
@@ -226,33 +261,10 @@ signoff-checks: upp_top-eco upp_shard-abstract-signoff check-floorplan
 signoff:
 	$(MAKE) -k -j 4 signoff-upp_shard signoff-upp_top signoff-checks
 
-# The top's closing ECO on its routed database (flow/upp_top/eco.tcl). Its decisions come from the
-# routed layout timed as sign-off times it, one corner a session (flow/upp_top/eco_slacks.tcl): the
-# flow's extracted parasitics, the partition's sign-off views and func mode. Endpoints under the scan
-# limits are listed; the ECO aims at the targets. The setup scan reaches far enough that a hold buffer
-# added at an endpoint that only the other corner lists has room for three (at 38.5 ps each at SS,
-# r15's top). With nothing to mend it routes nothing, and the variant's final report and GDS follow
-# either way.
-ECO_DIR := build/upp_top/eco
-ECO_SETTINGS := ECO_HOLD_SCAN_PS=20 ECO_SETUP_SCAN_PS=150 ECO_HOLD_TARGET_PS=3 ECO_SETUP_TARGET_PS=3 \
-  ECO_HOLD_CELL=BUFx2_ASAP7_75t_R
-eco_libs = $(call kit_cells,$(corner_name_$(1))) $(sensor_lib_$(1)) $(SHARD_ABSTRACT_SIGNOFF)/upp_shard_$(1).lib
-eco_slacks = CHECK_DB=$(call results,upp_top)/6_final.odb CHECK_LIBERTY="$(call eco_libs,$(1))" \
-  CHECK_PARASITICS=$(call results,upp_top)/6_final.spef CHECK_SDC=flow/upp_top/upp_top.sdc CHECK_MODE=func \
-  CHECK_CORNER=$(1) CHECK_TREE=1 ECO_SLACKS=$(ECO_DIR)/slacks_$(1).tsv $(ECO_SETTINGS) \
-  $(OPENROAD) flow/upp_top/eco_slacks.tcl > $(ECO_DIR)/slacks_$(1).log 2>&1
+# The top's closing ECO (above): its GDS holds the partition's ECO layout, the sign-off one.
 .PHONY: upp_top-eco
 upp_top-eco: upp_top-final upp_shard-abstract-signoff
-	mkdir -p $(ECO_DIR)
-	$(call eco_slacks,slow) & slow=$$!; $(call eco_slacks,fast) & fast=$$!; \
-	  wait $$slow || { tail -5 $(ECO_DIR)/slacks_slow.log; exit 1; }; \
-	  wait $$fast || { tail -5 $(ECO_DIR)/slacks_fast.log; exit 1; }
-	NUM_CORES=$(CORES_upp_top) $(STAGE) upp_top eco final $(TOP_ECO_RESULTS)/6_final.gds \
-	  "run RUN_SCRIPT=flow/upp_top/eco.tcl RUN_LOG_NAME_STEM=7_eco ECO_RESULTS=$(TOP_ECO_RESULTS) \
-	  ECO_SLACKS_SLOW=$(ECO_DIR)/slacks_slow.tsv ECO_SLACKS_FAST=$(ECO_DIR)/slacks_fast.tsv $(ECO_SETTINGS),\
-	  do-6_report FLOW_VARIANT=eco,do-gds FLOW_VARIANT=eco" \
-	  flow/upp_top/eco.tcl flow/common/eco_route.tcl flow/upp_top/pre_global_route.tcl \
-	  $(ECO_DIR)/slacks_slow.tsv $(ECO_DIR)/slacks_fast.tsv
+	$(call eco_stage,upp_top,SHARD_GDS=$(SHARD_RESULTS)/6_final.gds) $(SHARD_RESULTS)/6_final.gds
 
 # the landing test
 .PHONY: ci

@@ -2,8 +2,8 @@ include = "signoff/upp_shard.limits.toml"
 design = "designs/upp_shard.json"
 
 # The flow's results: the synthesized netlist of the variant base, the layout of the variant that
-# -D layout=NAME gives (base, the sign-off layout: the flow's own; eco: the closing ECO on it, make
-# upp_shard-eco).
+# -D layout=NAME gives (base: the flow's routed layout; eco: its closing ECO, make upp_shard-eco, the
+# sign-off layout that make signoff gives).
 [vars]
 flow = "build/upp_shard/orfs/results/asap7/upp_shard"
 layout = "base"

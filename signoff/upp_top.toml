@@ -3,8 +3,9 @@ design = "designs/upp_top.json"
 patience = 4
 
 # The flow's results: the synthesized netlist of the variant base, the layout of the variant that
-# -D layout=NAME gives (base, the sign-off layout: the flow's own), and the partition's abstract and
-# GDS (-D abstract=FOLDER, -D shard_gds=FILE for others). The partition's timing views are those of its
+# -D layout=NAME gives (base: the flow's routed layout; eco: its closing ECO, the sign-off layout that
+# make signoff gives), and the partition's abstract and GDS, those of its closing ECO (-D
+# abstract=FOLDER, -D shard_gds=FILE for others). The partition's timing views are those of its
 # routed layout with each input's setup and hold constraints raised by what the on-chip derates cost it
 # inside the partition (make upp_shard-abstract-signoff; -D views=FOLDER for others).
 [vars]
@@ -12,7 +13,7 @@ flow = "build/upp_top/orfs/results/asap7/upp_top"
 layout = "base"
 abstract = "build/upp_shard/abstract"
 views = "build/upp_shard/abstract_signoff"
-shard_gds = "build/upp_shard/orfs/results/asap7/upp_shard/base/6_final.gds"
+shard_gds = "build/upp_shard/orfs/results/asap7/upp_shard/eco/6_final.gds"
 
 [files]
 synth = "$flow/base/1_2_yosys.v"

@@ -6,7 +6,7 @@ PYTHON_EXE ?= python3
 HANDOFF_OPENROAD := openroad -no_init -threads 1 -exit
 HANDOFF_RUN ?= make signoff
 handoff_db_upp_top := $(TOP_RESULTS)/6_final.odb
-handoff_db_upp_shard := $(call results,upp_shard)/6_final.odb
+handoff_db_upp_shard := $(SHARD_RESULTS)/6_final.odb
 handoff_corners := slow typical fast
 handoff_modes := func shift
 handoff_sensor_corners := ss tt ff
@@ -25,7 +25,7 @@ HANDOFF_VIEWS := gds/upp_top.gds gds/upp_shard.gds netlist/upp_top.v netlist/upp
   netlist/upp_shard_pg.v spef/upp_top.spef spef/upp_shard.spef sensor/pvt_sensor.sv flat_timing.txt \
   $(HANDOFF_LEF_FILES) $(HANDOFF_LIBERTY_FILES) $(HANDOFF_SDC_FILES)
 HANDOFF_SOURCES := $(handoff_db_upp_top) $(TOP_RESULTS)/6_final.gds $(handoff_db_upp_shard) \
-  $(call results,upp_shard)/6_final.gds $(SHARD_ABSTRACT)/upp_shard.lef \
+  $(SHARD_RESULTS)/6_final.gds $(SHARD_ABSTRACT)/upp_shard.lef \
   $(foreach corner,$(handoff_corners),$(SHARD_ABSTRACT_SIGNOFF)/upp_shard_$(corner).lib)
 HANDOFF_HEADER := upp_top: $(handoff_db_upp_top), signed off by $(HANDOFF_RUN)|\
   upp_shard: $(handoff_db_upp_shard), signed off by $(HANDOFF_RUN)|\
@@ -47,7 +47,7 @@ $(HANDOFF)/$(1): $(2)
 	mv $$@.part $$@
 endef
 $(eval $(call handoff_copy,gds/upp_top.gds,$(TOP_RESULTS)/6_final.gds))
-$(eval $(call handoff_copy,gds/upp_shard.gds,$(call results,upp_shard)/6_final.gds))
+$(eval $(call handoff_copy,gds/upp_shard.gds,$(SHARD_RESULTS)/6_final.gds))
 $(eval $(call handoff_copy,lef/upp_shard.lef,$(SHARD_ABSTRACT)/upp_shard.lef))
 $(foreach corner,$(handoff_corners),$(eval $(call handoff_copy,lib/upp_shard_$(corner).lib,$(SHARD_ABSTRACT_SIGNOFF)/upp_shard_$(corner).lib)))
 $(eval $(call handoff_copy,sensor/pvt_sensor.lef,views/pvt_sensor.lef))
