@@ -81,16 +81,17 @@ eco_libs_upp_shard = $(call kit_cells,$(corner_name_$(1))) $(CHECK_LIB_DIR)/fake
 eco_libs_upp_top = $(call kit_cells,$(corner_name_$(1))) $(sensor_lib_$(1)) $(SHARD_ABSTRACT_SIGNOFF)/upp_shard_$(1).lib
 eco_sdc_upp_shard := flow/upp_shard/upp_shard.sdc flow/upp_shard/upp_shard_drivers.sdc flow/upp_shard/upp_shard_budgets.sdc
 eco_sdc_upp_top := flow/upp_top/upp_top.sdc
-# eco_slacks LEVEL CORNER
+# eco_slacks LEVEL CORNER [ALSO]: the fast corner's session runs after the slow one's and lists its
+# endpoints too, so that the ECO knows the fast hold slack of every slow setup miss.
 eco_slacks = CHECK_DB=$(call results,$(1))/6_final.odb CHECK_LIBERTY="$(call eco_libs_$(1),$(2))" \
   CHECK_PARASITICS=$(call results,$(1))/6_final.spef CHECK_SDC="$(eco_sdc_$(1))" CHECK_MODE=func \
-  CHECK_CORNER=$(2) CHECK_TREE=1 ECO_SLACKS=$(call eco_dir,$(1))/slacks_$(2).tsv $(ECO_SETTINGS_$(1)) \
-  $(OPENROAD) flow/common/eco_slacks.tcl > $(call eco_dir,$(1))/slacks_$(2).log 2>&1
+  CHECK_CORNER=$(2) CHECK_TREE=1 ECO_SLACKS=$(call eco_dir,$(1))/slacks_$(2).tsv ECO_ALSO=$(3) $(ECO_SETTINGS_$(1)) \
+  $(OPENROAD) flow/common/eco_slacks.tcl > $(call eco_dir,$(1))/slacks_$(2).log 2>&1 \
+  || { tail -5 $(call eco_dir,$(1))/slacks_$(2).log; exit 1; }
 # eco_stage LEVEL [GDS ARGUMENTS]
 eco_stage = mkdir -p $(call eco_dir,$(1)); \
-  $(call eco_slacks,$(1),slow) & slow=$$!; $(call eco_slacks,$(1),fast) & fast=$$!; \
-  wait $$slow || { tail -5 $(call eco_dir,$(1))/slacks_slow.log; exit 1; }; \
-  wait $$fast || { tail -5 $(call eco_dir,$(1))/slacks_fast.log; exit 1; }; \
+  $(call eco_slacks,$(1),slow); \
+  $(call eco_slacks,$(1),fast,$(call eco_dir,$(1))/slacks_slow.tsv); \
   NUM_CORES=$(CORES_$(1)) $(STAGE) $(1) eco final $(call eco_results,$(1))/6_final.gds \
   "run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco ECO_RESULTS=$(call eco_results,$(1)) \
   ECO_SLACKS_SLOW=$(call eco_dir,$(1))/slacks_slow.tsv ECO_SLACKS_FAST=$(call eco_dir,$(1))/slacks_fast.tsv \

@@ -9,6 +9,7 @@
 #   slew      PIN  SLEW  DRIVER                   each pin whose transition lies within ECO_SLEW_MARGIN_PCT
 #             percent of its limit or over it, and the instance that drives its net
 #   hold_buffer_ps  EARLY  LATE  COUNT             the mean delay of the flow's hold buffers
+# The endpoints that ECO_ALSO, another corner's list, names are listed whatever their slacks.
 source tools/load_timing.tcl
 
 set corner $::env(CHECK_CORNER)
@@ -80,6 +81,21 @@ proc path_hold_buffers {pin} {
 set holds [endpoints_under min $::env(ECO_HOLD_SCAN_PS)]
 set setups [endpoints_under max $::env(ECO_SETUP_SCAN_PS)]
 set pins [dict merge $holds $setups]
+# The endpoints that another corner's list (ECO_ALSO) names are listed here too, whatever their
+# slacks: the ECO takes hold buffers out of a path only as far as this corner's hold slack allows,
+# and without it would count the scan limit for it.
+set also 0
+if {[info exists ::env(ECO_ALSO)] && $::env(ECO_ALSO) ne ""} {
+  set file [open $::env(ECO_ALSO)]
+  foreach line [split [read $file] "\n"] {
+    set fields [split $line "\t"]
+    if {[lindex $fields 0] eq "endpoint" && ![dict exists $pins [lindex $fields 1]]} {
+      dict set pins [lindex $fields 1] [pin_named [lindex $fields 1]]
+      incr also
+    }
+  }
+  close $file
+}
 foreach name [lsort [dict keys $pins]] {
   set pin [dict get $pins $name]
   set hold [get_property $pin slack_min]
@@ -158,6 +174,6 @@ set late_mean [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
 puts $out "hold_buffer_ps\t[format %.2f $early_mean]\t[format %.2f $late_mean]\t[llength $early]"
 close $out
 utl::info FLW 906 "$corner: [dict size $holds] endpoints under $::env(ECO_HOLD_SCAN_PS) ps of hold,\
-  [dict size $setups] under $::env(ECO_SETUP_SCAN_PS) ps of setup, $slews pins within\
+  [dict size $setups] under $::env(ECO_SETUP_SCAN_PS) ps of setup, $also more from $::env(ECO_ALSO), $slews pins within\
   $::env(ECO_SLEW_MARGIN_PCT)% of [format %.0f $::env(ECO_SLEW_LIMIT_PS)] ps of transition; hold buffers\
   [format %.1f $early_mean] ps early, [format %.1f $late_mean] ps late"
