@@ -61,43 +61,64 @@ endef
 
 # Each level's closing ECO on its routed database (flow/common/eco.tcl), a variant of its own, eco,
 # from which the flow's final report and GDS steps run: the sign-off layout. Its decisions come from
-# the routed layout timed as sign-off times it, one corner a session (flow/common/eco_slacks.tcl): the
-# flow's extracted parasitics, the level's sign-off constraints in func mode and, at the top, the
-# partition's sign-off views. Endpoints under the scan limits are listed; the ECO aims at the targets.
-# The setup scan reaches far enough that a hold buffer added at an endpoint that only the other corner
-# lists has room for three (at 38.5 ps each at SS, r15's top). Pins within the slew margin of the
-# cells' 320 ps limit get a larger driver. With nothing to mend it routes nothing, and the variant's
-# final report and GDS follow either way. The partition's hold target leaves room for the 4 to 6 ps
-# by which hold inside a block read worse in flat timing than alone.
+# the routed layout timed as sign-off times it, one corner a session: the flow's extracted
+# parasitics, the level's sign-off constraints in func mode and, at the top, the partition's sign-off
+# views. make signoff runs its threshold-voltage swaps alone (ECO_EDITS=swaps), which keep every wire:
+# three sessions (flow/common/eco_swaps.tcl), slow, fast and slow again, each making the swaps of the
+# ones before, mend setup, hold and slew near the cells' 320 ps limit. The partition's hold target
+# leaves room for the 4 to 6 ps by which hold inside a block read worse in flat timing than alone.
+# The partition's scan input buffers take RVT (ECO_SLOW_INPUTS): on r17's top, shard 0's scan_in[1]
+# missed hold by 14.2 ps at SS behind one port buffer, while the partition's scan inputs keep about
+# 200 ps of setup slack (runs/r18_signoff.rst).
+#
+# With ECO_EDITS=all the ECO also adds hold buffers, takes the flow's hold buffers out of setup paths,
+# sizes drivers up, widens port nets and routes the changed nets, from lists of endpoints and pins
+# (flow/common/eco_slacks.tcl); the router's ECO mode stopped with DRT-1231 on r17's partition
+# (runs/r18_signoff.rst). Its scan limits reach far enough that a hold buffer added at an endpoint
+# that only the other corner lists has room for three (at 38.5 ps each at SS, r15's top).
 eco_results = build/$(1)/orfs/results/asap7/$(1)/eco
 eco_dir = build/$(1)/eco
+ECO_EDITS ?= swaps
 ECO_SETTINGS_COMMON := ECO_HOLD_SCAN_PS=20 ECO_SETUP_SCAN_PS=150 ECO_SLEW_LIMIT_PS=320 ECO_SLEW_MARGIN_PCT=5 \
-  ECO_HOLD_CELL=BUFx2_ASAP7_75t_R
+  ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_EDITS=$(ECO_EDITS)
 ECO_SETTINGS_upp_shard := $(ECO_SETTINGS_COMMON) ECO_HOLD_TARGET_PS=6 ECO_SETUP_TARGET_PS=3 \
   ECO_LAYERS_TCL=flow/upp_shard/route_layers.tcl
+ECO_SWAP_SETTINGS_upp_shard := ECO_SLOW_INPUTS="scan_in[0] scan_in[1]"
 ECO_SETTINGS_upp_top := $(ECO_SETTINGS_COMMON) ECO_HOLD_TARGET_PS=3 ECO_SETUP_TARGET_PS=10 \
   ECO_LAYERS_TCL=flow/upp_top/pre_global_route.tcl
 eco_libs_upp_shard = $(call kit_cells,$(corner_name_$(1))) $(CHECK_LIB_DIR)/fakeram_256x128.lib
 eco_libs_upp_top = $(call kit_cells,$(corner_name_$(1))) $(sensor_lib_$(1)) $(SHARD_ABSTRACT_SIGNOFF)/upp_shard_$(1).lib
 eco_sdc_upp_shard := flow/upp_shard/upp_shard.sdc flow/upp_shard/upp_shard_drivers.sdc flow/upp_shard/upp_shard_budgets.sdc
 eco_sdc_upp_top := flow/upp_top/upp_top.sdc
-# eco_slacks LEVEL CORNER [ALSO]: the fast corner's session runs after the slow one's and lists its
-# endpoints too, so that the ECO knows the fast hold slack of every slow setup miss.
-eco_slacks = CHECK_DB=$(call results,$(1))/6_final.odb CHECK_LIBERTY="$(call eco_libs_$(1),$(2))" \
+# eco_session LEVEL CORNER SCRIPT LOG [SETTINGS]: one timing session of the routed layout at a corner
+eco_session = CHECK_DB=$(call results,$(1))/6_final.odb CHECK_LIBERTY="$(call eco_libs_$(1),$(2))" \
   CHECK_PARASITICS=$(call results,$(1))/6_final.spef CHECK_SDC="$(eco_sdc_$(1))" CHECK_MODE=func \
-  CHECK_CORNER=$(2) CHECK_TREE=1 ECO_SLACKS=$(call eco_dir,$(1))/slacks_$(2).tsv ECO_ALSO=$(3) $(ECO_SETTINGS_$(1)) \
-  $(OPENROAD) flow/common/eco_slacks.tcl > $(call eco_dir,$(1))/slacks_$(2).log 2>&1 \
-  || { tail -5 $(call eco_dir,$(1))/slacks_$(2).log; exit 1; }
+  CHECK_CORNER=$(2) CHECK_TREE=1 $(ECO_SETTINGS_$(1)) $(5) $(OPENROAD) $(3) > $(4) 2>&1 || { tail -5 $(4); exit 1; }
+# the swap sessions, slow, fast and slow again; the last list is the ECO's
+eco_swaps = $(call eco_session,$(1),slow,flow/common/eco_swaps.tcl,$(call eco_dir,$(1))/swaps_1_slow.log,\
+    ECO_SWAPS_IN= ECO_SWAPS_OUT=$(call eco_dir,$(1))/swaps_1_slow.tsv $(ECO_SWAP_SETTINGS_$(1))); \
+  $(call eco_session,$(1),fast,flow/common/eco_swaps.tcl,$(call eco_dir,$(1))/swaps_2_fast.log,\
+    ECO_SWAPS_IN=$(call eco_dir,$(1))/swaps_1_slow.tsv ECO_SWAPS_OUT=$(call eco_dir,$(1))/swaps_2_fast.tsv $(ECO_SWAP_SETTINGS_$(1))); \
+  $(call eco_session,$(1),slow,flow/common/eco_swaps.tcl,$(call eco_dir,$(1))/swaps_3_slow.log,\
+    ECO_SWAPS_IN=$(call eco_dir,$(1))/swaps_2_fast.tsv ECO_SWAPS_OUT=$(call eco_dir,$(1))/swaps.tsv $(ECO_SWAP_SETTINGS_$(1)))
+# the lists of ECO_EDITS=all: the fast corner's session runs after the slow one's and lists its
+# endpoints too, so that the ECO knows the fast hold slack of every slow setup miss
+eco_lists = $(call eco_session,$(1),slow,flow/common/eco_slacks.tcl,$(call eco_dir,$(1))/slacks_slow.log,\
+    ECO_SLACKS=$(call eco_dir,$(1))/slacks_slow.tsv ECO_ALSO=); \
+  $(call eco_session,$(1),fast,flow/common/eco_slacks.tcl,$(call eco_dir,$(1))/slacks_fast.log,\
+    ECO_SLACKS=$(call eco_dir,$(1))/slacks_fast.tsv ECO_ALSO=$(call eco_dir,$(1))/slacks_slow.tsv)
+eco_list_files = $(if $(filter all,$(ECO_EDITS)),$(call eco_dir,$(1))/slacks_slow.tsv $(call eco_dir,$(1))/slacks_fast.tsv)
 # eco_stage LEVEL [GDS ARGUMENTS]
 eco_stage = mkdir -p $(call eco_dir,$(1)); \
-  $(call eco_slacks,$(1),slow); \
-  $(call eco_slacks,$(1),fast,$(call eco_dir,$(1))/slacks_slow.tsv); \
+  $(call eco_swaps,$(1)); \
+  $(if $(filter all,$(ECO_EDITS)),$(call eco_lists,$(1));) \
   NUM_CORES=$(CORES_$(1)) $(STAGE) $(1) eco final $(call eco_results,$(1))/6_final.gds \
   "run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco ECO_RESULTS=$(call eco_results,$(1)) \
-  ECO_SLACKS_SLOW=$(call eco_dir,$(1))/slacks_slow.tsv ECO_SLACKS_FAST=$(call eco_dir,$(1))/slacks_fast.tsv \
+  ECO_SWAPS=$(call eco_dir,$(1))/swaps.tsv ECO_SLACKS_SLOW=$(call eco_dir,$(1))/slacks_slow.tsv \
+  ECO_SLACKS_FAST=$(call eco_dir,$(1))/slacks_fast.tsv \
   $(ECO_SETTINGS_$(1)),do-6_report FLOW_VARIANT=eco,do-gds FLOW_VARIANT=eco $(2)" \
   flow/common/eco.tcl flow/common/eco_route.tcl $(patsubst ECO_LAYERS_TCL=%,%,$(filter ECO_LAYERS_TCL=%,$(ECO_SETTINGS_$(1)))) \
-  $(call eco_dir,$(1))/slacks_slow.tsv $(call eco_dir,$(1))/slacks_fast.tsv
+  $(call eco_dir,$(1))/swaps.tsv $(call eco_list_files,$(1))
 SHARD_RESULTS := $(call eco_results,upp_shard)
 
 .PHONY: upp_shard-eco

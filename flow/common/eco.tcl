@@ -1,8 +1,13 @@
-# A level's closing ECO on its routed database: hold buffers added where sign-off's timing would miss
-# hold, the flow's hold buffers taken out of paths where it would miss setup, and the drivers of pins
-# near their transition limit sized up one step; then the changed nets routed again. Writes
-# 6_1_fill.odb and .sdc of the variant in ECO_RESULTS, from which the flow's final report and GDS steps
-# run. The level's routing layers come from ECO_LAYERS_TCL.
+# A level's closing ECO on its routed database: first the threshold-voltage swaps that eco_swaps.tcl
+# decided, which need no routing; then, with ECO_EDITS=all, hold buffers added where sign-off's timing
+# would miss hold, the flow's hold buffers taken out of paths where it would miss setup, the drivers
+# of pins near their transition limit sized up one step and port nets near it widened, and the
+# changed nets routed again. Writes 6_1_fill.odb and .sdc of the variant in ECO_RESULTS, from which the
+# flow's final report and GDS steps run. The level's routing layers come from ECO_LAYERS_TCL.
+#
+# make signoff runs the swaps alone (ECO_EDITS=swaps): the router's ECO mode stopped on r17's
+# partition, 7 min into its first pass, with DRT-1231 on a pin that no edit touched, as it had on
+# release 1.0's top (runs/r18_signoff.rst).
 #
 # The decisions come from the routed layout's extracted parasitics, timed one corner at a time as
 # sign-off times it (eco_slacks.tcl, ECO_SLACKS_SLOW and ECO_SLACKS_FAST), since the flow's
@@ -16,10 +21,53 @@
 # target at both corners, or is not made.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
-source flow/common/eco_route.tcl
-source $::env(ECO_LAYERS_TCL)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# The threshold-voltage swaps that the timing sessions decided (eco_swaps.tcl, ECO_SWAPS): each cell
+# takes a twin of the same footprint and pins, so the wires stay as routed.
+set swapped 0
+set file [open $::env(ECO_SWAPS)]
+foreach line [split [read $file] "\n"] {
+  set fields [split $line "\t"]
+  switch [lindex $fields 0] {
+    swap {
+      lassign $fields - name master_name reason
+      set inst [$block findInst $name]
+      set master [[ord::get_db] findMaster $master_name]
+      if {$inst eq "NULL" || $master eq "NULL"} {
+        utl::error FLW 919 "swap of $name to $master_name: not found"
+      }
+      set old [$inst getMaster]
+      if {[$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight]} {
+        utl::error FLW 919 "swap of $name to $master_name: [$old getName] has another footprint"
+      }
+      $inst swapMaster $master
+      incr swapped
+    }
+    "" {}
+    default {
+      if {![string match "#*" $line]} {
+        utl::error FLW 919 "unread line in $::env(ECO_SWAPS): $line"
+      }
+    }
+  }
+}
+close $file
+utl::info FLW 929 "$swapped cells swapped to another threshold voltage"
+
+# The edits below need the router; with ECO_EDITS=swaps the swapped layout is the variant's.
+if {$::env(ECO_EDITS) eq "swaps"} {
+  file mkdir $::env(ECO_RESULTS)
+  write_db $::env(ECO_RESULTS)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(ECO_RESULTS)/6_1_fill.sdc
+  return
+}
+if {$::env(ECO_EDITS) ne "all"} {
+  utl::error FLW 919 "ECO_EDITS is $::env(ECO_EDITS), neither swaps nor all"
+}
+source flow/common/eco_route.tcl
+source $::env(ECO_LAYERS_TCL)
 
 set hold_target $::env(ECO_HOLD_TARGET_PS)
 set setup_target $::env(ECO_SETUP_TARGET_PS)
