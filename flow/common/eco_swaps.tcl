@@ -179,13 +179,16 @@ mend min $hold_target R max
 # their R twin, which lowers the hold that the level's views ask at the port.
 set slow_inputs 0
 foreach name [expr {[info exists ::env(ECO_SLOW_INPUTS)] ? $::env(ECO_SLOW_INPUTS) : {}}] {
-  set port [get_ports -quiet $name]
-  if {![llength $port]} {
+  set port [$block findBTerm $name]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
     utl::error FLW 930 "ECO_SLOW_INPUTS: no port $name"
   }
-  foreach load [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
-    set inst [get_full_name [get_cells -of_objects $load]]
-    set new [twin [get_property [get_lib_cells -of_objects [get_cells -of_objects $load]] name] R]
+  foreach load [[$port getNet] getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set inst [[$load getInst] getName]
+    set new [twin [[[$load getInst] getMaster] getName] R]
     if {[dict exists $swaps $inst] || $new eq ""} {
       continue
     }
