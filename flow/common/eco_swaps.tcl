@@ -26,8 +26,7 @@ proc worst {kind} {
   return [expr {1e12 * [sta::worst_slack_cmd $kind]}]
 }
 proc report_worst {label} {
-  utl::info FLW 920 "$::corner $label: setup [format %.1f [worst max]] ps, hold [format %.1f [worst min]] ps,\
-    slew misses over the cells' limits [sta::max_slew_violation_count]"
+  utl::info FLW 920 "$::corner $label: setup [format %.1f [worst max]] ps, hold [format %.1f [worst min]] ps"
 }
 
 # the same cell in another flavour, or "" where the kit has none or the flow may not use it
@@ -206,6 +205,7 @@ utl::info FLW 931 "$corner: $slow_inputs cells behind ECO_SLOW_INPUTS swapped"
 
 # pins near their transition limit (ports and the partition's pins aside, as in eco_slacks.tcl): the
 # net's driver takes its SL twin
+utl::info FLW 932 "$corner: [sta::max_slew_violation_count] pins over their transition limits"
 set_max_transition [expr {$::env(ECO_SLEW_LIMIT_PS) * (1.0 - $::env(ECO_SLEW_MARGIN_PCT) / 100.0)}] [current_design]
 with_output_to_variable lines { report_check_types -max_slew -violators }
 set slew_swaps 0
@@ -247,7 +247,6 @@ foreach line [split $lines "\n"] {
   incr slew_swaps
 }
 utl::info FLW 928 "$corner slew: $slew_swaps drivers swapped"
-set_max_transition $::env(ECO_SLEW_LIMIT_PS) [current_design]
 report_worst after
 
 set out [open $::env(ECO_SWAPS_OUT) w]
