@@ -117,7 +117,7 @@ eco_stage = mkdir -p $(call eco_dir,$(1)); \
   ECO_SWAPS=$(call eco_dir,$(1))/swaps.tsv ECO_SLACKS_SLOW=$(call eco_dir,$(1))/slacks_slow.tsv \
   ECO_SLACKS_FAST=$(call eco_dir,$(1))/slacks_fast.tsv \
   $(ECO_SETTINGS_$(1)),do-6_report FLOW_VARIANT=eco,do-gds FLOW_VARIANT=eco $(2)" \
-  flow/common/eco.tcl flow/common/eco_route.tcl $(patsubst ECO_LAYERS_TCL=%,%,$(filter ECO_LAYERS_TCL=%,$(ECO_SETTINGS_$(1)))) \
+  flow/common/eco.tcl flow/common/eco_edits.tcl flow/common/eco_route.tcl $(patsubst ECO_LAYERS_TCL=%,%,$(filter ECO_LAYERS_TCL=%,$(ECO_SETTINGS_$(1)))) \
   $(call eco_dir,$(1))/swaps.tsv $(call eco_list_files,$(1))
 SHARD_RESULTS := $(call eco_results,upp_shard)
 

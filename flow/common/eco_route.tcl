@@ -1,4 +1,4 @@
-# Procedures of the ECOs on a routed database (flow/upp_shard/eco.tcl, flow/upp_top/eco.tcl): the
+# Procedures of the ECO edits on a routed database (flow/common/eco_edits.tcl): the
 # cells' places before the edits, the legalization of new and changed cells with every other cell
 # held, and the routing of the nets whose pins changed or moved, inside the incremental global route
 # that the caller opened with global_route -start_incremental.
