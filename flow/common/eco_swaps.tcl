@@ -72,6 +72,17 @@ proc unswap {inst old} {
   replace_cell [get_cells [string map {[ \\[ ] \\]} $inst]] [get_lib_cells */$old]
   dict unset ::swaps $inst
 }
+# A swap that takes the worst slack of the other kind (max or min) below the lower of its target and
+# its value before is undone; returns whether the swap stands.
+proc guarded_swap {inst master reason other} {
+  set floor [expr {min([worst $other], $other eq "max" ? $::setup_target : $::hold_target)}]
+  set old [swap $inst $master $reason]
+  if {[worst $other] < $floor - 0.05} {
+    unswap $inst $old
+    return 0
+  }
+  return 1
+}
 
 if {[info exists ::env(ECO_SWAPS_IN)] && $::env(ECO_SWAPS_IN) ne ""} {
   set file [open $::env(ECO_SWAPS_IN)]
@@ -154,10 +165,7 @@ proc mend {kind target flavour other} {
       if {$new eq ""} {
         continue
       }
-      set floor [expr {min([worst $other], $other eq "max" ? $::setup_target : $::hold_target)}]
-      set old [swap $inst $new "$::corner $kind [format %.1f $slack] ps at $name"]
-      if {[worst $other] < $floor - 0.05} {
-        unswap $inst $old
+      if {![guarded_swap $inst $new "$::corner $kind [format %.1f $slack] ps at $name" $other]} {
         continue
       }
       incr mended
@@ -191,10 +199,7 @@ foreach name [expr {[info exists ::env(ECO_SLOW_INPUTS)] ? $::env(ECO_SLOW_INPUT
     if {[dict exists $swaps $inst] || $new eq ""} {
       continue
     }
-    set floor [expr {min([worst max], $setup_target)}]
-    set old [swap $inst $new "$corner input $name, for the hold that the level above misses"]
-    if {[worst max] < $floor - 0.05} {
-      unswap $inst $old
+    if {![guarded_swap $inst $new "$corner input $name, for the hold that the level above misses" max]} {
       utl::warn FLW 930 "$corner: $inst behind $name: its swap would miss setup"
       continue
     }
@@ -237,10 +242,7 @@ foreach line [split $lines "\n"] {
     utl::warn FLW 927 "$corner: $name at $slew ps, driver $inst [[$driver getMaster] getName], no swap"
     continue
   }
-  set floor [expr {min([worst min], $hold_target)}]
-  set old [swap $inst $new "$corner slew $slew ps at $name"]
-  if {[worst min] < $floor - 0.05} {
-    unswap $inst $old
+  if {![guarded_swap $inst $new "$corner slew $slew ps at $name" min]} {
     utl::warn FLW 927 "$corner: $name at $slew ps, driver $inst: its swap would miss hold"
     continue
   }
