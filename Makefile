@@ -63,28 +63,33 @@ endef
 # from which the flow's final report and GDS steps run: the sign-off layout. Its decisions come from
 # the routed layout timed as sign-off times it, one corner a session: the flow's extracted
 # parasitics, the level's sign-off constraints in func mode and, at the top, the partition's sign-off
-# views. make signoff runs its threshold-voltage swaps alone (ECO_EDITS=swaps), which keep every wire:
-# three sessions (flow/common/eco_swaps.tcl), slow, fast and slow again, each making the swaps of the
-# ones before, mend setup, hold and slew near the cells' 320 ps limit. The partition's hold target
-# leaves room for the 4 to 6 ps by which hold inside a block read worse in flat timing than alone.
-# The partition's scan input buffers take RVT (ECO_SLOW_INPUTS): on r17's top, shard 0's scan_in[1]
-# missed hold by 14.2 ps at SS behind one port buffer, while the partition's scan inputs keep about
-# 200 ps of setup slack (runs/r18_signoff.rst).
+# views. Both levels first make threshold-voltage swaps, which keep every wire: three sessions
+# (flow/common/eco_swaps.tcl), slow, fast and slow again, each making the swaps of the ones before,
+# mend setup, hold and slew near the cells' 320 ps limit. The partition's hold target leaves room for
+# the 4 to 6 ps by which hold inside a block read worse in flat timing than alone. The partition's
+# scan input buffers take RVT (ECO_SLOW_INPUTS): on r17's top, shard 0's scan_in[1] missed hold by
+# 14.2 ps at SS behind one port buffer, while the partition's scan inputs keep about 200 ps of setup
+# slack (runs/r18_signoff.rst). The partition's ECO is its swaps alone (ECO_EDITS=swaps).
 #
-# With ECO_EDITS=all the ECO also adds hold buffers, takes the flow's hold buffers out of setup paths,
-# sizes drivers up, widens port nets and routes the changed nets, from lists of endpoints and pins
-# (flow/common/eco_slacks.tcl); the router's ECO mode stopped with DRT-1231 on r17's partition
-# (runs/r18_signoff.rst). Its scan limits reach far enough that a hold buffer added at an endpoint
-# that only the other corner lists has room for three (at 38.5 ps each at SS, r15's top).
+# The top's ECO (ECO_EDITS=all) also adds hold buffers, takes the flow's hold buffers out of setup
+# paths, sizes drivers up, sizes down the buffers on port nets near the slew limit, adds a clock
+# buffer (ECO_CLOCK_CELL, of the tree's list) beside each register clock pin over the clock slew
+# limit (judged at the typical corner), and routes the changed nets with every other net held, from lists of endpoints and pins
+# (flow/common/eco_slacks.tcl, eco_edits.tcl, eco_route.tcl); the router's own ECO mode stopped with
+# DRT-1231 on r17's partition (runs/r18_signoff.rst). Its scan limits reach far enough that a hold
+# buffer added at an endpoint that only the other corner lists has room for three (at 38.5 ps each at
+# SS, r15's top). Its slew margin is 1%: its pins within 5% are on port nets across the die, which
+# the ECO would route again for no miss.
 eco_results = build/$(1)/orfs/results/asap7/$(1)/eco
 eco_dir = build/$(1)/eco
-ECO_EDITS ?= swaps
-ECO_SETTINGS_COMMON := ECO_HOLD_SCAN_PS=20 ECO_SETUP_SCAN_PS=150 ECO_SLEW_LIMIT_PS=320 ECO_SLEW_MARGIN_PCT=5 \
-  ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_EDITS=$(ECO_EDITS)
-ECO_SETTINGS_upp_shard := $(ECO_SETTINGS_COMMON) ECO_HOLD_TARGET_PS=6 ECO_SETUP_TARGET_PS=3 \
+ECO_EDITS_upp_shard ?= swaps
+ECO_EDITS_upp_top ?= all
+ECO_SETTINGS_COMMON := ECO_HOLD_SCAN_PS=20 ECO_SETUP_SCAN_PS=150 ECO_SLEW_LIMIT_PS=320 \
+  ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_CLOCK_SLEW_PS=60 ECO_CLOCK_CELL=BUFx4_ASAP7_75t_L
+ECO_SETTINGS_upp_shard := $(ECO_SETTINGS_COMMON) ECO_EDITS=$(ECO_EDITS_upp_shard) ECO_SLEW_MARGIN_PCT=5 ECO_HOLD_TARGET_PS=6 ECO_SETUP_TARGET_PS=3 \
   ECO_LAYERS_TCL=flow/upp_shard/route_layers.tcl
 ECO_SWAP_SETTINGS_upp_shard := ECO_SLOW_INPUTS="scan_in[0] scan_in[1]"
-ECO_SETTINGS_upp_top := $(ECO_SETTINGS_COMMON) ECO_HOLD_TARGET_PS=3 ECO_SETUP_TARGET_PS=10 \
+ECO_SETTINGS_upp_top := $(ECO_SETTINGS_COMMON) ECO_EDITS=$(ECO_EDITS_upp_top) ECO_SLEW_MARGIN_PCT=1 ECO_HOLD_TARGET_PS=3 ECO_SETUP_TARGET_PS=10 \
   ECO_LAYERS_TCL=flow/upp_top/pre_global_route.tcl
 eco_libs_upp_shard = $(call kit_cells,$(corner_name_$(1))) $(CHECK_LIB_DIR)/fakeram_256x128.lib
 eco_libs_upp_top = $(call kit_cells,$(corner_name_$(1))) $(sensor_lib_$(1)) $(SHARD_ABSTRACT_SIGNOFF)/upp_shard_$(1).lib
@@ -102,20 +107,25 @@ eco_swaps = $(call eco_session,$(1),slow,flow/common/eco_swaps.tcl,$(call eco_di
   $(call eco_session,$(1),slow,flow/common/eco_swaps.tcl,$(call eco_dir,$(1))/swaps_3_slow.log,\
     ECO_SWAPS_IN=$(call eco_dir,$(1))/swaps_2_fast.tsv ECO_SWAPS_OUT=$(call eco_dir,$(1))/swaps.tsv $(ECO_SWAP_SETTINGS_$(1)))
 # the lists of ECO_EDITS=all: the fast corner's session runs after the slow one's and lists its
-# endpoints too, so that the ECO knows the fast hold slack of every slow setup miss
+# endpoints too, so that the ECO knows the fast hold slack of every slow setup miss. Each session
+# makes the swaps first, as the ECO does. The typical corner's session lists only the clock pins over
+# sign-off's clock slew limit, which it judges there.
 eco_lists = $(call eco_session,$(1),slow,flow/common/eco_slacks.tcl,$(call eco_dir,$(1))/slacks_slow.log,\
-    ECO_SLACKS=$(call eco_dir,$(1))/slacks_slow.tsv ECO_ALSO=); \
+    ECO_SWAPS_IN=$(call eco_dir,$(1))/swaps.tsv ECO_SLACKS=$(call eco_dir,$(1))/slacks_slow.tsv ECO_ALSO=); \
   $(call eco_session,$(1),fast,flow/common/eco_slacks.tcl,$(call eco_dir,$(1))/slacks_fast.log,\
-    ECO_SLACKS=$(call eco_dir,$(1))/slacks_fast.tsv ECO_ALSO=$(call eco_dir,$(1))/slacks_slow.tsv)
-eco_list_files = $(if $(filter all,$(ECO_EDITS)),$(call eco_dir,$(1))/slacks_slow.tsv $(call eco_dir,$(1))/slacks_fast.tsv)
+    ECO_SWAPS_IN=$(call eco_dir,$(1))/swaps.tsv ECO_SLACKS=$(call eco_dir,$(1))/slacks_fast.tsv \
+    ECO_ALSO=$(call eco_dir,$(1))/slacks_slow.tsv); \
+  $(call eco_session,$(1),typical,flow/common/eco_slacks.tcl,$(call eco_dir,$(1))/slacks_typical.log,\
+    ECO_SWAPS_IN=$(call eco_dir,$(1))/swaps.tsv ECO_SLACKS=$(call eco_dir,$(1))/slacks_typical.tsv)
+eco_list_files = $(if $(filter all,$(ECO_EDITS_$(1))),$(foreach corner,slow fast typical,$(call eco_dir,$(1))/slacks_$(corner).tsv))
 # eco_stage LEVEL [GDS ARGUMENTS]
 eco_stage = mkdir -p $(call eco_dir,$(1)); \
   $(call eco_swaps,$(1)); \
-  $(if $(filter all,$(ECO_EDITS)),$(call eco_lists,$(1));) \
+  $(if $(filter all,$(ECO_EDITS_$(1))),$(call eco_lists,$(1));) \
   NUM_CORES=$(CORES_$(1)) $(STAGE) $(1) eco final $(call eco_results,$(1))/6_final.gds \
   "run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco ECO_RESULTS=$(call eco_results,$(1)) \
   ECO_SWAPS=$(call eco_dir,$(1))/swaps.tsv ECO_SLACKS_SLOW=$(call eco_dir,$(1))/slacks_slow.tsv \
-  ECO_SLACKS_FAST=$(call eco_dir,$(1))/slacks_fast.tsv \
+  ECO_SLACKS_FAST=$(call eco_dir,$(1))/slacks_fast.tsv ECO_SLACKS_TYPICAL=$(call eco_dir,$(1))/slacks_typical.tsv \
   $(ECO_SETTINGS_$(1)),do-6_report FLOW_VARIANT=eco,do-gds FLOW_VARIANT=eco $(2)" \
   flow/common/eco.tcl flow/common/eco_edits.tcl flow/common/eco_route.tcl $(patsubst ECO_LAYERS_TCL=%,%,$(filter ECO_LAYERS_TCL=%,$(ECO_SETTINGS_$(1)))) \
   $(call eco_dir,$(1))/swaps.tsv $(call eco_list_files,$(1))

@@ -1,13 +1,15 @@
 # A level's closing ECO on its routed database: first the threshold-voltage swaps that eco_swaps.tcl
 # decided, which need no routing; then, with ECO_EDITS=all, hold buffers added where sign-off's timing
 # would miss hold, the flow's hold buffers taken out of paths where it would miss setup, the drivers
-# of pins near their transition limit sized up one step and port nets near it widened, and the
-# changed nets routed again. Writes 6_1_fill.odb and .sdc of the variant in ECO_RESULTS, from which the
-# flow's final report and GDS steps run. The level's routing layers come from ECO_LAYERS_TCL.
+# of pins near their transition limit sized up one step, the buffers on port nets near it sized down,
+# clock buffers added beside register clock pins over the clock slew limit, and the changed nets
+# routed again. Writes 6_1_fill.odb and .sdc of the variant in ECO_RESULTS, from which the flow's
+# final report and GDS steps run. The level's routing layers come from ECO_LAYERS_TCL.
 #
-# make signoff runs the swaps alone (ECO_EDITS=swaps): the router's ECO mode stopped on r17's
-# partition, 7 min into its first pass, with DRT-1231 on a pin that no edit touched, as it had on
-# release 1.0's top (runs/r18_signoff.rst).
+# make signoff runs the partition's swaps alone (ECO_EDITS=swaps) and the top's edits too
+# (ECO_EDITS=all). The router's own ECO mode stopped on r17's partition, 7 min into its first pass,
+# with DRT-1231 on a pin that no edit touched, as it had on release 1.0's top, so the changed nets are
+# routed with every other net held (eco_route.tcl, runs/r18_signoff.rst).
 #
 # The decisions come from the routed layout's extracted parasitics, timed one corner at a time as
 # sign-off times it (eco_slacks.tcl, ECO_SLACKS_SLOW and ECO_SLACKS_FAST), since the flow's

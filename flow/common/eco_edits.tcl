@@ -1,8 +1,9 @@
 # The closing ECO's edits that need the router (eco.tcl, ECO_EDITS=all): hold buffers added where
 # sign-off's timing would miss hold, the flow's hold buffers taken out of paths where it would miss
-# setup, the drivers of pins near their transition limit sized up one step and port nets near it
-# widened, from the lists of eco_slacks.tcl; then the changed nets routed again. Sourced by eco.tcl
-# after its swaps, which writes the database.
+# setup, the drivers of pins near their transition limit sized up one step, the buffers on port nets
+# near it sized down, and clock buffers added beside register clock pins over the clock slew limit,
+# from the lists of eco_slacks.tcl; then the changed nets routed again. Sourced by eco.tcl after its
+# swaps, which writes the database.
 source flow/common/eco_route.tcl
 source $::env(ECO_LAYERS_TCL)
 
@@ -15,8 +16,10 @@ set setup_target $::env(ECO_SETUP_TARGET_PS)
 set endpoints [dict create]
 set path_buffers [dict create]
 set slew_drivers [dict create]
+set clock_nets [dict create]
+set load_sizes [dict create]
 set buffer_ps [dict create]
-foreach corner {slow fast} {
+foreach corner {slow fast typical} {
   set file [open $::env(ECO_SLACKS_[string toupper $corner])]
   foreach line [split [read $file] "\n"] {
     set fields [split $line "\t"]
@@ -30,6 +33,14 @@ foreach corner {slow fast} {
         if {$corner eq "slow"} {
           dict set path_buffers $pin [list $names $delays]
         }
+      }
+      clock_slew {
+        lassign $fields - pin slew net
+        dict lappend clock_nets $net "$pin $slew ps at $corner"
+      }
+      load_size {
+        lassign $fields - pin name master before after
+        dict set load_sizes $name [list $master "$pin $before to $after ps at $corner"]
       }
       slew {
         lassign $fields - pin slew driver
@@ -51,7 +62,7 @@ foreach corner {slow fast} {
     }
   }
   close $file
-  if {![dict exists $buffer_ps $corner]} {
+  if {$corner ne "typical" && ![dict exists $buffer_ps $corner]} {
     utl::error FLW 907 "the $corner slacks give no hold buffer delay"
   }
 }
@@ -226,46 +237,59 @@ foreach pin [lsort [dict keys $endpoints]] {
   }
 }
 
-# Nets that a port drives, near their transition limit: the ports' driving cell is the constraints',
-# so such a net is routed again at twice the width and spacing on M4 and above, which about halves
-# its resistance on the long runs. The rule leaves M1 to M3 as they are, for the pins' access.
-proc wide_rule {block} {
-  set rule [$block findNonDefaultRule eco_wide]
-  if {$rule ne "NULL"} {
-    return $rule
-  }
-  set rule [odb::dbTechNonDefaultRule_create $block eco_wide]
-  foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] eq "ROUTING"} {
-      set factor [expr {[$layer getRoutingLevel] >= 4 ? 2 : 1}]
-      set layer_rule [odb::dbTechLayerRule_create $rule $layer]
-      $layer_rule setWidth [expr {$factor * [$layer getWidth]}]
-      $layer_rule setSpacing [expr {$factor * [$layer getSpacing]}]
-    }
-  }
-  return $rule
-}
-set widened 0
-set wide_nets {}
+# Pins near their transition limit on a net that a port drives: the port's driving cell is the
+# constraints', so the buffer at the pin takes the smaller drive that the slow corner's session chose
+# (load_size). A wider wire did not serve such a net: on r17's top, routed again at three times the
+# width and twice the spacing from M4, the router stopped with DRT-0255 at the north pin of
+# evt_data[17], and the port's edge rests on the net's load more than on its wire (eco_slacks.tcl).
 dict for {name pins} $slew_drivers {
   if {![string match port:* $name]} {
     continue
   }
-  set port [$block findBTerm [string range $name 5 end]]
-  if {$port eq "NULL"} {
-    utl::error FLW 916 "port [string range $name 5 end] not found"
+  foreach item $pins {
+    set pin [lindex $item 0]
+    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    if {![dict exists $load_sizes $inst_name]} {
+      lappend left "$pin on the net of [string range $name 5 end]: no smaller drive of its buffer listed"
+    }
   }
-  set net [$port getNet]
-  $net setNonDefaultRule [wide_rule $block]
-  # one load reconnected, so that the incremental global route takes the net as changed
-  set load [lindex [$net getITerms] 0]
-  $load disconnect
-  $load connect $net
-  lappend wide_nets $net
-  utl::info FLW 918 "[$net getName], driven by [string range $name 5 end] ([join $pins {, }]): routed again at\
-    double width from M4"
-  incr widened
   dict unset slew_drivers $name
+}
+dict for {name item} $load_sizes {
+  lassign $item master_name why
+  set inst [$block findInst $name]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    utl::error FLW 916 "load $name or master $master_name not found"
+  }
+  utl::info FLW 917 "$name ($why): [[$inst getMaster] getName] to $master_name"
+  $inst swapMaster $master
+  incr resized
+}
+
+# Register clock pins over the clock slew limit: their edge is the wire's, from a tree buffer far
+# away (r17's top: u_event.bus_valid[0] at 90.5 ps at TT, 129 um of M2 from its driver). A clock
+# buffer (ECO_CLOCK_CELL) goes in beside the pin, which then sees its edge alone; the pin's clock
+# comes later by the buffer's delay, which the slacks of the register's paths allow (timing sessions
+# of r18's top: at least 21 ps of hold at FF and 49 ps of setup at SS after it). A net three times as
+# wide from M4 left the pins as they were or worse (90.5 and 62.8 ps against 90.5 and 60.4), since a
+# wider wire carries more capacitance as it loses resistance.
+set clock_buffers 0
+dict for {name pins} $clock_nets {
+  foreach item [lsort -unique $pins] {
+    set pin_name [lindex $item 0]
+    set load [pin_named $pin_name]
+    set iterm [sta::sta_to_db_pin $load]
+    if {$iterm eq "NULL" || [[$iterm getNet] getName] ne $name} {
+      utl::error FLW 916 "clock pin $pin_name not on net $name"
+    }
+    lassign [$iterm getAvgXY] found x y
+    incr serial
+    insert_buffer -buffer_cell $::env(ECO_CLOCK_CELL) -load_pins $load -location [list [expr {$x / double($dbu)}] \
+      [expr {$y / double($dbu)}]] -buffer_name eco_clock_$serial -net_name eco_clock_net_$serial
+    utl::info FLW 918 "$item on $name: clock buffer eco_clock_$serial ($::env(ECO_CLOCK_CELL)) beside it"
+    incr clock_buffers
+  }
 }
 
 # Drivers of pins near their transition limit: one size up, where the family has one.
@@ -288,12 +312,12 @@ foreach item $left {
   utl::warn FLW 911 "left: $item"
 }
 utl::info FLW 912 "[dict size $endpoints] endpoints read; $added hold buffers added, $removed removed,\
-  $resized drivers sized up, $widened port nets widened, [llength $left] items left short"
+  $resized cells resized, $clock_buffers clock buffers added, [llength $left] items left short"
 
-if {$added || $removed || $resized || $widened} {
+if {$added || $removed || $resized || $clock_buffers} {
   legalize_new $block $before
   # nets that lost a buffer, those that survive the removals
-  set lost_nets $wide_nets
+  set lost_nets {}
   foreach name [lsort -unique $lost_names] {
     set net [$block findNet $name]
     if {$net ne "NULL"} {

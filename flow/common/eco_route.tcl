@@ -67,7 +67,78 @@ proc eco_reroute {block before drc_report {extra {}}} {
   }
   utl::info FLW 873 "[dict size $touched] nets routed again"
   global_route -end_incremental
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  route_changed_only $block $touched $drc_report
   filler_placement $::env(FILL_CELLS)
   global_connect
+}
+
+# The detailed router routes only the nets that the ECO changed. Its own ECO mode, with every routed
+# net loaded, stopped r17's partition 7 min into its first pass with DRT-1231 on a scan flop's pin
+# that no edit touched, 58 um from the nearest edit, as it had on release 1.0's top (top_r07_eco,
+# top_r08_eco), and its first pass over the top took as long as the flow's own. So every other
+# signal net is held: its wires are copied to special wiring, which the router takes as fixed
+# shapes, its own wire is detached from it, its guides are cleared and its pins disconnected, since
+# the router wrote no access point for the pins of a special net and crashed doing so. Afterwards the
+# pins are connected again, the copies removed and each net gets its own wire back.
+proc route_changed_only {block changed drc_report} {
+  set held {}
+  set shapes 0
+  set pins {}
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $changed [$net getName]]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    set itr [odb::new_dbWirePathItr]
+    odb::dbWirePathItr_begin $itr $wire
+    while {[odb::dbWirePathItr_getNextPath $itr $path]} {
+      while {[odb::dbWirePathItr_getNextShape $itr $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          lassign [$shape getViaXY] x y
+          odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] \
+            [$shape yMax] NONE
+        }
+        incr shapes
+      }
+    }
+    odb::delete_dbWirePathItr $itr
+    $net clearGuides
+    foreach iterm [$net getITerms] {
+      lappend pins [list $iterm $net]
+      $iterm disconnect
+    }
+    odb::dbWire_detach $wire
+    $net setSpecial
+    lappend held [list $net $wire]
+  }
+  utl::info FLW 933 "[llength $held] nets held as special wiring ([format %d $shapes] shapes, [llength $pins]\
+    pins disconnected), [dict size $changed] routed"
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  foreach pin $pins {
+    lassign $pin iterm net
+    $iterm connect $net
+  }
+  foreach item $held {
+    lassign $item net wire
+    odb::dbNet_destroySWires $net
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+      utl::error FLW 936 "[$net getName]: the router gave a held net a wire"
+    }
+    odb::dbWire_attach $wire $net
+  }
+  utl::info FLW 937 "[llength $held] held nets given their own wires back"
 }

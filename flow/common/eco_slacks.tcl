@@ -8,9 +8,29 @@
 #             nearest the endpoint first, and each one's delay on that path (ps)
 #   slew      PIN  SLEW  DRIVER                   each pin whose transition lies within ECO_SLEW_MARGIN_PCT
 #             percent of its limit or over it, and the instance that drives its net
+#   clock_slew  PIN  SLEW  NET                 at the typical corner, and only there: each register's
+#             clock pin over ECO_CLOCK_SLEW_PS, and its net
+#   load_size  PIN  INSTANCE  MASTER  BEFORE  AFTER   for a pin of a net that a port drives: the
+#             smaller drive of the pin's buffer that brings its transition (ps) furthest down
 #   hold_buffer_ps  EARLY  LATE  COUNT             the mean delay of the flow's hold buffers
 # The endpoints that ECO_ALSO, another corner's list, names are listed whatever their slacks.
 source tools/load_timing.tcl
+
+# The threshold-voltage swaps that the ECO makes first (ECO_SWAPS_IN, eco_swaps.tcl), so that the
+# lists are those of the swapped layout
+if {[info exists ::env(ECO_SWAPS_IN)] && $::env(ECO_SWAPS_IN) ne ""} {
+  set file [open $::env(ECO_SWAPS_IN)]
+  set count 0
+  foreach line [split [read $file] "\n"] {
+    set fields [split $line "\t"]
+    if {[lindex $fields 0] eq "swap"} {
+      replace_cell [get_cells [string map {[ \\[ ] \\]} [lindex $fields 1]]] [get_lib_cells */[lindex $fields 2]]
+      incr count
+    }
+  }
+  close $file
+  utl::info FLW 934 "$count swaps of $::env(ECO_SWAPS_IN) made"
+}
 
 set corner $::env(CHECK_CORNER)
 set out [open $::env(ECO_SLACKS) w]
@@ -24,6 +44,30 @@ proc pin_named {name} {
     set pin [get_pins -quiet $name]
   }
   return $pin
+}
+
+# At the typical corner, where sign-off judges the clock tree's transitions, the list holds only the
+# clock pins of the registers, latches and blocks over the clock slew limit (ECO_CLOCK_SLEW_PS), each
+# with its net; the slacks are the slow and fast corners'. The pins are read one by one: a clock-path
+# limit (set_max_transition -clock_path) left report_check_types silent on r17's top, whose
+# u_event.bus_valid[0] reads 90.5 ps here as in sign-off.
+if {$corner eq "typical"} {
+  set clock_slews 0
+  foreach pin [all_registers -clock_pins] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= $::env(ECO_CLOCK_SLEW_PS)} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 938 "clock pin [get_full_name $pin]: no net in the database"
+    }
+    puts $out "clock_slew\t[get_full_name $pin]\t[format %.2f $slew]\t[[$iterm getNet] getName]"
+    incr clock_slews
+  }
+  close $out
+  utl::info FLW 935 "$corner: $clock_slews clock pins over $::env(ECO_CLOCK_SLEW_PS) ps"
+  exit
 }
 
 # endpoint name -> pin, for the endpoints with a slack of one kind under a limit; ports are left out,
@@ -141,9 +185,81 @@ foreach line [split $lines "\n"] {
     }
   }
   puts $out "slew\t$name\t[format %.2f $slew]\t$driver"
+  if {[string match port:* $driver]} {
+    lappend port_loads [list $name $pin [$iterm getInst] $slew]
+  }
   incr slews
 }
 utl::info FLW 914 "$skipped ports and partition pins within the slew margin left out"
+
+# A net that a port drives: its edge is the constraints' driving cell's (BUFx4 at the top) into the
+# net's whole load, so on r17's top the 145 um runs from the north pins read 320 to 325 ps at the
+# port buffer whatever the wire (144 um of M5 on scan_in[15]), and its load is what the ECO can change.
+# The buffer at the pin tries each smaller drive of its family and threshold voltage that the flow may
+# use whose own output pins stay under the lowered limit; of those within 1 ps of the lowest transition
+# at the pin, the largest drive is listed, so that the net after it keeps what drive it can. The trial
+# cells are put back.
+proc allowed {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 0
+    }
+  }
+  return 1
+}
+set load_sizes 0
+foreach item [expr {[info exists port_loads] ? $port_loads : {}}] {
+  lassign $item name pin inst slew
+  set master [[$inst getMaster] getName]
+  if {![regexp {^([A-Z]+)x(p?[0-9]+)(f?)_(ASAP7_75t_[A-Z]+)$} $master - family drive - flavor]
+    || $family ni {BUF INV}} {
+    utl::warn FLW 939 "$name: $slew ps, its load [$inst getName] is a $master, no smaller drive tried"
+    continue
+  }
+  set cell [get_cells [string map {[ \\[ ] \\]} [$inst getName]]]
+  set outputs [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] \
+    -filter "direction == input"]
+  set trials {}
+  foreach lib_cell [get_lib_cells */${family}x*_$flavor] {
+    set candidate [get_name $lib_cell]
+    if {![regexp {^[A-Z]+x(p?[0-9]+)f?_} $candidate - other] || ![allowed $candidate]
+      || [string map {p 0.} $other] >= [string map {p 0.} $drive]} {
+      continue
+    }
+    replace_cell $cell $lib_cell
+    set trial [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    set out_ok 1
+    foreach load $outputs {
+      if {max([get_property $load slew_max_rise], [get_property $load slew_max_fall]) > $slew_limit} {
+        set out_ok 0
+      }
+    }
+    if {$out_ok && $trial < $slew - 0.05} {
+      lappend trials [list $candidate [string map {p 0.} $other] $trial]
+    }
+  }
+  replace_cell $cell [get_lib_cells */$master]
+  set best ""
+  if {[llength $trials]} {
+    set lowest [lindex [lsort -real -index 2 $trials] 0 2]
+    set best_drive 0
+    foreach trial $trials {
+      lassign $trial candidate value trial_slew
+      if {$trial_slew <= $lowest + 1.0 && $value > $best_drive} {
+        set best $candidate
+        set best_drive $value
+        set best_slew $trial_slew
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::warn FLW 939 "$name: $slew ps, no smaller drive of $master brings it down"
+    continue
+  }
+  puts $out "load_size\t$name\t[$inst getName]\t$best\t[format %.2f $slew]\t[format %.2f $best_slew]"
+  utl::info FLW 940 "$name: [$inst getName] from $master to $best, [format %.1f $slew] to [format %.1f $best_slew] ps"
+  incr load_sizes
+}
 
 # Mean delay of the flow's hold buffers with one load, input to output, at the early (hold) and late
 # (setup) edges of this corner, from the arrival windows on their pins.
