@@ -17,23 +17,23 @@ proc eco_snapshot {block} {
 proc legalize_new {block before} {
   set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  set held {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
       && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
+      lappend held $inst
     }
   }
   detailed_placement
-  # Checked while the held cells are still locked: once they are placed again, the placer's check
-  # refuses the top's north shards for padding (DPL-0011) on a database that it passed before, with
-  # no cell moved (r15's top, build/eco_test).
-  check_placement -verbose
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
+  # Only the cells held here are placed again: the shards, the sensor and the cells that the flow
+  # locked stay LOCKED. Set to PLACED as well, the north shards failed the placer's check for padding
+  # (DPL-0011): in r15's ECO test and in r18's top, whose sign-off placement check failed on them.
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
   }
+  check_placement -verbose
 }
 
 # The nets of every new, moved or changed cell, and the nets named in extra (those that lost a cell),
