@@ -4,18 +4,18 @@ upp_shard,bench_event_interval_cycles,16
 upp_shard,bench_keys_at_first_reject,15682
 upp_shard,bench_latency_cycles,10
 upp_shard,bench_lookups_per_cycle,2
-upp_shard,cell_area_um2,4359.86
+upp_shard,cell_area_um2,4472.58
 upp_shard,core_area_um2,27172.5
 upp_shard,die_area_um2,27597
 upp_shard,excepted_endpoints,0
 upp_shard,exceptions,2
-upp_shard,hold_slack_ns,0.005696
+upp_shard,hold_slack_ns,0.001303
 upp_shard,period_ns,1
-upp_shard,power_mw,67.4597
-upp_shard,setup_slack_ns,0.00128
-upp_shard,synth_cells,23936
+upp_shard,power_mw,67.3989
+upp_shard,setup_slack_ns,0.003853
+upp_shard,synth_cells,23927
 upp_shard,timed_endpoints,23914
-upp_shard,wire_length_um,318415
+upp_shard,wire_length_um,322898
 upp_top,bench_dispatch_stall_cycles,0
 upp_top,bench_event_interval_cycles,16
 upp_top,bench_keys_at_first_reject,15682

@@ -92,6 +92,26 @@ its removal of hold buffers (`GRT-0703`), after its timing sessions read
 setup at SS -55.0 ps on the event inputs and hold -14.2 ps on a scan input
 of shard 0; the top's sign-off has not run.
 
+r18 (runs/r18_signoff.rst) closed r17's two routed layouts by ECO, with no
+earlier stage run again. The partition's ECO is six threshold-voltage swaps
+(`make upp_shard-eco`), and its layout gives **SIGNOFF PASS upp_shard,
+28 passed** (`signoff run signoff/upp_shard.toml -D layout=eco -j 4
+--record`, lock compared, 43 min): setup +3.9 ps and hold +1.3 ps at SS,
+DRC, LVS and routing clean, 67.4 mW; runs/signoff.csv holds its figures.
+The top's ECO (`make upp_top-eco`) makes 92 swaps, then adds one hold buffer,
+sizes down the buffers at the end of two long port nets and puts a clock
+buffer beside two slow clock pins, and routes only the changed nets with every
+other net held (0 violations). Its first sign-off on that layout gave
+**SIGNOFF FAIL upp_top, 28 passed; failed: placement** (`-j 12`,
+1 h 40 min): the ECO's legalization had set the shards' placement status
+from LOCKED to PLACED, and the placer's check refused the four north shards
+for padding. Every other group passed: setup 0.0 ps at SS on a lock-up latch
+(+29.0 ps at TT), hold +5.1 ps at FF, no pin over the slew limits (worst
+315.8 ps at SS, clock pins 56.1 ps at TT), IR drop 0.74% / 1.23% / 0.76%,
+DRC, LVS and routing clean, 554.3 mW. The ECO now restores each cell's
+status (7e3a5f8); its sign-off on the mended layout started at 08:26 UTC
+and had not ended when this was written (runs/r18_signoff.rst).
+
 ## Targets and measured results
 
 Bench figures are from `signoff run ... --only bench` on commit 238fcd8 (the
@@ -156,18 +176,24 @@ and the block's port figures in doc/integration.rst.
   shards 6 and 7 because the partition's views leave out the slow edge at
   those pins (integration notes, "Flat timing").
 - `make signoff` from a clean checkout has not been run to SIGNOFF PASS.
-  r17 (runs/r17_signoff.rst), on the repaired RTL, failed the partition's
-  sign-off on hold at SS (-8.1 ps, 7 input endpoints) and one slew pin
-  (324 ps against 320); the flow fixes of f5a8f8b have not yet run.
-  The top routed with 0 violations; its closing ECO stopped on `GRT-0703`
-  while removing hold buffers from event-input paths that miss setup at SS
-  by up to 55 ps, and its sign-off has not run. From the stage times the run does not fit in one session: the
-  top reaches its detailed route 1 h 31 min after the start, the route takes
-  about 3 h on thirteen threads beside the partition's, and the final stage,
-  the closing ECO and the top's sign-off (1 h 41 to 1 h 57 min in the release
-  runs) follow. The router's time goes to the top's 970 mm of wire and the
-  fixed shapes of its rails and bump grid, not to cell density
-  (runs/top_r15_route.rst).
+  The signed-off layouts of r18 are r17's routed layouts (stages of commit
+  e3a91de) with the closing ECOs of commits 63ed677 to 7e3a5f8, run target by
+  target on r17's build folder (runs/r18_signoff.rst). A clean run would
+  rebuild the partition with f5a8f8b's flow changes, which no layout has yet
+  run, and does not fit in one session: the top reaches its detailed route
+  1 h 31 min after the start, the route takes about 3 h 15 min on thirteen
+  threads, and the final stage (22 min), the closing ECO (about 25 min) and
+  the top's sign-off (1 h 40 min at `-j 12`) follow. The router's time goes
+  to the top's 970 mm of wire and the fixed shapes of its rails and bump grid,
+  not to cell density (runs/top_r15_route.rst).
+- Causes behind r18's top ECO, for the flow: the north port nets run 144 um
+  from their pins to a buffer at the spine, and the ports' driving cell into
+  that load gives 305 to 325 ps at SS against 320 ps; a tree net under the
+  clock delay buffers (`clknet_3_2__leaf_clock_delay_0_9_out`) was routed on
+  M2 and M3 though clock nets are given M4 to M7; and the shards' input pins
+  see up to 577 ps of transition at TT, which no check judges, since the
+  partition's views carry no transition limit (runs/r18_signoff.rst,
+  "Weaknesses"). None is fixed in the flow yet.
 - The 4-move retry walk after a delete trades capacity under churn for the
   event rate: on the churn run's fill 17 (14,900 keys) the fullest shard's
   stash filled and 10 creates were rejected as table full in the
@@ -183,10 +209,9 @@ and the block's port figures in doc/integration.rst.
   (flow/common/post_global_route.tcl: +12.0 ps on the same database after
   two rounds); r16's top ran them (four rounds, +6.9 ps at FF in the
   flow's mode, which asks 30 ps more of the core_clk inputs than sign-off)
-  and is routed but not yet extracted. The new closing ECO
-  (`make upp_top-eco`) matched r15's sign-off hold and setup to 0.1 ps in
-  its timing sessions, but its routing step has not yet completed in any
-  run (runs/r16_signoff.rst). The input reference
+  and is routed but not yet extracted. The closing ECO's timing sessions
+  (`make upp_top-eco`) matched r15's sign-off hold and setup to 0.1 ps, and
+  r18's to the tenth as well (runs/r18_signoff.rst). The input reference
   was where it should be (runs/top_r15_route.rst; r15's record had read
   it as stale). The partition's early views of r15 (from its tree
   database) put its registers about 22 ps earlier at SS than its routed
@@ -216,8 +241,8 @@ shift simulation of the partition's chains.
 | `make ci` | the landing test above |
 | `make upp_shard-place`, `make upp_top-place` | one level up to a stage (also `-synth`, `-floorplan`, `-placecheck`, `-cts`, `-grt`, `-route`, `-final`) |
 | `make upp_shard-abstract-signoff` | the partition's LEF and Liberty for each corner from its routed layout, and the views with the on-chip derates in the input constraints, which time the top at sign-off |
-| `make upp_shard-eco` | a closing ECO on the partition's routed layout that splits slow clock leaves (variant `eco`), outside `make signoff` |
-| `make upp_top-eco` | the top's closing ECO on its routed layout (variant `eco`, which sign-off and the own checks read): the layout timed as sign-off times it, one corner a session, then hold buffers added where hold would miss and taken out where setup would miss, and the changed nets routed again; part of `make signoff` |
+| `make upp_shard-eco` | the partition's closing ECO on its routed layout (variant `eco`, which its views, sign-off and the top read): threshold-voltage swaps decided in timing sessions of the layout as sign-off times it, one corner a session; part of `make signoff` |
+| `make upp_top-eco` | the top's closing ECO on its routed layout (variant `eco`, which sign-off and the own checks read): the layout timed as sign-off times it, one corner a session; threshold-voltage swaps, then hold buffers added where hold would miss and taken out where setup would miss, buffers on port nets over the slew limit sized down, clock buffers beside clock pins over the clock slew limit, and the changed nets routed with every other net held; part of `make signoff` |
 | `make upp_top-picture` | the picture above |
 | `make -f $FLOW_HOME/Makefile ... run RUN_SCRIPT=tools/report_stage.tcl` (or `tools/port_reference.tcl`) `REPORT_STAGE=5_1_grt` | a stage database's slack, worst paths and cell counts (or the port budgets' reference pin against each corner's mean), for runs/ |
 | `make handoff` | the views for chip integration in `build/handoff/` (doc/integration.rst, "Hand-off views") |
