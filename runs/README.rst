@@ -203,7 +203,8 @@ target                        variant     run            edits
                                                          the sign-off views
 ============================= =========== ============== ==========================================================
 
-The partition's ECO (``make upp_shard-eco``, ``flow/upp_shard/eco.tcl``, shard_r12_eco) splits clock
+The release's partition ECO (``make upp_shard-eco`` at d582c8a, now
+``flow/release-1.0/upp_shard/eco.tcl``, shard_r12_eco) splits clock
 leaves whose register pins see a slow edge onto copies of their buffer, with sinks grouped within
 20 um, and routes the changed nets again. ``-D layout=base`` judges the flow's own layout. The
 partition's views for the top's sign-off (``make upp_shard-abstract-signoff``,

@@ -268,9 +268,9 @@ and top_r13_close, with the views of `make handoff`. Their sign-off
 configuration is that of commit d582c8a, on which the top's `--release` run
 was made; the partition's ran on 70c3201, whose configuration and layouts
 are the same. The release notes are doc/release-1.0.rst. The six ECO stages
-that made the release's top layout are kept in `flow/release-1.0/` as they
-were at d582c8a, whose Makefile runs them; this tree's Makefile and CI do
-not.
+that made the release's top layout, and the partition's clock-leaf ECO, are
+kept in `flow/release-1.0/` as they were at d582c8a, whose Makefile runs
+them; this tree's Makefile and CI do not.
 
 | item | entry |
 |---|---|
@@ -288,7 +288,7 @@ not.
 | `rtl/` | `common/` package and wrappers, `shard/` the partition, `top/` the top level and the sensor stub |
 | `tb/` | testbench, reference model, simulation models of the SRAM, the clock gate and the sensor |
 | `model/` | Murphi models of the event link, the dispatch credits and the shard engine |
-| `flow/` | flow settings and hooks by level, constraints by mode; `release-1.0/` the release's top ECO scripts, not run |
+| `flow/` | flow settings and hooks by level, constraints by mode; `release-1.0/` the release's ECO scripts of both levels, run by d582c8a's Makefile, not by this tree's |
 | `views/` | the sensor's LEF and Liberty, written from its data sheet |
 | `signoff/` | sign-off configurations, the locked limits, the pending list |
 | `tests/` | formal proofs, planted-fault generators of the own checks, model counterexamples |
