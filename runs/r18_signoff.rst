@@ -144,6 +144,13 @@ upp_top-picture``). Its sign-off (``-D flow`` a copy of the layout, ``-j 14``,
 ``/var/cache/so_r19b_top``) started at 08:26 UTC; its placement group passed, and the run had not
 ended when this was written.
 
+Own checks on r18's layouts (in the worktree, ``/var/cache/upp_run17``): the scan shift simulation
+of both final netlists (``make scan-sim-top`` with the final databases) gives ``SCAN PASS: 17
+chains, 49790 flops``; the SLVT share (``tools/check_vt.tcl``) is 7.5% in the partition (2,309 of
+30,810 cells) and 11.2% at the top (4,340 of 38,709). The skew, budget and flat-timing checks were
+started once on the layout before the placement fix and stopped when the ECO was run again; they
+have not been run on r18's layouts.
+
 Weaknesses
 ----------
 

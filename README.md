@@ -118,12 +118,13 @@ Bench figures are from `signoff run ... --only bench` on commit 238fcd8 (the
 RTL frozen at 709fecc, with one change for a failing test) and from the
 sign-off runs, but for the event interval, mutants and coverage, which are
 from the repaired RTL (commits e3a91de to 1e2405c: CI's sign-off groups and
-`--only coverage`, and r17's partition sign-off). Partition figures are from shard_r13_budgets (run on commit
-53841c6, shard_r12_eco's layout, ECO commit 580562c), and top figures from
-top_r13_close's sign-off run and its own checks (`build/checks_r13_close`),
-both on commit e1cc51a, but for flat timing, which is from its corrected
-run on the same layouts (`build/flat_shift`, commit c80323b,
-runs/top_r13_flat.rst). Figures on SRAM paths rest on the typical-only SRAM
+`--only coverage`, and r17's partition sign-off). Partition and top figures are from r18's sign-off runs (runs/r18_signoff.rst:
+the partition's `/var/cache/so_r19_shard`, the top's `/var/cache/so_r19b_top`), on
+r17's layouts with the closing ECOs of commits 63ed677 to 7e3a5f8. The own
+checks of clock skew, port budgets and flat timing, and the outlines, are
+release 1.0's (shard_r13_budgets and top_r13_close, `build/checks_r13_close`,
+commit e1cc51a; flat timing `build/flat_shift`, commit c80323b,
+runs/top_r13_flat.rst): they have not been run on r18's layouts. Figures on SRAM paths rest on the typical-only SRAM
 view and are estimates.
 
 | target (requirement) | limit | measured | run |
@@ -138,32 +139,32 @@ view and are estimates.
 | 64-bit counter read through the 32-bit port | one value | proved, k-induction depth 2 | `formal-counters` |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 / 19, partition 30 / 19; the three survivors of the frozen RTL were proved unable to change an output (specification, "Surviving mutants") | CI's sign-off groups on e3a91de, r17, `formal-survivors` |
 | RTL coverage, lines and branches | 90% | partition 99.3% / 98.6%, top 99.7% / 99.0% | `--only coverage` on 1e2405c, r17 |
-| partition cells | about 24,000 | 23,936 at synthesis, 27,503 routed | shard_r13_budgets |
-| top cells | about 16,000 | 36,796 routed (reorder buffers) | top_r13_close |
+| partition cells | about 24,000 | 23,927 at synthesis | r18 |
+| top cells | about 16,000 | 30,688 at synthesis (reorder buffers) | r18 |
 | partition outline, utilization | 56% | 196.56 x 140.40 um, 56% placed | shard_r13_budgets |
 | top outline | about 2:1 | 817.56 x 403.38 um (2.03:1), channels 9.70 to 9.74 um | top_r13_close, own check |
-| partition setup / hold, func | 0 | +12.7 / +9.7 ps, TNS 0 | shard_r13_budgets |
-| partition setup / hold, shift | 0 | +3,496.8 / +9.7 ps | shard_r13_budgets |
-| partition transition, capacitance | cells' limits | 0 over | shard_r13_budgets |
-| partition routing, DRC, LVS | clean | 0 router violations, DRC 0 on 60 of 300 windows, LVS passes | shard_r13_budgets |
-| partition static IR drop | 0.5% | VDD 0.18%, VSS 0.22% | shard_r13_budgets |
-| partition power | none given | 67.8 mW, TT, workload | shard_r13_budgets |
-| partition clocks | slew 60 ps, port skew 50 ps | 48.9 ps, 41.8 ps | shard_r13_budgets |
-| top setup / hold | 0 | func setup 0.0 ps at a lockup latch (worst register +9.0 ps), hold +7.1 ps, shift +354.2 / +7.1 ps, TNS 0 | top_r13_close |
-| top transition, capacitance | slew 320 ps | 0 over, worst 310.0 ps | top_r13_close |
-| top clocks | slew 60 ps, port skew 50 ps | 41.6 ps, 46.8 ps | top_r13_close |
-| top power | none given | 556.2 mW, TT, workload | top_r13_close |
-| top global routing overflow | 0 | 0 | top_r06_route (kept by the ECOs) |
-| top detailed routing | 0 violations | 0, with 0 opens and 0 shorts on 37,291 nets | top_r13_close |
-| SLVT share | at most 35% | partition 6.1%, top 11.8% | own checks |
-| scan | every flop on a chain | 17 chains, 49,790 flops, shift simulation 0 wrong | `scan-sim-top`, `build/scan_sim_final` |
+| partition setup / hold, func | 0 | +3.9 / +1.3 ps at SS (hold +2.4 ps at FF), TNS 0 | r18 |
+| partition setup / hold, shift | 0 | +3,499.6 / +1.3 ps | r18 |
+| partition transition, capacitance | cells' limits | 0 over, worst 303.6 ps at SS | r18 |
+| partition routing, DRC, LVS | clean | 0 router violations on 31,820 nets, DRC 0 on 60 of 300 windows, LVS passes | r18 |
+| partition static IR drop | 0.5% | VDD 0.22%, VSS 0.23% | r18 |
+| partition power | none given | 67.4 mW, TT, workload | r18 |
+| partition clocks | slew 60 ps, port skew 50 ps | 45.7 ps, 25.7 ps | r18 |
+| top setup / hold | 0 | func setup 0.0 ps at SS at a lock-up latch (+29.0 ps at TT), hold +5.1 ps at FF, shift setup +294.9 ps, TNS 0 | r18 |
+| top transition, capacitance | slew 320 ps | 0 over, worst 315.8 ps at SS | r18 |
+| top clocks | slew 60 ps, port skew 50 ps | 56.1 ps, 26.6 ps | r18 |
+| top power | none given | 554.3 mW, TT, workload | r18 |
+| top global routing overflow | 0 | 0 | r17 (kept by the ECO) |
+| top detailed routing | 0 violations | 0, with 0 opens and 0 shorts on 39,239 nets | r18 |
+| SLVT share | at most 35% | partition 7.5%, top 11.2% | own check on r18's layouts |
+| scan | every flop on a chain | 17 chains, 49,790 flops, shift simulation of both final netlists 0 wrong (SCAN PASS) | `scan-sim-top` on r18's layouts |
 | four-state simulation after reset | no unknown control output | passes | own check, commit 238fcd8 |
 | clock skew, own check | 30 ps | **missed**: partition 134.3 ps, top 105.0 ps at SS; west shards 26.6 to 32.5 ps after the top's registers, east 14.0 to 14.9 ps before | own checks, `build/clk_fix` |
 | shard port budgets at each placement | specification, "Port budgets" | **missed**: lookup inputs of shards 6 and 7 use 575.4 and 557.3 ps of 480 (`build/clk_fix`) | own checks |
 | flat timing, both levels, both modes | met | **missed** in func at SS: setup -55.8 ps, TNS -147.6 ps, on the lookup inputs of shards 6 and 7 (sign-off on the views +12.2 ps); passes at FF (+5.0 / +7.2 ps) and in shift mode (SS +354.2 / +23.7 ps, FF +629.8 / +7.2 ps), every net annotated | own checks, `build/flat_shift` |
 | sensor keep-out | no cell, no shape below M7 | 0 cells, 0 shapes | own check |
-| top static IR drop | 1.5% per rail | VDD 0.74%, VSS 1.23%, VDD_SNS 0.76% | top_r13_close |
-| top DRC, LVS, sign-off verdict | clean, SIGNOFF PASS | DRC 0 on 673 of 3,362 windows, LVS passes, SIGNOFF PASS | top_r13_close |
+| top static IR drop | 1.5% per rail | VDD 0.74%, VSS 1.23%, VDD_SNS 0.76% | r18 |
+| top DRC, LVS, sign-off verdict | clean, SIGNOFF PASS | DRC 0 on 673 of 3,362 windows, LVS passes, sign-off of the mended layout running at this writing, its first run failed placement alone | r18 |
 
 Every figure with its path and corner is in the run records, the flat timing
 and the block's port figures in doc/integration.rst.
