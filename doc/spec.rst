@@ -644,14 +644,17 @@ covered because the engine may wait any number of cycles between steps.
 Surviving mutants
 -----------------
 
-The sign-off command's mutant check leaves three survivors, partition mutant
+The sign-off command's mutant check has left three survivors, partition mutant
 91 and top mutants 94 and 98. No test can catch them, because each changes
 state that the design overwrites before it reads it. ``make -f
 tests/formal/formal.mk formal-survivors`` proves this with abc pdr and fails
 on any other verdict, on an error and on a time-out of 600 s. The sign-off
-command does not read these proofs and still counts all three as survivors.
-Its bars are met with them, because the partition catches 19 of 20 control
-mutants and the top 18 of 20, against 14 of 20 required.
+command does not read these proofs and counts each as a survivor. In r18's
+sign-off runs the partition caught 19 of 20 control mutants (survivor 91)
+and the top 19 of 20 (survivor 98), against 14 of 20 required; the top's
+run set mutant 94 aside, without proof, by its rule for changes that touch
+only a RAM's idle pins, unused reads, word order or scan mode, and drew
+another.
 
 ====== ========= =============================== ========================== =====
 mutant level     change                          proof                      time
@@ -659,10 +662,10 @@ mutant level     change                          proof                      time
 91     partition ``shard_ingress.sv`` line 192,  ``formal-survivors``,      5 s
                  queue entry 12 written when     ``ingress.sby``
                  nothing is stored
-94     top       ``shard_engine.sv`` line 690,   ``formal-survivors``,      4 s
+94     top       ``shard_engine.sv`` line 695,   ``formal-survivors``,      4 s
                  bit 5 of ``moves`` set by a     ``engine.sby`` (with 98)
                  delete's write
-98     top       ``shard_engine.sv`` line 687,   ``formal-survivors``,      4 s
+98     top       ``shard_engine.sv`` line 692,   ``formal-survivors``,      4 s
                  bit 1 of ``read_mask`` set in   ``engine.sby`` (with 94)
                  the write state
 ====== ========= =============================== ========================== =====

@@ -74,6 +74,7 @@ r17_signoff (top)        detailed route                                         
 r18_signoff (partition)  sign-off (bb)  +3.9       0        +1.3                0
 r18_signoff (top)        sign-off (cc)  0.0        0        -3.2                0
 r18_signoff (top)        sign-off (dd)  0.0        0        +5.1                0
+r18_signoff (top)        sign-off (ee)  0.0        0        +5.1                0
 ======================== ============== ========== ======== ========= ========= ========== ========== ======
 
 (a) before hold repair, which follows the clock tree. (b) the global placer's weighted routing
@@ -120,7 +121,10 @@ makes slow (runs/r16_signoff.rst). (aa) the partition of r17, the layout run of 
 (runs/r17_signoff.rst): SIGNOFF FAIL, 25 passed, failed slack (hold -8.1 ps at SS on 7 ``op_data``
 inputs into the operation queue) and electrical (one pin at 324 ps against 320 at SS). (bb) r17's partition after its closing ECO of six threshold-voltage swaps, signed off from a worktree beside main (``/var/cache/so_r19_shard``, runs/r18_signoff.rst): SIGNOFF PASS, 28 passed; hold at SS. (cc) r17's top after its swaps alone (``/var/cache/so_r18_top``): SIGNOFF FAIL, 25 passed, failed slack (hold -3.2 ps at FF on ``u_shard0/scan_in[1]``), clocks (90.5 ps at TT) and electrical (two pins over 320 ps at SS). (dd) r17's top after the swaps and the edits (a hold buffer, two port-net buffers sized down, two clock buffers), routed with every other net held (``/var/cache/so_r19_top``): SIGNOFF FAIL, 28 passed, failed
 placement (the ECO had set the shards from LOCKED to PLACED); every timing, electrical, clock, DRC,
-LVS and routing item passed. Its layout is ``top_r18_eco.png``. (e) global routing with 50 extra
+LVS and routing item passed. Its layout is ``top_r18_eco.png``. (ee) the same edits again with the ECO that
+restores each held cell's status (7e3a5f8), signed off with ``-j 14`` in 1 h 34 min
+(``/var/cache/so_r19b_top``): **SIGNOFF PASS upp_top, 29 passed**, lock compared; the same timing,
+slew, clock, drop and routing figures as (dd), placement now passes. (e) global routing with 50 extra
 iterations, after which the incremental route of the repair stopped on congestion (GRT-0232).
 shard_r07_grid measured static drop rather than timing: 2.73% with M5 straps every 5.4 um, 0.55%
 with straps every 1.35 um, against the shard's 0.5%, all estimates at 0.2 activity; sign-off's

@@ -141,15 +141,62 @@ The ECO with the fix (``make -o upp_top-final -o upp_shard-abstract-signoff upp_
 for the ORFS part, beside a CI trial) made the same edits and routed the same 10 nets with 0
 violations; its placement check passed inside the ECO. Its picture is ``top_r18_eco.png`` (``make
 upp_top-picture``). Its sign-off (``-D flow`` a copy of the layout, ``-j 14``,
-``/var/cache/so_r19b_top``) started at 08:26 UTC; its placement group passed, and the run had not
-ended when this was written.
+``/var/cache/so_r19b_top``), 08:26 to 09:59 UTC, lock compared: **SIGNOFF PASS upp_top: 29 passed;
+not applicable: frozen, antenna, rebuilt, faults, record**. Placement passed (4 of 4), and every
+figure in its report equals the second run's (table above) but the RTL simulation's time: setup
+0.0 ps at SS on the lock-up latch, hold +5.1 ps at FF, slew worst 315.8 ps, clock-pin slew 56.1 ps,
+port skew 26.6 ps, IR drop 0.74% / 1.23% / 0.76%, 554.3 mW, DRC on 673 of 3,362 windows, LVS and
+routing clean. The drc group took 5,626 s of the run, the routing group 3,980 s. Its 19 figures are
+the upp_top rows of ``runs/signoff.csv``: the run's ``--record`` wrote them into the worktree's copy,
+and they were copied from its ``report.json`` into main.
 
 Own checks on r18's layouts (in the worktree, ``/var/cache/upp_run17``): the scan shift simulation
 of both final netlists (``make scan-sim-top`` with the final databases) gives ``SCAN PASS: 17
 chains, 49790 flops``; the SLVT share (``tools/check_vt.tcl``) is 7.5% in the partition (2,309 of
 30,810 cells) and 11.2% at the top (4,340 of 38,709). The skew, budget and flat-timing checks were
-started once on the layout before the placement fix and stopped when the ECO was run again; they
-have not been run on r18's layouts.
+started once on the layout before the placement fix and stopped when the ECO was run again; their
+run on the signed-off layouts is in the section below.
+
+Own checks on the signed-off layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -j 6 -k own-checks CHECK_DIR=build/checks_r19`` from main at commit 419933b, with ``build``
+linked to r17's folder (``/var/cache/upp_run17/checks_r19``), on both levels' ``eco`` layouts after
+the third run, 14:42 to 14:52 UTC: 10 of 15 checks pass.
+
+=================================== ====================================================
+check                               result
+=================================== ====================================================
+SLVT share                          pass: partition 7.5%, top 11.2% (at most 35%)
+partition floorplan                 **fail**, 12 of 13: utilization 58.2% of the 196.56 x 138.24 um
+                                    core against 56 +- 2% (``check-floorplan`` on r17's placement:
+                                    56.0%, 13 of 13)
+top floorplan                       pass, 9 of 9: channels 9.70 to 9.74 um, sensor keep-out 0 cells,
+                                    0 shapes below M7 on 39,235 nets
+reset simulation                    pass: no control output X or Z after three resets
+clocks, partition                   **fail**: skew 61.5 ps at SS (``u_engine.g_image[1].word[285]`` at
+                                    414.6 ps, ``u_ingress.g_storage[0].stored[20]`` at 353.1 ps),
+                                    51.2 ps at FF, limit 30
+clocks, top                         **fail**: skew 98.8 ps at SS, 73.7 ps at FF; shards 0 to 3 at
+                                    +43.8 to +48.0 ps from the top's mean at SS (+38.1 to +40.6 at
+                                    FF), shards 4 to 7 at +18.9 to +28.3 (+17.7 to +25.4), window 30;
+                                    ref_clk 100.2 ps at SS against 300
+port budgets, func and shift        pass: 2,592 and 32 shard pins, 0 over; lookup inputs of shards 6
+                                    and 7 373.5 and 374.1 ps of 480, outputs of shard 7 632.1 of 690
+flat timing, func, SS               **fail**: setup -19.9 ps, TNS -851.9 ps, hold +22.4 ps
+flat timing, func, FF               pass: setup +45.7 ps, hold +6.4 ps
+flat timing, shift, SS and FF       pass: setup +294.9 / +608.6 ps, hold +22.4 / +6.4 ps
+=================================== ====================================================
+
+Every driver with a load was annotated in the four flat sessions (4,669 without a load excused).
+The worst flat path at SS runs from ``evt_data[74]`` through six hold buffers and its input buffer
+to ``u_event.arrival_data[74]``: the input delay of 550 ps counts from its reference register,
+``u_shard6/u_engine.g_image[0].word[33]`` at 716.7 ps, and the capturing register's clock arrives
+at 612.1 ps after the period, so 1,582.9 ps of arrival meet 1,563.0 ps required. The reference is
+the register nearest the mean clock arrival: flat timing takes that mean over the shards' 43,832
+clock sinks as well, which the partition's views hide from sign-off (its report gives a mean
+arrival of 640.9 ps at SS). The shards' registers stand later than the top's because the tree
+inside each shard adds its 393.5 ps at SS to a clock pin at 310.0 to 339.1 ps.
 
 Weaknesses
 ----------
@@ -161,5 +208,5 @@ Weaknesses
   the slew into the delays, but only flat timing would show the inner pins.
 * The partition's hold margin at SS is 1.3 ps (above).
 * The clock buffers of the ECO stand outside the tree that the flow built and balanced; the own
-  skew check has not been run on this layout.
+  skew check misses on this layout (above), as it did on r17's and release 1.0's.
 * Neither layout comes from one ``make signoff`` from a clean checkout.

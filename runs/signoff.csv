@@ -21,17 +21,17 @@ upp_top,bench_event_interval_cycles,16
 upp_top,bench_keys_at_first_reject,15682
 upp_top,bench_latency_cycles,10
 upp_top,bench_lookups_per_cycle,2
-upp_top,cell_area_um2,5791.53
+upp_top,cell_area_um2,6165.11
 upp_top,core_area_um2,327155
 upp_top,die_area_um2,329787
 upp_top,die_aspect,2.02677
 upp_top,excepted_endpoints,2416
 upp_top,exceptions,8
-upp_top,hold_slack_ns,0.007116
+upp_top,hold_slack_ns,0.005089
 upp_top,max_delays_ns,1
 upp_top,period_ns,1
-upp_top,power_mw,556.177
+upp_top,power_mw,554.331
 upp_top,setup_slack_ns,0
-upp_top,synth_cells,30641
+upp_top,synth_cells,30688
 upp_top,timed_endpoints,28630
-upp_top,wire_length_um,877302
+upp_top,wire_length_um,966710
