@@ -8,23 +8,27 @@ what the chip must know to place, supply, clock, reset, test and time it.
 The function at the ports is specified in the chapter Interface and the plan
 of the block in the chapter Specification.
 
-Unless a row names another run, layout figures are from top_r13_close, the
-top's sign-off layout (variant ``eco_close``, commit e1cc51a), and its
-sign-off run ``signoff run signoff/upp_top.toml`` (``build/so_top_r13_close``,
-SIGNOFF PASS). Partition figures are from shard_r13_budgets, shard_r12_eco's
-layout signed off with the split port budgets (SIGNOFF PASS). Figures of the
-project's own checks are from ``make own-checks`` on the same layouts
-(``build/checks_r13_close``), but those of flat timing are from its corrected
-run (``build/flat_shift``, section Flat timing). Some figures were read from
-those layouts and runs in short sessions outside the flow, whose scripts are
-not kept in the repository. They are marked as extracted. Figures on SRAM paths rest on
-the typical-only SRAM view, and power and IR figures count the SRAM and
-sensor views as given, so both are estimates.
+Unless a row names another run, layout figures are from r18, the layouts
+that pass sign-off at both levels: r17's routed layouts, each closed by its
+ECO (variant ``eco``). Top figures are from r18's top sign-off run,
+``signoff run signoff/upp_top.toml -D layout=eco`` (SIGNOFF PASS, 29
+passed), and partition figures from r18's partition sign-off run, ``signoff
+run signoff/upp_shard.toml -D layout=eco`` (SIGNOFF PASS, 28 passed). Figures of
+the project's own checks are from ``make own-checks`` on r18's layouts
+(``build/checks_r19``), and the hand-off views are those that ``make
+handoff`` wrote from the same layouts. Some figures were read from these
+layouts and runs in short sessions outside the flow, whose scripts are not
+kept in the repository. They are marked as extracted. Figures on SRAM paths
+rest on the typical-only SRAM view, and power and IR figures count the SRAM
+and sensor views as given, so both are estimates.
 
-The design is not signed off in the requirements' sense. The layouts behind
-these figures were built stage by stage, with six ECO stages on the top, one
-``make signoff`` from a clean checkout has not yet given SIGNOFF PASS, and
-flat timing misses functional setup at SS on four lookup lanes.
+The design is not signed off in the requirements' sense. The r18 layouts were
+made target by target on r17's build folder, not by one ``make signoff``
+from a clean checkout, and the partition's flow has changed since, so a clean
+checkout does not rebuild them. The own checks on them miss four targets:
+clock skew and the shards' insertion window (Clocks), flat setup at SS on
+the event inputs, by 19.9 ps (Flat timing), and the partition's final
+utilization, 58.2% against 56 ± 2% (Outline).
 
 Outline
 -------
@@ -32,9 +36,13 @@ Outline
 The macro is 817.56 x 403.38 um (329,787 um², 2.03:1) with its origin at the
 lower left corner, and a core of 815.40 x 401.22 um inside a 1.08 um margin.
 The outline follows from the partition's size in its LEF, 196.56 x 140.40
-um: four shards and three channels of 9.72 um across, two shards and the
-120.42 um spine up. The derivation is in the chapter Specification
-(Floorplan, Outlines at RTL freeze).
+um with a core of 196.56 x 138.24 um: four shards and three channels of 9.72
+um across, two shards and the 120.42 um spine up. The derivation is in the
+chapter Specification (Floorplan, Outlines at RTL freeze). The partition's
+placement fills 56.0% of its core (``check-floorplan``), and its final
+layout 58.2%, with hold buffers and the clock tree added, above the own
+limit of 56 ± 2% (``own-check-floorplan``). The instance positions below
+were read from r18's top layout (extracted).
 
 .. list-table::
    :header-rows: 1
@@ -87,11 +95,11 @@ The signal pins stand on two edges. The west groups are placed by
 pins are placed before them, fixed, by ``flow/upp_top/north_pins.tcl`` on
 every second free track of M7 anywhere or of M5 above the channels, off the
 supply straps. Each group keeps its order along the edge. The positions
-below were extracted from the pins of run r15's top (its global-route
-database; pins do not move after the floorplan) in one OpenROAD session.
-West pins are 0.084 x 0.024 um shapes on M4 at a pitch of 0.096 um; north
-pins are 0.024 x 0.084 um shapes on M5 or 0.032 x 0.070 um shapes on M7, and
-a group over a channel alternates the two layers.
+below were read from the pins of r18's top layout in one OpenROAD session
+(extracted), and the spans are those of the pin centres. West pins are 0.084
+x 0.024 um shapes on M4 at a pitch of 0.096 um, and north pins are 0.024 x
+0.084 um shapes on M5 or 0.032 x 0.070 um shapes on M7. A group over a
+channel alternates the two layers.
 
 .. list-table::
    :header-rows: 1
@@ -184,9 +192,10 @@ under the bumps is described in the chapter Specification (Power).
      - pin
    * - ``VDD``
      - 200
-     - x = 28.79 + 40 i (i = 0 to 19), y = 21.69 + 40 j (j = 0 to 9), with the
-       four nearest the sensor are moved 1.25 um away from it in y
-     - three 4 x 16 um shapes on the M9 straps under a 16 um pad
+     - x = 28.79 + 40 i (i = 0 to 19), y = 21.69 + 40 j (j = 0 to 9)
+     - three 4 x 16 um shapes on the M9 straps under a 16 um pad, except
+       that in the four bumps nearest the sensor the shape nearest it is
+       4 x 11 um, because that strap stops 2 um short of the sensor
    * - ``VSS``
      - 178
      - x = 48.79 + 40 i (i = 0 to 19), y = 41.69 + 40 j (j = 0 to 8), less
@@ -200,8 +209,9 @@ under the bumps is described in the chapter Specification (Power).
        sensor centre
      - one 4 x 4 um shape on M9 over the sensor's own straps
 
-The ``VDD`` and ``VSS`` bumps thus form a 40 um lattice for each net, offset
-by half a pitch in x and y and centred on the sensor, which stands at the die
+The bump centres and shapes were read from r18's top layout (extracted). The
+``VDD`` and ``VSS`` bumps thus form a 40 um lattice for each net, offset by
+half a pitch in x and y and centred on the sensor, which stands at the die
 centre to within 12 nm. Sign-off's IR analysis feeds each net at its bump
 pins only, with ideal supplies there, so the chip must connect and feed every
 bump.
@@ -215,28 +225,28 @@ bump.
      - limit
      - run
    * - ``VDD``, top
-     - 0.74% (5.18 mV), worst at ``u_shard7``
+     - 0.74% (5.15 mV), worst at ``u_shard7``
      - 1.5%
-     - top_r13_close sign-off
+     - r18's top sign-off run
    * - ``VSS``, top
      - 1.23% (8.60 mV), worst at ``u_sensor``
      - 1.5%
-     - top_r13_close sign-off
+     - r18's top sign-off run
    * - ``VDD_SNS``
      - 0.76% (5.29 mV)
      - 1.5%
-     - top_r13_close sign-off
+     - r18's top sign-off run
    * - ``VDD``, partition
-     - 0.18% (1.24 mV)
+     - 0.22% (1.56 mV)
      - 0.5%
-     - shard_r13_budgets sign-off
+     - r18's partition sign-off run
    * - ``VSS``, partition
-     - 0.22% (1.54 mV)
+     - 0.23% (1.63 mV)
      - 0.5%
-     - shard_r13_budgets sign-off
+     - r18's partition sign-off run
 
-The drops of the two levels add, so the block uses at most 0.92% on ``VDD``
-and 1.45% on ``VSS`` of the 2% per rail that the requirements allow. Because
+The drops of the two levels add, so the block uses at most 0.96% on ``VDD``
+and 1.46% on ``VSS`` of the 2% per rail that the requirements allow. Because
 the 2% is taken up inside the block, the chip's package and bump drop comes
 on top of it. The analysis is static, at the workload's power at TT (see
 Power), with 5 mW per SRAM and 1 mW for the sensor.
@@ -250,19 +260,20 @@ and no row crosses it. The sensor's LEF blocks M1 to M6 over the whole macro
 and puts its 19 signal pins on M7 at its north edge. ``VDD_SNS`` and ``VSS``
 have M8 and M9 straps of their own over it. The own check finds 0 cells in
 the keep-out, no sensor pin below M7, and 0 shapes below M7 over the sensor
-on 37,284 routed nets (``own-check-top-floorplan``). The sensor's interface
-runs on ``ref_clk`` inside the block and reaches no port, so the chip has
-nothing to time there.
+on 39,235 routed nets (``own-check-top-floorplan`` on r18's top). The
+sensor's interface runs on ``ref_clk`` inside the block and reaches no port,
+so the chip has nothing to time there.
 
 Clocks
 ------
 
 Both clock pins are on the north edge on M5, ``core_clk`` at x = 409.116 um
-and ``ref_clk`` at x = 409.212 um (run r15). Periods and uncertainties are given in the
-chapter Specification (Clocks, resets and modes). Each pin drives one buffer,
-after which the block's own tree begins. ``core_clk`` enters a trunk that
-feeds the eight shards' clock pins ahead of the top's registers, so that the
-shards' registers, after the partition's own tree, stand near the top's.
+and ``ref_clk`` at x = 409.212 um (extracted from r18's top layout). Periods
+and uncertainties are given in the chapter Specification (Clocks, resets and
+modes). Each pin drives one buffer, after which the block's own tree begins.
+``core_clk`` enters a trunk that feeds the eight shards' clock pins ahead of
+the top's registers, so that the shards' registers, after the partition's own
+tree, stand near the top's.
 
 Every port budget counts from the mean clock arrival at the block's port
 registers. The chip must therefore deliver its clock to the registers that
@@ -278,58 +289,76 @@ of the budget.
      - TT
      - FF
      - source
-   * - ``core_clk`` mean arrival at the 667 port registers
-     - 624.0 ps
-     - 473.2 ps
-     - 388.9 ps
-     - sign-off
+   * - ``core_clk`` mean arrival at the 668 port registers
+     - 640.9 ps
+     - 492.2 ps
+     - 408.6 ps
+     - r18's top sign-off run
    * - ``core_clk`` skew at the port registers
-     - 46.8 ps
-     - 40.4 ps
-     - 37.0 ps
-     - sign-off, limit 50 ps in functional mode
+     - 26.6 ps
+     - 17.5 ps
+     - 17.6 ps
+     - r18's top sign-off run, limit 50 ps in functional mode
    * - ``ref_clk`` mean arrival at the 89 port registers
-     - 204.7 ps
-     - 151.8 ps
-     - 123.5 ps
-     - sign-off
+     - 212.2 ps
+     - 159.7 ps
+     - 131.9 ps
+     - r18's top sign-off run
    * - ``ref_clk`` skew at the port registers
-     - 10.0 ps
-     - 7.3 ps
-     - 5.6 ps
-     - sign-off, limit 500 ps
+     - 12.6 ps
+     - 9.3 ps
+     - 7.5 ps
+     - r18's top sign-off run, limit 500 ps
    * - clock-pin slew, worst of 6,038 pins
      -
-     - 41.6 ps
+     - 56.1 ps
      -
-     - sign-off, limit 60 ps
+     - r18's top sign-off run, limit 60 ps
    * - ``core_clk`` insertion at the top's 5,920 sinks, mean
-     - 666.1 ps
+     - 684.6 ps
      -
-     - 414.1 ps
-     - ``own-check-clocks-top``, 596.7 to 701.6 ps at SS
+     - 435.2 ps
+     - ``own-check-clocks-top``, 636.7 to 735.6 ps at SS
+   * - ``core_clk`` skew at the top's sinks
+     - **98.8 ps**
+     -
+     - **73.7 ps**
+     - ``own-check-clocks-top``, own limit 30 ps
    * - ``core_clk`` at the shards' clock pins
-     - 290.8 to 338.2 ps
+     - 310.0 to 339.1 ps
      -
-     - 191.9 to 227.7 ps
+     - 214.3 to 237.2 ps
      - ``own-check-clocks-top``
    * - partition insertion from its clock pin, mean
-     - 360.3 ps
+     - 393.5 ps
      -
-     - 217.3 ps
+     - 238.6 ps
      - ``own-check-clocks-shard``, no driving cell
-   * - ``ref_clk`` insertion at its 119 sinks, mean
-     - 218.0 ps
+   * - partition skew
+     - **61.5 ps**
      -
-     - 131.3 ps
+     - **51.2 ps**
+     - ``own-check-clocks-shard``, own limit 30 ps
+   * - ``ref_clk`` insertion at its 119 sinks, mean
+     - 225.9 ps
+     -
+     - 140.0 ps
      - ``own-check-clocks-top``
 
 The port-register skew is what the chip sees at the ports. Inside the block
-the west shards' registers stand 26.6 to 32.5 ps after the top's mean at SS
-and the east shards' 14.0 to 14.9 ps before it, so the own skew limit of 30
-ps is missed (pending row ``clock_skew``). The trunk's west wires run
-through the spine's densest wiring, where they carry about twice the
-capacitance of their east twins.
+the own checks on r18's layouts miss their limits. The clock pins of shards
+0 to 3, on the trunk's west branch, stand at 335.0 to 339.1 ps at SS, and
+those of shards 4 to 7 at 310.0 to 319.4 ps. The registers of shards 0 to 3
+thus stand 43.8 to 48.0 ps after the top's mean at SS (38.1 to 40.6 ps at
+FF), outside the own window of 30 ps, and those of shards 4 to 7 18.9 to
+28.3 ps after it (17.7 to 25.4 ps at FF). The top's skew of 98.8 ps at SS
+lies between ``u_dispatch.east_valid[5]`` and ``u_merge.station_op_code[18]``,
+and the partition's 61.5 ps between the engine's image-word registers
+(``u_engine.g_image[1].word[285]`` at 414.6 ps) and the ingress queue
+(``u_ingress.g_storage[0].stored[20]`` at 353.1 ps). Both misses stand in
+``signoff/pending`` as ``clock_skew``. The two clock buffers that the top's
+closing ECO placed beside two register clock pins, to bring their slew under
+the limit, stand outside the tree that the flow built and balanced.
 
 Resets
 ------
@@ -366,8 +395,8 @@ sampled low from the third ``core_clk`` edge after ``core_rst_n`` falls, and
 the register port's outputs from the fourth ``ref_clk`` edge after
 ``ref_rst_n`` falls.
 The constraints bound the wire from each reset pin to its synchronizer to
-1.0 ns and check no hold there, and sign-off leaves 834.6 ps of that bound at
-SS.
+1.0 ns and check no hold there, and r18's top sign-off run leaves 839.9 ps of
+that bound at SS on ``ref_rst_n`` and 895.7 ps on ``core_rst_n``.
 
 Scan
 ----
@@ -401,23 +430,27 @@ lies ahead of it. The 17 chains hold 49,790 flops, and the longest takes
 3,105 shift cycles, 31.05 us at 10 ns.
 
 Shift mode is signed off at every corner with 4.0 ns outside the block on
-every port. Shift setup passes with +354.2 ps at SS, on a register-port path
-that is no part of a chain, and the chain outputs with +5,306.2 ps
-(``scan_out[13]``). Shift hold passes with +12.6 ps at SS, on ``scan_in[5]``
-into ``u_shard2``, and +7.1 ps at FF, on ``evt_data[82]``. The chains' worst
-at FF is +7.2 ps, on the same ``scan_in[5]``. A shift simulation of the sign-off
-netlists passes a pattern through all 17 chains, with 256 bits compared in
-each and 0 wrong (``make scan-sim-top`` with ``SCAN_FINAL``,
-``build/scan_sim_final``). In functional mode the core chains' ports keep a
-budget of 200 ps outside, because the shards time their scan pins in every
-mode.
+every port. In r18's top sign-off run shift setup passes with +294.9 ps at
+SS, on a register-port path that is no part of a chain, and the chain outputs
+with +5,305.2 ps (``scan_out[14]``). Shift hold passes with +25.6 ps at SS,
+on a chain link inside the top (``u_event.staged_invalid`` to the scan input
+of a reorder-buffer flop of ``u_merge``), and +5.1 ps at FF, on
+``op_data[0]`` into ``u_shard2``. The chains' worst at FF is +6.9 ps, on a
+link inside the top (``u_dispatch.east_valid[4]`` to
+``u_merge.station_op_code[18]``), and into a shard +10.0 ps, on
+``scan_in[1]`` of ``u_shard0`` (extracted from the run's endpoint lists). A
+shift simulation of r18's netlists passes a pattern through all 17 chains,
+with 256 bits compared in each and 0 wrong (``make scan-sim-top`` with
+``SCAN_FINAL``, ``build/scan_sim_final``). In functional mode the core
+chains' ports keep a budget of 200 ps outside, because the shards time their
+scan pins in every mode.
 
 Power
 -----
 
-Power was measured once, in functional mode at TT with the activity of the
+Power was measured in functional mode at TT with the activity of the
 testbench's sustained workload (two lookups per cycle, one event per 16
-cycles), by sign-off's power check.
+cycles), by the power checks of r18's sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -427,24 +460,31 @@ cycles), by sign-off's power check.
      - power
      - source
    * - block
-     - 556.2 mW
-     - top_r13_close sign-off
-   * - eight shards and the sensor
-     - 544.3 mW
-     - each shard at its own run's 67.8 mW, the sensor at the
-       requirements' 1 mW
+     - 554.3 mW
+     - r18's top sign-off run
+   * - eight shards
+     - 539.2 mW
+     - each shard at its own run's 67.4 mW
+   * - sensor
+     - 1.0 mW
+     - its Liberty view, the requirements' 1 mW
    * - the top's own cells
-     - 11.9 mW
-     - internal 6.5 mW, switching 5.3 mW, leakage 1.1 mW
+     - 13.1 mW
+     - internal 6.9 mW, switching 6.2 mW, leakage 0.1 mW, summed from the
+       run's per-instance table (extracted)
    * - one shard
-     - 67.8 mW
-     - shard_r13_budgets sign-off, 63.6 mW of it in its eight SRAMs
+     - 67.4 mW
+     - r18's partition sign-off run, 63.3 mW of it in its eight SRAMs
 
-The activity comes from a simulation without cell delays, so glitch power is
-left out. Power in shift mode, where every one of the 49,790 flops can
-toggle at 100 MHz, was not measured, nor power at SS or FF, nor power with
-the clocks stopped. Leakage at TT, as sign-off's power check gives it, is
-1.1 mW in the top's own cells and 1.1 mW in each shard.
+The parts add up to 553.3 mW, 1.0 mW less than the run's total. The run's
+figure for its macros, 541.2 mW, exceeds the eight shards and the sensor by
+the same 1.0 mW. The difference was not traced, and the total is taken as
+the block's power. The activity comes from a simulation without cell delays,
+so glitch power is left out. Power in shift mode, where every one of the
+49,790 flops can toggle at 100 MHz, was not measured, nor power at SS or FF,
+nor power with the clocks stopped. Leakage at TT is 0.1 mW in the top's own
+cells and 1.1 mW in each shard. The top run's leakage figure, 1.1 mW,
+includes the sensor's 1 mW.
 
 Two copies on the chip
 ----------------------
@@ -454,8 +494,8 @@ because its wiring and its supply straps follow each layer's preferred
 direction. FS moves the north groups to the south edge and reverses the
 order of the west groups, FN moves the west groups to the east edge and
 reverses the order of the north groups, and S does both. Neither changes the
-function or the timing as signed off. The bump lattice is the same in all four orientations,
-because it is centred on the die.
+function or the timing as signed off. The bump lattice is the same in all
+four orientations, because it is centred on the die.
 
 The header and result pins need the parser at the west edge (450 ps
 outside), and the event link needs the control-plane processor within 550
@@ -514,7 +554,8 @@ registers. Each minimum delay is 0 ps, so the chip's data must not change
 before that arrival. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and
 every output drives 10 fF. The register port's budgets are in ``ref_clk``'s
 10 ns period, the others in ``core_clk``'s. The slack columns give what
-sign-off left inside the block, with the port of the worst path.
+r18's top sign-off run left inside the block, with the port of the worst
+path.
 
 .. list-table::
    :header-rows: 1
@@ -530,62 +571,62 @@ sign-off left inside the block, with the port of the worst path.
      - in
      - 450 ps
      - 4.0 ns
-     - +9.0 ps (``res1_ready``)
-     - +13.2 ps (``hdr1_data[11]``)
+     - +26.5 ps (``hdr1_data[48]``)
+     - +28.3 ps (``hdr0_data[22]``)
    * - ``hdr*_ready``, ``res*_valid``, ``res*_data``
      - out
      - 450 ps
      - 4.0 ns
-     - +25.5 ps (``res1_data[20]``)
-     - +108.6 ps (``hdr0_ready``)
+     - +32.3 ps (``res1_valid``)
+     - +109.9 ps (``hdr0_ready``)
    * - ``evt_valid``, ``evt_data``, ``evt_resync``
      - in
      - 550 ps
      - 4.0 ns
-     - +13.9 ps (``evt_valid``)
-     - +7.1 ps (``evt_data[82]``)
+     - +11.6 ps (``evt_data[74]``)
+     - +28.5 ps (``evt_data[123]``)
    * - ``evt_credit``, ``evt_link_up``
      - out
      - 550 ps
      - 4.0 ns
-     - +186.0 ps (``evt_link_up``)
-     - +104.6 ps (``evt_credit``)
+     - +41.1 ps (``evt_credit``)
+     - +118.1 ps (``evt_link_up``)
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - in
      - 4.5 ns
      - 4.0 ns
-     - +4,588.2 ps (``reg_addr[0]``)
-     - +20.5 ps (``reg_wdata[21]``)
+     - +4,549.4 ps (``reg_addr[3]``)
+     - +28.6 ps (``reg_wdata[29]``)
    * - ``reg_ack``, ``reg_rdata``, ``reg_error``
      - out
      - 4.5 ns
      - 4.0 ns
-     - +4,860.2 ps (``reg_rdata[28]``)
-     - +88.7 ps (``reg_rdata[21]``)
+     - +4,864.5 ps (``reg_rdata[20]``)
+     - +92.0 ps (``reg_rdata[4]``)
    * - ``scan_in[0:15]``
      - in
      - 200 ps
      - 4.0 ns
-     - +392.5 ps (``scan_in[15]``)
-     - +7.2 ps (``scan_in[5]``)
+     - +329.3 ps (``scan_in[10]``)
+     - +10.0 ps (``scan_in[1]``)
    * - ``scan_out[0:15]``
      - out
      - 200 ps
      - 4.0 ns
-     - +106.2 ps (``scan_out[13]``)
-     - +114.2 ps (``scan_out[0]``)
+     - +105.2 ps (``scan_out[14]``)
+     - +84.0 ps (``scan_out[2]``)
    * - ``scan_in[16]``
      - in
      - 4.0 ns
      - 4.0 ns
-     - +5,491.1 ps
-     - +51.7 ps
+     - +5,510.0 ps
+     - +59.8 ps
    * - ``scan_out[16]``
      - out
      - 4.0 ns
      - 4.0 ns
-     - +5,487.2 ps
-     - +109.1 ps
+     - +5,481.1 ps
+     - +134.9 ps
    * - ``scan_en``
      - in
      - held low
@@ -596,24 +637,27 @@ sign-off left inside the block, with the port of the worst path.
      - in
      - 1.0 ns to the first synchronizer stage
      - as func
-     - +834.6 ps (``core_rst_n``)
+     - +839.9 ps (``ref_rst_n``)
      - not checked
 
-The slacks by port group were taken from the sign-off run's endpoint lists
-(``build/so_top_r13_close/timing``, extracted), which give the worst path of
-each endpoint, so a port that is never on an endpoint's worst path has no figure.
-The worst setup of the result streams' ready inputs, +9.0 ps into
-``u_counters.stash_add[0]``, is also the worst setup of any register in the
-block.
+The slacks by port group were taken from the endpoint lists of r18's top
+sign-off run (extracted), which give the worst path of each endpoint, so a
+port that is never on an endpoint's worst path has no figure. The worst
+setup of the event inputs, +11.6 ps from ``evt_data[74]`` into
+``u_event.arrival_data[74]``, is also the worst setup of any flop in the
+block, and flat timing misses it (Flat timing). The worst output setup of
+both streams and of the event link starts at the core reset synchronizer
+(``u_core_reset_sync.stage[1]``), which gates those outputs (chapter
+Interface, Resets).
 
 Partition budgets
 -----------------
 
 The shard's budgets, outside and inside, in each mode, and how they were
 split from the routed placements are given in the chapter Specification
-(Port budgets). The table below adds what the routed layouts use of them.
-Outside is the worst of the eight placements in top_r13_close, and inside is
-the routed shard, shard_r12_eco's layout, which shard_r13_budgets signed off.
+(Port budgets). The table below adds what r18's layouts use of them.
+Outside is the worst of the eight placements in r18's top, and inside is
+r18's partition.
 
 .. list-table::
    :header-rows: 1
@@ -628,27 +672,27 @@ the routed shard, shard_r12_eco's layout, which shard_r13_budgets signed off.
    * - ``lkp_valid``, ``lkp_data``
      - func
      - 480 ps
-     - 575.4 ps, ``u_shard6`` (``lkp_data[83]``), and ``u_shard7`` 557.4 ps, the other six 190.6 to 417.0 ps
+     - 374.1 ps, ``u_shard7`` (``lkp_data[133]``), and ``u_shard6`` 373.5 ps, the other six 216.1 to 357.0 ps
      - 490 ps
-     - 472 ps (``lkp_data``)
+     - 470.4 ps (``lkp_data[13]``)
    * - ``op_valid``, ``op_data``, ``core_rst_n``
      - func
      - 590 ps
-     - 499.9 ps, ``u_shard6`` (``op_data[85]``)
+     - 392.7 ps, ``u_shard1`` (``op_data[25]``)
      - 380 ps
-     - 359 ps (``op_valid``)
+     - 365.4 ps (``op_valid``), ``core_rst_n`` 224.3 ps
    * - every output
      - func
      - 690 ps
-     - 620.3 ps, ``u_shard6`` (``ret_valid[0]``)
+     - 632.1 ps, ``u_shard7`` (``ret_valid[0]``)
      - 280 ps
-     - 262.5 ps (``scan_out[0]``), ``ret_data`` 206 ps
+     - 231.7 ps (``scan_out[0]``), ``ret_data`` 171.7 ps
    * - ``scan_in``, ``scan_out``
      - shift
      - 6.0 ns
-     - inputs 4,167.9 ps, ``u_shard7`` (``scan_in[1]``), outputs 5,329.8 ps, ``u_shard6`` (``scan_out[0]``)
+     - inputs 4,209.1 ps, ``u_shard7`` (``scan_in[1]``), outputs 5,310.9 ps, ``u_shard6`` (``scan_out[1]``)
      - 3.97 ns
-     - inputs 473.2 ps (``lkp_data[24]``), outputs 262.5 ps (``scan_out[0]``)
+     - inputs 470.4 ps (``lkp_data[13]``), outputs 231.7 ps (``scan_out[0]``)
 
 Each placement in functional mode, outside used of the budget above:
 
@@ -662,69 +706,71 @@ Each placement in functional mode, outside used of the budget above:
      - outputs
      - shift, scan inputs and outputs
    * - ``u_shard0``
-     - 405.3 ps
-     - 358.5 ps (``core_rst_n``)
-     - 453.2 ps
-     - 4,096.2 ps, 5,056.1 ps
+     - 357.0 ps
+     - 366.8 ps
+     - 485.0 ps
+     - 4,080.7 ps, 5,038.5 ps
    * - ``u_shard1``
-     - 399.2 ps
-     - 370.9 ps (``core_rst_n``)
-     - 449.2 ps
-     - 4,123.9 ps, 5,054.6 ps
+     - 357.0 ps
+     - 392.7 ps
+     - 507.4 ps
+     - 4,078.2 ps, 5,067.8 ps
    * - ``u_shard2``
-     - 190.6 ps
-     - 257.0 ps
-     - 251.6 ps
-     - 4,058.8 ps, 5,116.1 ps
+     - 216.1 ps
+     - 217.3 ps
+     - 283.2 ps
+     - 4,077.8 ps, 5,190.9 ps
    * - ``u_shard3``
-     - 209.1 ps
-     - 354.2 ps
-     - 282.7 ps (``ret_op_valid``)
-     - 4,136.4 ps, 5,223.9 ps
+     - 227.0 ps
+     - 372.6 ps
+     - 362.5 ps
+     - 4,135.0 ps, 5,182.0 ps
    * - ``u_shard4``
-     - 408.4 ps
-     - 335.2 ps
-     - 284.3 ps
-     - 4,146.9 ps, 5,183.9 ps
+     - 226.2 ps
+     - 254.3 ps
+     - 398.1 ps
+     - 4,088.6 ps, 5,218.5 ps
    * - ``u_shard5``
-     - 417.0 ps
-     - 251.7 ps
-     - 408.4 ps
-     - 4,144.6 ps, 5,161.9 ps
+     - 246.1 ps
+     - 259.3 ps (``core_rst_n``)
+     - 522.9 ps
+     - 4,202.6 ps, 5,182.0 ps
    * - ``u_shard6``
-     - **575.4 ps**
-     - 499.9 ps
-     - 620.3 ps
-     - 4,133.9 ps, 5,329.8 ps
+     - 373.5 ps
+     - 355.5 ps
+     - 601.9 ps
+     - 4,144.3 ps, 5,310.9 ps
    * - ``u_shard7``
-     - **557.4 ps**
-     - 487.3 ps
-     - 597.0 ps
-     - 4,167.9 ps, 5,298.2 ps
+     - 374.1 ps
+     - 362.5 ps (``core_rst_n``)
+     - 632.1 ps
+     - 4,209.1 ps, 5,237.2 ps
 
 The outside figures follow the own budget check's method
-(``tools/check_budgets.tcl``: the pin's arrival, or for an output its
-required time, against the clock at the shard's pin plus the shard's
-insertion delay of 360.3 ps, at SS, read without a driving cell on the
-shard's clock port), applied to each port group in a copy of that check
-(extracted, with the insertion of 395.8 ps that the check then read, and
-moved by the 35.5 ps between the two: later on inputs, earlier on outputs).
-The outputs' worst is ``ret_valid[0]`` in every shard but ``u_shard3``. The
-own check reports the worst pin of each shard and direction, and fails the
-lookup inputs of ``u_shard6`` and ``u_shard7`` (pending row
-``port_budgets``), on which flat timing misses setup (Flat timing). Like the own check, the table leaves the scan pins out in
-functional mode, where they carry no data. There ``scan_en`` is constant,
-and ``scan_out`` reads 590.1 to 834.1 ps against 690 ps, because it ends at
-a lockup latch that borrows. In shift mode only the scan pins are judged.
+(``tools/check_budgets.tcl``): an input's arrival at the shard's pin, or an
+output's required time there, against the clock at that pin plus the
+shard's insertion delay of 393.5 ps at SS, which the own clock check reads
+without a driving cell on the shard's clock port. The own check on r18's
+layouts reports the worst pin of each shard and direction, and every one
+passes in both modes (``own-check-budgets-func``, ``-shift``). The split of
+functional mode by port group is from a copy of that check that reports
+each group (extracted), and its worst pins agree with the own check's. The
+outputs' worst is ``ret_valid[0]`` in every shard. Like the own check, the
+table leaves the scan pins out in functional mode, where they carry no data.
+There ``scan_en`` is constant, ``scan_in`` reads 283.9 to 415.3 ps against
+590 ps, and ``scan_out`` reads 538.5 to 764.7 ps against 690 ps, because it
+ends at a lockup latch that borrows. In shift mode only the scan pins are
+judged.
 
-The inside figures are 620 ps less the least slack of each group in a
-session of the routed shard with the first budgets of 350 ps
-(runs/shard_r13_budgets.rst), and, for the outputs in functional mode and
-for shift mode, the inside budget less shard_r13_budgets' worst slack
-(output setup +17.5 ps at SS in functional mode, +3,496.8 ps on
-``lkp_data[24]`` and +3,707.5 ps on ``scan_out[0]`` in shift mode). The
-shard's inside use of ``core_rst_n``, ``scan_in`` and ``scan_en`` was not
-read apart from the group's worst.
+The inside figures in functional mode are each group's inside budget less
+its worst setup slack at SS, in a session of r18's partition alone with its
+sign-off constraints and the partition sign-off run's extraction
+(extracted): +19.6 ps on ``lkp_data[13]``, +14.6 ps on ``op_valid``, +155.7
+ps on ``core_rst_n``, +108.3 ps on ``ret_data[37]`` and +48.3 ps on
+``scan_out[0]``, the last as in the sign-off run. In shift mode they are the
+inside budget less the worst slacks of r18's partition sign-off run,
++3,499.6 ps on ``lkp_data[13]`` and +3,738.3 ps on ``scan_out[0]``.
+``scan_en`` is constant in functional mode, so it has no inside figure.
 
 Flat timing
 -----------
@@ -738,118 +784,117 @@ so that each net is one network from its driver to its loads in every copy.
 In shift mode the case value of ``scan_en`` is set on the scan flops' SE
 pins and not on the 625 clock gates', because OpenSTA drops a gate's rising
 clock arc when its SE is held at 1. The check fails on any driver left
-unannotated or partly annotated, except the 6,043 that reach no load (3,964
-outputs of clock-tree load cells, 2,048 unused SRAM read bits, 27 clock
-buffers without sinks and 4 unread input ports), and on any unconstrained
-endpoint. Sign-off, by contrast, times the top alone on the partition's
-timing views, and the partition alone with its budgets.
+unannotated or partly annotated, except the 4,669 that reach no load (2,048
+unused SRAM read bits, 4 unread input ports and 2,617 outputs of inverters
+and buffers), and on any unconstrained endpoint. Sign-off, by contrast, times
+the top alone on the partition's timing views, and the partition alone with
+its budgets.
 
-The figures below are from ``build/flat_shift``, run on commit c80323b with
-top_r13_close's layout and, in each copy, shard_r12_eco's layout, which
-shard_r13_budgets signed off. Every session has 0 unannotated and 0 partly
-annotated drivers and 0 unconstrained endpoints. Flat timing does not run at
-TT. The sign-off figures are those of top_r13_close's and shard_r13_budgets'
-runs, which report the worst slack only, none of it negative. All figures
-are in ps.
+The figures below are from ``make own-checks`` on r18's layouts
+(``build/checks_r19``), with r18's partition in every copy. ``make handoff``
+on the same layouts ran the four sessions again with identical logs
+(``build/handoff/flat_timing.txt``). Every session has 0 unannotated and 0
+partly annotated drivers and 0 unconstrained endpoints. Flat timing does not
+run at TT. The sign-off figures are the worst slacks of r18's top and
+partition sign-off runs, none of them negative. All figures are in ps.
 
 ============ =================== ================== =================== ===================
 mode, corner flat setup WNS, TNS flat hold WNS, TNS sign-off, top alone sign-off, partition
                                                     setup, hold WNS     setup, hold WNS
 ============ =================== ================== =================== ===================
-func, SS     **-55.8, -147.6**   +23.7, 0.0         0.0, +12.6          +12.7, +10.6
-func, FF     +5.0, 0.0           +7.2, 0.0          +40.4, +7.1         +130.2, +9.7
-shift, SS    +354.2, 0.0         +23.7, 0.0         +354.2, +12.6       +3,496.8, +10.6
-shift, FF    +629.8, 0.0         +7.2, 0.0          +629.8, +7.1        +3,728.9, +9.7
+func, SS     **-19.9, -851.9**   +22.4, 0.0         0.0, +25.6          +3.9, +1.3
+func, FF     +45.7, 0.0          +6.4, 0.0          +75.1, +5.1         +132.7, +2.4
+shift, SS    +294.9, 0.0         +22.4, 0.0         +294.9, +25.6       +3,499.6, +1.3
+shift, FF    +608.6, 0.0         +6.4, 0.0          +608.6, +5.1        +3,739.3, +2.4
 ============ =================== ================== =================== ===================
 
 Shift mode gives sign-off's setup figures at both corners, on the 1.0 ns
-bound of the register port (``u_regport.access_addr`` to
-``u_regport.held_data``). The worst hold at SS, in both modes, is
-``scan_in[5]`` into ``u_shard2``, +23.7 ps flat against +12.6 ps on the
-views, and at FF a path of the top (``u_ingress0.head_data[25]`` to
-``u_dispatch.lane0_data[18]``). Functional setup at FF reads +5.0 ps flat
-against +40.4 ps at sign-off on the same path, ``u_shard6/scan_out[0]`` to
-``scan_lockup_12``. That difference was not traced.
+bound of the register port (``u_regport.access_addr[1]`` to
+``u_regport.held_data[15]`` at SS, and to ``u_counters.narrow_count[166]``
+at FF). The worst hold lies inside the copies, at SS in both modes on
+``u_engine.op_word[64]`` to ``u_engine.op_word[70]`` (+22.4 ps, alike in
+several copies), and at FF on ``u_engine.g_image[1].word[109]`` to an SRAM
+(+6.4 ps).
+Functional setup at FF reads +45.7 ps flat against +75.1 ps at sign-off on
+the same path, ``u_shard6/scan_out[1]`` to ``scan_lockup_13``. That
+difference was not traced.
 
-Functional setup at SS misses on four lookup lanes into the two east shards
-at the end of the spine: ``u_shard7/lkp_data[9]`` by 55.8 ps, ``[59]`` by
-30.3 ps, ``u_shard6/lkp_data[63]`` by 37.1 ps and ``[76]`` by 24.4 ps. Each
-runs from a lane register of ``u_dispatch`` to the repeat-key compare in the
-shard's ingress. Sign-off passes the same pins by +12.2 ps
-(``u_shard7/lkp_data[63]``) and more. The long east lanes reach these pins
-with falling edges of 290 to 390 ps, and the first cell inside, a BUFx2
-hold buffer, is slow behind them. On ``u_shard7/lkp_data[9]`` the wire from
-``place20123`` to the pin takes 127.9 ps flat and 127.7 ps on the views,
-with a 386 ps edge in both, and ``hold6783`` then takes 94.1 ps flat. The
-view's setup constraint at the pin, 36.1 ps, is scalar and was written from
-an ideal edge (``write_timing_model`` without driving cells), so it leaves
-the slow edge's cost out, and the view reads +15.8 ps. The own budget check
-fails the same lanes (Partition budgets). The miss stands in
-``signoff/pending`` as ``flat_timing``. A sharper edge at these pins would
-remove it, and views whose setup constraints depend on the input transition
-would let sign-off see it. Neither has been tried.
+Functional setup at SS misses on the event inputs, with a TNS of -851.9 ps:
+``evt_data[74]`` into ``u_event.arrival_data[74]`` reads -19.9 ps,
+``evt_data[24]`` -19.7 ps and ``evt_data[102]`` -19.5 ps. Sign-off passes the
+same path with +11.6 ps. The input delay of 550 ps counts from a reference
+register, the one nearest the mean clock arrival. In sign-off, with the
+shards behind their views, that reference stands at 640.9 ps at SS, the
+mean that its clock check reports for the port registers. Flat timing takes
+the mean over the shards' registers as well, which stand later because each
+shard's own tree adds 393.5 ps to a clock pin at 310.0 to 339.1 ps, and its
+reference is ``u_shard6/u_engine.g_image[0].word[33]`` at 716.7 ps. The capturing
+register's clock arrives 612.1 ps after the edge, so 1,582.9 ps of arrival
+meet 1,563.0 ps required. The flat slack is 31.5 ps below sign-off's while
+the reference moves by 75.8 ps, and the rest of the difference was not
+traced. The miss stands in ``signoff/pending`` as ``flat_timing``.
 
-The worst path through each copy's pins in functional mode, flat against
-the top alone on the views (sessions on the sign-off extraction that agree
-with the sign-off run wherever it lists the same pin, extracted), with the
-difference. The worst are lookup lanes into the copies and ``scan_out`` to
-the lockup latches at SS, mostly ``scan_in`` and ``ret_data`` at FF:
+The worst path through each copy's pins in functional mode, flat against the
+top alone on the views, with the difference. The figures on the views are
+from the endpoint lists of r18's top sign-off run (extracted), which give
+the worst path of each endpoint only, so a path out of a copy that is not
+the worst at its endpoint is not seen. The worst are lookup lanes into the
+copies and ``scan_out`` to the lockup latches at SS, and ``scan_in``,
+``lkp_valid``, ``op_data``, ``ret_data`` and ``ret_op_code`` at FF:
 
-============ ======================= ====================== ===================== ======================
-copy         into, setup SS          out of, setup SS       into, hold FF         out of, hold FF
-============ ======================= ====================== ===================== ======================
-``u_shard0`` +98.4 / +120.8 (-22.4)  +153.6 / +163.0 (-9.4) +29.9 / +19.7 (+10.2) +69.5 / +71.2 (-1.7)
-``u_shard1`` +108.0 / +128.8 (-20.8) +166.1 / +171.3 (-5.2) +40.3 / +21.6 (+18.7) +67.1 / +72.6 (-5.5)
-``u_shard2`` +337.2 / +380.2 (-43.0) +76.2 / +98.6 (-22.4)  +18.7 / +7.2 (+11.5)  +16.1 / +21.6 (-5.5)
-``u_shard3`` +341.4 / +374.6 (-33.2) +40.4 / +75.8 (-35.4)  +22.9 / +14.7 (+8.2)  +19.4 / +24.9 (-5.5)
-``u_shard4`` +128.2 / +144.4 (-16.2) +7.9 / +30.8 (-22.9)   +34.7 / +23.5 (+11.2) +27.5 / +33.3 (-5.8)
-``u_shard5`` +104.1 / +129.4 (-25.3) +42.9 / +53.6 (-10.7)  +50.5 / +42.7 (+7.8)  +37.4 / +43.0 (-5.6)
-``u_shard6`` -37.1 / +22.0 (-59.1)   0.0 / 0.0 (0.0)        +34.3 / +23.3 (+11.0) +90.1 / +94.6 (-4.5)
-``u_shard7`` -55.8 / +12.2 (-68.0)   0.0 / 0.0 (0.0)        +66.8 / +64.2 (+2.6)  +124.1 / +129.3 (-5.2)
-============ ======================= ====================== ===================== ======================
+============ ======================= ======================= ===================== ======================
+copy         into, setup SS          out of, setup SS        into, hold FF         out of, hold FF
+============ ======================= ======================= ===================== ======================
+``u_shard0`` +130.4 / +186.1 (-55.7) +208.7 / +213.4 (-4.7)  +35.2 / +10.0 (+25.2) +65.0 / +70.4 (-5.4)
+``u_shard1`` +130.6 / +186.2 (-55.6) +166.9 / +194.5 (-27.6) +47.2 / +15.5 (+31.7) +74.5 / +80.6 (-6.1)
+``u_shard2`` +271.8 / +312.1 (-40.3) +40.7 / +71.9 (-31.2)   +15.7 / +5.1 (+10.6)  +18.1 / +24.8 (-6.7)
+``u_shard3`` +268.8 / +322.5 (-53.7) +60.6 / +82.0 (-21.4)   +26.3 / +15.0 (+11.3) +26.0 / +32.5 (-6.5)
+``u_shard4`` +237.0 / +294.3 (-57.3) 0.0 / +43.5 (-43.5)     +33.5 / +17.3 (+16.2) +15.4 / +21.9 (-6.5)
+``u_shard5`` +259.9 / +309.0 (-49.1) +43.1 / +62.7 (-19.6)   +38.5 / +20.0 (+18.5) +48.6 / +53.9 (-5.3)
+``u_shard6`` +135.7 / +197.5 (-61.8) 0.0 / 0.0 (0.0)         +15.2 / +12.0 (+3.2)  +11.3 / +17.5 (-6.2)
+``u_shard7`` +135.1 / +197.1 (-62.0) 0.0 / +7.6 (-7.6)       +23.8 / +20.2 (+3.6)  +130.6 / +136.5 (-5.9)
+============ ======================= ======================= ===================== ======================
 
-Setup into every copy reads lower flat, for the reason given for the miss.
-Hold into the copies reads higher flat, because the same slow edges delay
-the data that the views' ideal-edge constraints take as fast. Out of a
-copy, the view's clock-to-output arc gives the edge at the pin for a lumped
-load. Flat, the copy's last buffer drives its own output wire and the
-top's, and the top's first buffer sees a slower edge. From
-``u_shard4/scan_out[0]`` the edge arrives 13.6 ps later with 103.4 ps of
-transition against 48.6 ps, and the path to ``scan_lockup_8`` ends 22.9 ps
-later. The latches behind shards 6 and 7 borrow, which gives 0.0 ps either
-way. Hold out of the copies reads up to 5.8 ps lower flat. On
-``u_shard2/ret_data[35]``, 1.8 ps of the 5.5 ps lies in the top's clock
-buffer ahead of the copy (``clock_shard_u_shard2``), and the rest between
-the view's early clock-to-output arc and the copy's own clock tree and
-cells, which was not traced further.
+Setup into every copy reads 40.3 to 62.0 ps lower flat, and hold into the
+copies 3.2 to 31.7 ps higher. The views' setup and hold constraints at the
+shard pins are scalar, written without driving cells, so they leave out the
+slow edges at the end of the long spine wires, which flat timing sees. That
+cause was traced on one lookup lane of release 1.0's layout, and not on
+r18's. Setup out of a copy reads 4.7 to 43.5 ps lower flat, and the flat
+0.0 ps of shards 4, 6 and 7 is a lockup latch that borrows. Hold out of the
+copies reads 5.3 to 6.7 ps lower flat. Neither difference out of the copies
+was traced on r18's layouts.
 
 In shift mode each chain link across a shard boundary is timed flat. The
-scan pins' worst paths at the 10 ns shift period, flat against the sign-off
-run's endpoint lists (extracted):
+scan pins' worst paths at the 10 ns shift period, flat against the endpoint
+lists of r18's top sign-off run (extracted):
 
-============ =========================== =========================== ===================== =======================
-copy         ``scan_in``, setup SS       ``scan_out``, setup SS      ``scan_in``, hold FF  ``scan_out``, hold FF
-============ =========================== =========================== ===================== =======================
-``u_shard0`` +5,670.2 / +5,681.1 (-10.9) +4,653.6 / +4,663.0 (-9.4)  +29.9 / +19.7 (+10.2) +82.2 / +71.2 (+11.0)
-``u_shard1`` +5,643.0 / +5,654.1 (-11.1) +4,666.1 / +4,671.3 (-5.2)  +40.3 / +21.6 (+18.7) +102.6 / +92.7 (+9.9)
-``u_shard2`` +5,694.6 / +5,707.7 (-13.1) +4,576.2 / +4,598.6 (-22.4) +18.7 / +7.2 (+11.5)  +137.4 / +114.8 (+22.6)
-``u_shard3`` +5,586.4 / +5,620.2 (-33.8) +4,540.4 / +4,575.8 (-35.4) +63.2 / +43.1 (+20.1) +166.2 / +160.4 (+5.8)
-``u_shard4`` +5,627.9 / +5,639.1 (-11.2) +4,507.9 / +4,530.8 (-22.9) +34.7 / +23.5 (+11.2) +156.0 / +123.1 (+32.9)
-``u_shard5`` +5,615.7 / +5,636.1 (-20.4) +4,542.9 / +4,553.6 (-10.7) +71.1 / +49.3 (+21.8) +135.2 / +96.3 (+38.9)
-``u_shard6`` +5,641.8 / +5,652.9 (-11.1) +4,347.2 / +4,384.8 (-37.6) +34.3 / +23.3 (+11.0) +284.8 / +247.9 (+36.9)
-``u_shard7`` +5,566.3 / +5,592.5 (-26.2) +4,405.7 / +4,417.2 (-11.5) +92.5 / +75.9 (+16.6) +217.4 / +214.6 (+2.8)
-============ =========================== =========================== ===================== =======================
+============ =========================== =========================== ====================== ======================
+copy         ``scan_in``, setup SS       ``scan_out``, setup SS      ``scan_in``, hold FF   ``scan_out``, hold FF
+============ =========================== =========================== ====================== ======================
+``u_shard0`` +5,629.9 / +5,665.6 (-35.7) +4,708.7 / +4,713.4 (-4.7)  +35.2 / +10.0 (+25.2)  +80.8 / +86.8 (-6.0)
+``u_shard1`` +5,605.8 / +5,652.1 (-46.3) +4,666.9 / +4,694.5 (-27.6) +49.1 / +15.5 (+33.6)  +105.4 / +102.0 (+3.4)
+``u_shard2`` +5,616.9 / +5,654.2 (-37.3) +4,540.7 / +4,571.9 (-31.2) +57.1 / +30.7 (+26.4)  +160.5 / +160.1 (+0.4)
+``u_shard3`` +5,537.6 / +5,595.0 (-57.4) +4,560.6 / +4,582.0 (-21.4) +66.9 / +27.0 (+39.9)  +145.2 / +139.4 (+5.8)
+``u_shard4`` +5,610.4 / +5,647.5 (-37.1) +4,488.8 / +4,543.5 (-54.7) +65.4 / +39.1 (+26.3)  +176.8 / +167.2 (+9.6)
+``u_shard5`` +5,474.8 / +5,529.3 (-54.5) +4,543.1 / +4,562.7 (-19.6) +104.6 / +68.2 (+36.4) +173.8 / +173.4 (+0.4)
+``u_shard6`` +5,557.5 / +5,595.8 (-38.3) +4,420.1 / +4,437.9 (-17.8) +105.0 / +78.3 (+26.7) +259.7 / +259.9 (-0.2)
+``u_shard7`` +5,486.4 / +5,540.1 (-53.7) +4,489.8 / +4,507.6 (-17.8) +132.7 / +97.5 (+35.2) +159.6 / +155.0 (+4.6)
+============ =========================== =========================== ====================== ======================
 
-Setup out of shards 0 to 5 differs as in functional mode, path for path.
-Hold out of the scan pins reads 2.8 to 38.9 ps higher flat, while hold out
-of ``ret_data`` in functional mode reads lower. The cause was not traced.
+Setup out of shards 0 to 3 and 5 differs as in functional mode, path for
+path. Setup into the copies reads 35.7 to 57.4 ps lower flat and hold into
+them 25.2 to 39.9 ps higher, as in functional mode. Hold out of the scan
+pins reads from 6.0 ps lower to 9.6 ps higher flat. The causes were not
+traced.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views below into ``build/handoff/``, with a
-manifest that names the source and the sign-off run of each file. The sizes
-are entered when the release is made.
+manifest that names the source, size, checksum and sign-off run of each
+file. The sizes are those of ``make handoff`` on r18's layouts. Sizes are in
+bytes, with k for 10³ and M for 10⁶.
 
 .. list-table::
    :header-rows: 1
@@ -859,28 +904,45 @@ are entered when the release is made.
      - files under ``build/handoff/``
      - size
    * - GDS
-     - ``gds/upp_top.gds`` (all eight shards), ``gds/upp_shard.gds``
-     - (release)
+     - ``gds/upp_top.gds``, with the partition's GDS merged into all eight
+       instances, ``gds/upp_shard.gds``
+     - 160.1 M, 51.7 M
    * - LEF
-     - ``lef/upp_top.lef``, ``lef/upp_shard.lef``, ``sensor/pvt_sensor.lef``
-     - (release)
+     - ``lef/upp_top.lef`` (each supply's bumps as the ports of one pin),
+       ``lef/upp_shard.lef``, ``sensor/pvt_sensor.lef``
+     - 2.93 M, 64.3 k, 3.7 k
    * - Liberty
-     - ``lib/upp_top_CORNER.lib``, ``lib/upp_shard_CORNER.lib`` for slow,
-       typical and fast, and ``sensor/pvt_sensor_ss.lib``, ``_tt``, ``_ff``
-     - (release)
+     - ``lib/upp_top_CORNER.lib`` for slow, typical and fast, from the top's
+       layout and its SPEF at that corner, without driving cells,
+       ``lib/upp_shard_CORNER.lib``, the partition's sign-off views, and
+       ``sensor/pvt_sensor_ss.lib``, ``_tt``, ``_ff``
+     - 370.6 k, 369.4 k, 369.1 k; 236.4 k, 236.3 k, 236.3 k; 6.0 k each
    * - netlist
-     - ``netlist/upp_top.v``, ``netlist/upp_shard.v``, each also with supply
-       pins (``_pg.v``), and the sensor's model ``sensor/pvt_sensor.sv``
-     - (release)
+     - ``netlist/upp_top.v``, ``netlist/upp_shard.v``, without tap, filler
+       and decap cells, each also with supply pins and every cell
+       (``_pg.v``), and the sensor's model ``sensor/pvt_sensor.sv``
+     - 5.4 M (28.0 M), 3.9 M (9.1 M), 313
    * - SPEF
-     - ``spef/upp_top.spef``, ``spef/upp_shard.spef``
-     - (release)
+     - ``spef/upp_top.spef``, ``spef/upp_shard.spef``, one extraction for
+       each level with the kit's one set of rules, read at every corner
+     - 97.6 M, 55.7 M
    * - SDC, stand-alone
      - ``sdc/upp_top_MODE.sdc``, ``sdc/upp_shard_MODE.sdc`` for func and shift
-     - (release)
+     - 248.4 k and 228.1 k, 153.8 k and 151.5 k
    * - SDC, partition budgets
      - ``sdc/upp_shard_budgets_MODE.sdc`` for func and shift
-     - (release)
+     - 113.5 k, 111.2 k
+   * - flat timing summary
+     - ``flat_timing.txt``, the verdicts, figures and worst paths at the
+       shard pins of the four flat timing sessions (Flat timing)
+     - 33.7 k
    * - manifest
-     - every file with its source and run
-     - (release)
+     - ``manifest.tsv``, every file with its source and run
+     - 10.9 k
+
+The sensor and the SRAM have no layout, so their cells in the GDS are empty.
+``make handoff`` checks its own output: every LEF and Liberty view passes
+with the same signal pins (511 at the top, 330 on the partition, 19 on the
+sensor), every SDC file is plain SDC, and the top's GDS holds eight
+instances of the partition. That check reads the partition's outline in the
+GDS as 196.560 x 140.423 um, 23 nm taller than its LEF.

@@ -48,7 +48,8 @@ bench, gatesim, mutants, coverage   pass; survivor 91 (control) stands as before
 =================================== ====================================================
 
 Its hold margin at SS is 1.3 ps, less than the 4 to 6 ps by which flat timing read hold inside a
-block worse than alone on another design; flat timing of this layout has not been run.
+block worse than alone on another design. Flat timing of both levels (own checks, below) reads hold
++22.4 ps at SS and +6.4 ps at FF, its worst paths inside the copies.
 
 The top
 -------
@@ -210,3 +211,13 @@ Weaknesses
 * The clock buffers of the ECO stand outside the tree that the flow built and balanced; the own
   skew check misses on this layout (above), as it did on r17's and release 1.0's.
 * Neither layout comes from one ``make signoff`` from a clean checkout.
+* The hand-off (``make handoff`` on these layouts, from commit 0ecdcff, ``PASS manifest: 28 views``)
+  writes the top's timing views in the flow's mode, with ``scan_en`` free, not in func or shift
+  mode. Its GDS check reads the partition as 196.560 x 140.423 um, 23 nm taller than its LEF.
+* The kit's FF library of the RVT simple cells is a newer release under the old file name, and in
+  the hand-off's three-corner constraint sessions OpenSTA finds some of its arcs (HAxp5, XOR2,
+  XNOR2) missing from the SS library (STA-1111). Sign-off and the own checks load one corner a
+  session.
+* The own port-budget check loads its timing through the same script as the clock checks, which
+  has no counterpart of flat timing's handling of clock gates whose SE is held at 1 in shift mode,
+  so its shift-mode run may leave paths behind such gates untimed; this was not examined.

@@ -63,8 +63,9 @@ the supply straps (runs/top_r15_pins.rst). The top builds on the
 partition's early views, written from its global-route database once its
 tree is built and levelled, so that it runs beside the partition's detailed
 route. Release 1.0 (below) is the earlier signed-off layout, of the RTL
-before the three repairs; the chapter Integration notes still gives its
-figures. The runs that led here are in runs/README.rst and its records.
+before the three repairs. The chapter Integration notes gives r18's figures
+for chip integration. The runs that led here are in runs/README.rst and its
+records.
 
 ## Targets and measured results
 
@@ -116,13 +117,14 @@ SRAM paths rest on the typical-only SRAM view and are estimates.
 | top DRC, LVS, sign-off verdict | clean, SIGNOFF PASS | DRC 0 on 673 of 3,362 windows, LVS passes, **SIGNOFF PASS upp_top, 29 passed** (partition: SIGNOFF PASS upp_shard, 28 passed) | r18 |
 
 Every figure with its path and corner is in the run records and the own
-checks' logs; doc/integration.rst gives release 1.0's flat timing and port
-figures, not yet r18's.
+checks' logs, the flat timing and the block's port figures in the chapter
+Integration notes.
 
 ## Open items
 
-- The four rows of `signoff/pending`: the capacity, the sensor's assumed
-  conversion time, the own clock-skew limit and flat timing.
+- The five rows of `signoff/pending`: the capacity, the sensor's assumed
+  conversion time, the own clock-skew limit, flat timing and the
+  partition's final utilization.
 - `make signoff` from a clean checkout has not been run to SIGNOFF PASS.
   The signed-off layouts of r18 are r17's routed layouts (stages of commit
   e3a91de) with the closing ECOs of commits 63ed677 to 7e3a5f8, run target by
@@ -172,8 +174,10 @@ figures, not yet r18's.
   gave 16.17 cycles an event on 1 of 6 seeds, so the rate is shown up to
   14,900 keys only. The fill run's first rejected insert (creates alone) is
   unchanged.
-- The chapter Integration notes gives release 1.0's layout figures, and
-  `make handoff` has not been run on r18's layouts.
+- The hand-off views of r18's layouts (`make handoff`, from commit
+  0ecdcff: 28 views, its own view, SDC and GDS checks pass) write the top's
+  timing views in the flow's mode, with `scan_en` free; the chapter
+  Integration notes gives their figures.
 - The weaknesses found on the way, each with its figure, are listed in
   doc/release-1.0.rst ("Open") and runs/r18_signoff.rst ("Weaknesses").
 
