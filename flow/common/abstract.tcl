@@ -33,6 +33,41 @@ set_clock_latency -source 0 [all_clocks]
 
 file mkdir $::env(ABSTRACT_DIR)
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_$corner.lib
+
+# The registers' mean clock arrival from the clock pin at the slow corner, for the top's tree, which
+# sets its own registers that far after the shard pins. The view gives only the shortest and the
+# longest clock path, whose midpoint lay 34 ps under the mean on r18's partition (359.5 against
+# 393.5 ps), since most registers sit near the longest. Sinks as the own skew check counts them:
+# register clock pins, without clock gates and SRAMs.
+if {$corner eq "slow"} {
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [[$inst getMaster] getName]
+    }
+  }
+  set sum 0.0
+  set count 0
+  foreach pin [sta::all_registers -clock_pins] {
+    set cell [[[$pin instance] cell] name]
+    if {[string match ICG* $cell] || $cell in $macros} {
+      continue
+    }
+    set time [get_property $pin arrival_max_rise]
+    if {[string is double -strict $time]} {
+      set sum [expr {$sum + $time}]
+      incr count
+    }
+  }
+  if {!$count} {
+    utl::error FLW 880 "no register clock pin with a clock arrival"
+  }
+  set insertion [format %.1f [expr {$sum / $count}]]
+  set file [open $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_insertion_slow.txt w]
+  puts $file $insertion
+  close $file
+  utl::info FLW 881 "$count register clock pins, mean arrival $insertion ps"
+}
 if {$corner eq "slow"} {
   # LEF. write_abstract_lef gives the pins and the block's size; its obstructions and supply pins
   # are replaced here.

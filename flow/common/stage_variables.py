@@ -34,7 +34,7 @@ UNREAD = {"NUM_CORES"}
 OWN = {"SCAN_BUFFER": "place", "SRAM_CLOCK_BUFFER": "cts", "CLOCK_MIN_ROUTING_LAYER": "grt",
        "GRT_HOLD_FLOOR_PS": "grt", "GRT_HOLD_ROUNDS": "grt",
        "CLOCK_SPLIT_TCL": "cts", "CLOCK_LEAF_SLEW_PS": "cts", "CLOCK_LEAF_UM": "cts", "CLOCK_LEVEL_TCL": "cts",
-       "CLOCK_LEVEL_BUFFERS": "cts"}
+       "CLOCK_LEVEL_BUFFERS": "cts", "SHARD_INSERTION": "cts"}
 
 stage, configs = sys.argv[1], sys.argv[2:]
 with open(os.path.join(os.environ["FLOW_HOME"], "scripts", "variables.yaml")) as file:

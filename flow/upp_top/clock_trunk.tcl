@@ -49,26 +49,20 @@ proc trunk_centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
 
-# The shard's insertion delay at the slow corner, midway between the shortest and the longest clock
-# tree path of its view (rising edge).
+# The shard's insertion delay at the slow corner: its registers' mean clock arrival from the clock pin,
+# which the partition's views leave beside the slow view (flow/common/abstract.tcl).
 proc shard_insertion {} {
-  foreach library $::env(SLOW_LIB_FILES) {
-    if {[string match *upp_shard* [file tail $library]]} {
-      set file [open $library]
-      set text [read $file]
-      close $file
-      set times {}
-      foreach kind {min max} {
-        set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $kind]
-        if {![regexp $pattern $text -> time]} {
-          utl::error FLW 870 "$library has no ${kind}_clock_tree_path"
-        }
-        lappend times $time
-      }
-      return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
-    }
+  set name $::env(SHARD_INSERTION)
+  if {![file exists $name]} {
+    utl::error FLW 870 "no shard insertion file $name"
   }
-  utl::error FLW 870 "no upp_shard view in SLOW_LIB_FILES"
+  set file [open $name]
+  set text [string trim [read $file]]
+  close $file
+  if {![string is double -strict $text]} {
+    utl::error FLW 870 "$name holds no insertion delay"
+  }
+  return $text
 }
 
 # A chain of delay buffers beside the tap; the tree below it reaches out to the sinks. The chains are

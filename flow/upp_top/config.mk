@@ -71,6 +71,7 @@ export POST_CTS_TCL = flow/upp_top/clock_trunk.tcl
 export CLOCK_TRUNK_BUFFER = BUFx12f_ASAP7_75t_$(PRIMARY_VT_TAG)
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG)
 export CLOCK_BALANCE_BUFFER = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
+export SHARD_INSERTION = $(SHARD_ABSTRACT)/upp_shard_insertion_slow.txt
 
 # after global placement: port buffers to their pins and stations to their shards, then the scan
 # flops, swapped as in the shard, stitched into the top's own chains
