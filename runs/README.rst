@@ -75,6 +75,9 @@ r18_signoff (partition)  sign-off (bb)  +3.9       0        +1.3                
 r18_signoff (top)        sign-off (cc)  0.0        0        -3.2                0
 r18_signoff (top)        sign-off (dd)  0.0        0        +5.1                0
 r18_signoff (top)        sign-off (ee)  0.0        0        +5.1                0
+r20_signoff (partition)  sign-off (ff)  +12.2      0        +5.5                0          58.5%      31,774
+r20_signoff (top)        global route   -18.5 (z)           +4.6 (z)  0
+r20_signoff (top)        detailed route                                         0
 ======================== ============== ========== ======== ========= ========= ========== ========== ======
 
 (a) before hold repair, which follows the clock tree. (b) the global placer's weighted routing
@@ -124,7 +127,7 @@ placement (the ECO had set the shards from LOCKED to PLACED); every timing, elec
 LVS and routing item passed. Its layout is ``top_r18_eco.png``. (ee) the same edits again with the ECO that
 restores each held cell's status (7e3a5f8), signed off with ``-j 14`` in 1 h 34 min
 (``/var/cache/so_r19b_top``): **SIGNOFF PASS upp_top, 29 passed**, lock compared; the same timing,
-slew, clock, drop and routing figures as (dd), placement now passes. (e) global routing with 50 extra
+slew, clock, drop and routing figures as (dd), placement now passes. (ff) r20, one ``make signoff`` from a clean checkout (runs/r20_signoff.rst): SIGNOFF PASS upp_shard, 28 passed, its ECO one scripted swap. (e) global routing with 50 extra
 iterations, after which the incremental route of the repair stopped on congestion (GRT-0232).
 shard_r07_grid measured static drop rather than timing: 2.73% with M5 straps every 5.4 um, 0.55%
 with straps every 1.35 um, against the shard's 0.5%, all estimates at 0.2 activity; sign-off's

@@ -46,7 +46,11 @@ The design is nevertheless not signed off in the requirements' sense:
 - The r18 layouts were made target by target on r17's build folder, not by
   one `make signoff` from a clean checkout, and the partition's flow has
   changed since (f5a8f8b: 30 ps more hold on its inputs, a 35% slew margin),
-  so a clean checkout does not rebuild them (Open items).
+  so a clean checkout does not rebuild them. r20 (runs/r20_signoff.rst), one
+  `make signoff` from a clean checkout of bbcb6d0's flow, gives **SIGNOFF
+  PASS upp_shard, 28 passed** for its partition (setup +12.2 ps, hold
+  +28.5 ps at SS, +5.5 ps at FF); its top routed with 0 violations, and its
+  final stage, closing ECO and sign-off had not run when this was written.
 - The own checks on these layouts (`make own-checks`,
   `/var/cache/upp_run17/checks_r19`) miss four targets: clock skew, the
   shards' insertion window, flat timing at SS and the partition's
@@ -125,7 +129,13 @@ Integration notes.
 - The five rows of `signoff/pending`: the capacity, the sensor's assumed
   conversion time, the own clock-skew limit, flat timing and the
   partition's final utilization.
-- `make signoff` from a clean checkout has not been run to SIGNOFF PASS.
+- `make signoff` from a clean checkout has not been run to SIGNOFF PASS at
+  the top. r20 signed off its partition and routed its top with 0
+  violations; the top's final stage, ECO and sign-off did not run within the
+  session. r20's top is the first with the tree stage aimed at the
+  partition's mean register insertion (bbcb6d0); whether it meets the own
+  insertion window is unknown until it is extracted, and the early views
+  still put that mean about 19 ps before the routed partition's (r17).
   The signed-off layouts of r18 are r17's routed layouts (stages of commit
   e3a91de) with the closing ECOs of commits 63ed677 to 7e3a5f8, run target by
   target on r17's build folder (runs/r18_signoff.rst). A clean run rebuilds
