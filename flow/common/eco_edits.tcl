@@ -1,7 +1,8 @@
 # The closing ECO's edits that need the router (eco.tcl, ECO_EDITS=all): hold buffers added where
 # sign-off's timing would miss hold, the flow's hold buffers taken out of paths where it would miss
-# setup, the drivers of pins near their transition limit sized up one step, the buffers on port nets
-# near it sized down, and clock buffers added beside register clock pins over the clock slew limit,
+# setup, the drivers of pins near their transition limit sized up one step, two-pin port nets near it
+# routed again on the top layers, the buffers on other port nets near it sized down, and clock
+# buffers added beside register clock pins over the clock slew limit,
 # from the lists of eco_slacks.tcl; then the changed nets routed again. Sourced by eco.tcl after its
 # swaps, which writes the database.
 source flow/common/eco_route.tcl
@@ -238,19 +239,33 @@ foreach pin [lsort [dict keys $endpoints]] {
 }
 
 # Pins near their transition limit on a net that a port drives: the port's driving cell is the
-# constraints', so the buffer at the pin takes the smaller drive that the slow corner's session chose
-# (load_size). A wider wire did not serve such a net: on r17's top, routed again at three times the
-# width and twice the spacing from M4, the router stopped with DRT-0255 at the north pin of
-# evt_data[17], and the port's edge rests on the net's load more than on its wire (eco_slacks.tcl).
+# constraints', so the ECO changes the net's load and wire. A two-pin net is routed again with its
+# long run on M7 or M6 (port_guides, eco_route.tcl): on 756eea4's top the event inputs' first loads,
+# hold buffers at the spine's edge 142 um below their north pins, read up to 345.9 ps at SS in
+# sign-off, and a BUFx2 has no smaller drive (runs/r21_signoff.rst). The buffer at a pin of any other
+# port net takes the smaller drive that the slow corner's session chose (load_size). A wider wire did
+# not serve: on r17's top, routed again at three times the width and twice the spacing from M4, the
+# router stopped with DRT-0255 at the north pin of evt_data[17] (eco_slacks.tcl).
+set rewire {}
 dict for {name pins} $slew_drivers {
   if {![string match port:* $name]} {
     continue
   }
-  foreach item $pins {
-    set pin [lindex $item 0]
-    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-    if {![dict exists $load_sizes $inst_name]} {
-      lappend left "$pin on the net of [string range $name 5 end]: no smaller drive of its buffer listed"
+  set bterm [$block findBTerm [string range $name 5 end]]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 916 "port [string range $name 5 end] not found"
+  }
+  set net [$bterm getNet]
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 1} {
+    utl::info FLW 961 "[$net getName] ([join $pins {, }]): routed again on M7 and M6"
+    lappend rewire $net
+  } else {
+    foreach item $pins {
+      set pin [lindex $item 0]
+      set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      if {![dict exists $load_sizes $inst_name]} {
+        lappend left "$pin on the net of [string range $name 5 end]: no smaller drive of its buffer listed"
+      }
     }
   }
   dict unset slew_drivers $name
@@ -312,9 +327,10 @@ foreach item $left {
   utl::warn FLW 911 "left: $item"
 }
 utl::info FLW 912 "[dict size $endpoints] endpoints read; $added hold buffers added, $removed removed,\
-  $resized cells resized, $clock_buffers clock buffers added, [llength $left] items left short"
+  $resized cells resized, $clock_buffers clock buffers added, [llength $rewire] port nets to route again,\
+  [llength $left] items left short"
 
-if {$added || $removed || $resized || $clock_buffers} {
+if {$added || $removed || $resized || $clock_buffers || [llength $rewire]} {
   legalize_new $block $before
   # nets that lost a buffer, those that survive the removals
   set lost_nets {}
@@ -324,7 +340,7 @@ if {$added || $removed || $resized || $clock_buffers} {
       lappend lost_nets $net
     }
   }
-  eco_reroute $block $before $::env(ECO_RESULTS)/eco_drc.rpt $lost_nets
+  eco_reroute $block $before $::env(ECO_RESULTS)/eco_drc.rpt $lost_nets $rewire
 } else {
   global_route -end_incremental
   filler_placement $::env(FILL_CELLS)

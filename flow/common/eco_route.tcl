@@ -37,10 +37,12 @@ proc legalize_new {block before} {
 }
 
 # The nets of every new, moved or changed cell, and the nets named in extra (those that lost a cell),
-# lose their wires and are routed again: the incremental global route, then detailed routing.
-proc eco_reroute {block before drc_report {extra {}}} {
+# lose their wires and are routed again: the incremental global route, then detailed routing. The
+# nets named in rewire, two-pin port nets, are routed again too, on guides of their own that take
+# their long run to the top layers (port_guides), made after the global route so that it keeps them.
+proc eco_reroute {block before drc_report {extra {}} {rewire {}}} {
   set touched [dict create]
-  foreach net $extra {
+  foreach net [concat $extra $rewire] {
     dict set touched [$net getName] $net
   }
   foreach inst [$block getInsts] {
@@ -67,9 +69,86 @@ proc eco_reroute {block before drc_report {extra {}}} {
   }
   utl::info FLW 873 "[dict size $touched] nets routed again"
   global_route -end_incremental
+  foreach net $rewire {
+    port_guides $block $net
+  }
   route_changed_only $block $touched $drc_report
   filler_placement $::env(FILL_CELLS)
   global_connect
+}
+
+# The gcell of a coordinate, on one axis of the stored gcell grid
+proc gcell_of {grid value} {
+  set low 0
+  set high [expr {[llength $grid] - 1}]
+  while {$low < $high} {
+    set middle [expr {($low + $high + 1) / 2}]
+    if {[lindex $grid $middle] <= $value} {
+      set low $middle
+    } else {
+      set high [expr {$middle - 1}]
+    }
+  }
+  return $low
+}
+
+# A two-pin port net's guides: its long run on the top vertical or horizontal routing layer (M7, M6),
+# seven gcells wide along the port's column or row, the short run on the other one, three gcells
+# wide, along the far pin's, and at each end a stack of guides from the pin's layer (M1 at a cell) to
+# M7 over three by three gcells. The flow's global route put the long run of 204 of r21's 244 north
+# port nets on M5 (of 19.3 ohm/um against M7's 12.5 in the kit's layer table), from pins on M5 and M7
+# alike (runs/r21_signoff.rst).
+proc port_guides {block net} {
+  set tech [[ord::get_db] getTech]
+  set grid [$block getGCellGrid]
+  set grid_x [$grid getGridX]
+  set grid_y [$grid getGridY]
+  set die [$block getDieArea]
+  set bterm [lindex [$net getBTerms] 0]
+  set iterm [lindex [$net getITerms] 0]
+  set box [$bterm getBBox]
+  set port_layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+  set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [$iterm getAvgXY] - x1 y1
+  set c0 [gcell_of $grid_x $x0]
+  set r0 [gcell_of $grid_y $y0]
+  set c1 [gcell_of $grid_x $x1]
+  set r1 [gcell_of $grid_y $y1]
+  # the box of gcells [ca, cb] x [ra, rb], clipped to the grid
+  set span {{ca cb ra rb} {
+    upvar grid_x grid_x grid_y grid_y die die
+    lassign [list [expr {max(0, min($ca, $cb))}] [expr {min([llength $grid_x] - 1, max($ca, $cb))}]] ca cb
+    lassign [list [expr {max(0, min($ra, $rb))}] [expr {min([llength $grid_y] - 1, max($ra, $rb))}]] ra rb
+    set ux [expr {$cb + 1 < [llength $grid_x] ? [lindex $grid_x [expr {$cb + 1}]] : [$die xMax]}]
+    set uy [expr {$rb + 1 < [llength $grid_y] ? [lindex $grid_y [expr {$rb + 1}]] : [$die yMax]}]
+    odb::new_Rect [lindex $grid_x $ca] [lindex $grid_y $ra] $ux $uy
+  }}
+  $net clearGuides
+  set m6 [$tech findLayer M6]
+  set m7 [$tech findLayer M7]
+  if {abs($y1 - $y0) >= abs($x1 - $x0)} {
+    odb::dbGuide_create $net $m7 $m7 [apply $span [expr {$c0 - 3}] [expr {$c0 + 3}] $r0 $r1] 0
+    odb::dbGuide_create $net $m6 $m6 [apply $span $c0 $c1 [expr {$r1 - 1}] [expr {$r1 + 1}]] 0
+  } else {
+    odb::dbGuide_create $net $m6 $m6 [apply $span $c0 $c1 [expr {$r0 - 1}] [expr {$r0 + 1}]] 0
+    odb::dbGuide_create $net $m7 $m7 [apply $span [expr {$c1 - 3}] [expr {$c1 + 3}] $r0 $r1] 0
+  }
+  foreach {c r first} [list $c0 $r0 $port_layer $c1 $r1 M1] {
+    set rect [apply $span [expr {$c - 1}] [expr {$c + 1}] [expr {$r - 1}] [expr {$r + 1}]]
+    set level [[$tech findLayer $first] getRoutingLevel]
+    for {} {$level <= 7} {incr level} {
+      set layer [$tech findRoutingLayer $level]
+      set above [$tech findRoutingLayer [expr {min($level + 1, 7)}]]
+      set guide [odb::dbGuide_create $net $layer $above $rect 0]
+      if {[$layer getName] eq $first} {
+        $guide setIsConnectedToTerm 1
+      }
+    }
+  }
+  utl::info FLW 960 "[$net getName]: guides on M7 and M6 from the port on $port_layer at\
+    ([format %.1f [expr {$x0 / double([$block getDbUnitsPerMicron])}]], [format %.1f [expr {$y0 / double([$block getDbUnitsPerMicron])}]])\
+    to [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
 # The detailed router routes only the nets that the ECO changed. Its own ECO mode, with every routed

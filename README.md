@@ -126,6 +126,13 @@ Integration notes.
 
 ## Open items
 
+- The top's `electrical` check failed on 756eea4 from a clean checkout:
+  three event-input pins over 320 ps at SS, worst `hold27390/A` 345.9 ps.
+  The closing ECO now routes such two-pin port nets again on M7. In r21's
+  trial the six listed pins read 94.8 to 172.4 ps afterwards, and r21's
+  top sign-off passed `electrical`. Its `slack` check missed setup by
+  16.2 ps at SS on `evt_data[47]`. The run did not reach a verdict
+  (runs/r21_signoff.rst).
 - The five rows of `signoff/pending`: the capacity, the sensor's assumed
   conversion time, the own clock-skew limit, flat timing and the
   partition's final utilization.
