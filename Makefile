@@ -72,8 +72,8 @@ endef
 # slack (runs/r18_signoff.rst). The partition's ECO is its swaps alone (ECO_EDITS=swaps).
 #
 # The top's ECO (ECO_EDITS=all) also adds hold buffers, takes the flow's hold buffers out of setup
-# paths, sizes drivers up, routes two-pin port nets near the slew limit again with their long run on
-# M7 or M6, sizes down the buffers on other port nets near it, adds a clock
+# paths, sizes drivers up, routes port nets near the slew limit again with their long run on M7 or
+# M6, apart from the other wires there, sizes down the buffers on port nets near it, adds a clock
 # buffer (ECO_CLOCK_CELL, of the tree's list) beside each register clock pin over the clock slew
 # limit (judged at the typical corner), and routes the changed nets with every other net held, from lists of endpoints and pins
 # (flow/common/eco_slacks.tcl, eco_edits.tcl, eco_route.tcl); the router's own ECO mode stopped with

@@ -1,8 +1,8 @@
 # A level's closing ECO on its routed database: first the threshold-voltage swaps that eco_swaps.tcl
 # decided, which need no routing; then, with ECO_EDITS=all, hold buffers added where sign-off's timing
 # would miss hold, the flow's hold buffers taken out of paths where it would miss setup, the drivers
-# of pins near their transition limit sized up one step, two-pin port nets near it routed again with
-# their long run on M7 or M6, the buffers on other port nets near it sized down,
+# of pins near their transition limit sized up one step, port nets near it routed again with their
+# long run on M7 or M6, apart from the other wires there, the buffers on port nets near it sized down,
 # clock buffers added beside register clock pins over the clock slew limit, and the changed nets
 # routed again. Writes 6_1_fill.odb and .sdc of the variant in ECO_RESULTS, from which the flow's
 # final report and GDS steps run. The level's routing layers come from ECO_LAYERS_TCL.

@@ -1,7 +1,7 @@
 # The closing ECO's edits that need the router (eco.tcl, ECO_EDITS=all): hold buffers added where
 # sign-off's timing would miss hold, the flow's hold buffers taken out of paths where it would miss
-# setup, the drivers of pins near their transition limit sized up one step, two-pin port nets near it
-# routed again on the top layers, the buffers on other port nets near it sized down, and clock
+# setup, the drivers of pins near their transition limit sized up one step, port nets near it routed
+# again on the top layers, the buffers on port nets near it sized down, and clock
 # buffers added beside register clock pins over the clock slew limit,
 # from the lists of eco_slacks.tcl; then the changed nets routed again. Sourced by eco.tcl after its
 # swaps, which writes the database.
@@ -239,13 +239,14 @@ foreach pin [lsort [dict keys $endpoints]] {
 }
 
 # Pins near their transition limit on a net that a port drives: the port's driving cell is the
-# constraints', so the ECO changes the net's load and wire. A two-pin net is routed again with its
-# long run on M7 or M6 (port_guides, eco_route.tcl): on 756eea4's top the event inputs' first loads,
-# hold buffers at the spine's edge 142 um below their north pins, read up to 345.9 ps at SS in
-# sign-off, and a BUFx2 has no smaller drive (runs/r21_signoff.rst). The buffer at a pin of any other
-# port net takes the smaller drive that the slow corner's session chose (load_size). A wider wire did
-# not serve: on r17's top, routed again at three times the width and twice the spacing from M4, the
-# router stopped with DRT-0255 at the north pin of evt_data[17] (eco_slacks.tcl).
+# constraints', so the ECO changes the net's load and wire. A net of one port is routed again, with
+# its long run from the port to its farthest load on M7 or M6, apart from every other wire there
+# (port_guides, eco_route.tcl), whatever the number of its loads. The north inputs are such nets:
+# their loads lie at the spine's edge, 142 um below their pins, since the channels hold no rows, and a
+# BUFx2 load has no smaller drive. The buffers that the slow corner's session chose a smaller drive
+# for take it as well (load_size). A net with more than one port keeps its wires, and its pins without
+# a smaller drive are left. A wider wire did not serve: routed again at three times the width and twice
+# the spacing from M4, the router stopped with DRT-0255 at a north pin (eco_slacks.tcl).
 set rewire {}
 dict for {name pins} $slew_drivers {
   if {![string match port:* $name]} {
@@ -256,8 +257,9 @@ dict for {name pins} $slew_drivers {
     utl::error FLW 916 "port [string range $name 5 end] not found"
   }
   set net [$bterm getNet]
-  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 1} {
-    utl::info FLW 961 "[$net getName] ([join $pins {, }]): routed again on M7 and M6"
+  if {[llength [$net getBTerms]] == 1 && [llength [$net getITerms]] >= 1} {
+    utl::info FLW 961 "[$net getName] ([join $pins {, }]): routed again on M7 and M6,\
+      [llength [$net getITerms]] load(s)"
     lappend rewire $net
   } else {
     foreach item $pins {

@@ -38,8 +38,8 @@ proc legalize_new {block before} {
 
 # The nets of every new, moved or changed cell, and the nets named in extra (those that lost a cell),
 # lose their wires and are routed again: the incremental global route, then detailed routing. The
-# nets named in rewire, two-pin port nets, are routed again too, on guides of their own that take
-# their long run to the top layers (port_guides), made after the global route so that it keeps them.
+# nets named in rewire, port nets, are routed again too, on guides of their own that take their long
+# run to the top layers (port_guides), made after the global route so that it keeps them.
 proc eco_reroute {block before drc_report {extra {}} {rewire {}}} {
   set touched [dict create]
   foreach net [concat $extra $rewire] {
@@ -69,10 +69,16 @@ proc eco_reroute {block before drc_report {extra {}} {rewire {}}} {
   }
   utl::info FLW 873 "[dict size $touched] nets routed again"
   global_route -end_incremental
-  foreach net $rewire {
-    port_guides $block $net
+  if {[llength $rewire]} {
+    set occupied [top_layer_occupancy $block]
+    foreach net $rewire {
+      set occupied [port_guides $block $net $occupied]
+    }
   }
   route_changed_only $block $touched $drc_report
+  foreach net $rewire {
+    utl::info FLW 962 "[$net getName] after routing: [wire_by_layer $block $net]"
+  }
   filler_placement $::env(FILL_CELLS)
   global_connect
 }
@@ -92,29 +98,122 @@ proc gcell_of {grid value} {
   return $low
 }
 
-# A two-pin port net's guides: its long run on the top vertical or horizontal routing layer (M7, M6),
-# seven gcells wide along the port's column or row, the short run on the other one, three gcells
-# wide, along the far pin's, and at each end a stack of guides from the pin's layer (M1 at a cell) to
-# M7 over three by three gcells. The flow's global route put the long run of 204 of r21's 244 north
-# port nets on M5 (of 19.3 ohm/um against M7's 12.5 in the kit's layer table), from pins on M5 and M7
-# alike (runs/r21_signoff.rst).
-proc port_guides {block net} {
+# The wires on M7 and M6, the layers of the port nets' long runs, as a dict: LAYER,INDEX (the gcell
+# column of M7, vertical, or the row of M6, horizontal) -> the spans {low high} along the layer that
+# they cover, in database units. Signal wires and special wiring (the supply straps) alike.
+proc top_layer_occupancy {block} {
+  set grid [$block getGCellGrid]
+  set cells(M7) [$grid getGridX]
+  set cells(M6) [$grid getGridY]
+  array set occupied {}
+  # one shape into the array; the wire path's shapes are read at once, since the iterator reuses them
+  set mark {{box} {
+    upvar cells cells occupied occupied
+    set layer [[$box getTechLayer] getName]
+    if {$layer eq "M7"} {
+      set from [gcell_of $cells(M7) [$box xMin]]
+      set to [gcell_of $cells(M7) [$box xMax]]
+      set run [list [$box yMin] [$box yMax]]
+    } elseif {$layer eq "M6"} {
+      set from [gcell_of $cells(M6) [$box yMin]]
+      set to [gcell_of $cells(M6) [$box yMax]]
+      set run [list [$box xMin] [$box xMax]]
+    } else {
+      return
+    }
+    for {set i $from} {$i <= $to} {incr i} {
+      lappend occupied($layer,$i) $run
+    }
+  }}
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          apply $mark $box
+        }
+      }
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set itr [odb::new_dbWirePathItr]
+    odb::dbWirePathItr_begin $itr $wire
+    while {[odb::dbWirePathItr_getNextPath $itr $path]} {
+      while {[odb::dbWirePathItr_getNextShape $itr $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {![$shape isVia]} {
+          apply $mark $shape
+        }
+      }
+    }
+    odb::delete_dbWirePathItr $itr
+  }
+  return [array get occupied]
+}
+
+# A net's routed wire by layer, in um
+proc wire_by_layer {block net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return "no wire"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set lengths [dict create]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  set itr [odb::new_dbWirePathItr]
+  odb::dbWirePathItr_begin $itr $wire
+  while {[odb::dbWirePathItr_getNextPath $itr $path]} {
+    while {[odb::dbWirePathItr_getNextShape $itr $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {![$shape isVia]} {
+        dict incr lengths [[$shape getTechLayer] getName] [expr {max([$shape getDX], [$shape getDY])}]
+      }
+    }
+  }
+  odb::delete_dbWirePathItr $itr
+  set out {}
+  foreach layer [lsort [dict keys $lengths]] {
+    lappend out "$layer [format %.1f [expr {[dict get $lengths $layer] / double($dbu)}]]"
+  }
+  return [join $out ", "]
+}
+
+# A port net's guides. Its long run, from the port to its farthest load, goes on the top vertical or
+# horizontal routing layer (M7, M6; M7 has two thirds of M5's resistance), one gcell wide, in the
+# nearest column (or row) in which no wire on that layer lies along the run, nor in the columns on
+# either side, so that the run keeps at least one gcell (0.57 um, nine M7 tracks) from every other
+# wire there: a run at the next track adds about as much capacitance to its neighbour's net as the
+# neighbour's own wire to ground has. Short runs on the other layer, three gcells wide, join the
+# port's column and each load's to the long run, and at the port and at each load a stack of guides
+# goes from the pin's layer (M1 at a cell) to M7 over three by three gcells. occupied is
+# top_layer_occupancy's; the run is added to it and returned.
+proc port_guides {block net occupied} {
   set tech [[ord::get_db] getTech]
+  set dbu [$block getDbUnitsPerMicron]
   set grid [$block getGCellGrid]
   set grid_x [$grid getGridX]
   set grid_y [$grid getGridY]
   set die [$block getDieArea]
   set bterm [lindex [$net getBTerms] 0]
-  set iterm [lindex [$net getITerms] 0]
   set box [$bterm getBBox]
   set port_layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
   set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
   set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
-  lassign [$iterm getAvgXY] - x1 y1
   set c0 [gcell_of $grid_x $x0]
   set r0 [gcell_of $grid_y $y0]
-  set c1 [gcell_of $grid_x $x1]
-  set r1 [gcell_of $grid_y $y1]
+  set loads {}
+  set far_x 0
+  set far_y 0
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] - x y
+    lappend loads [list [gcell_of $grid_x $x] [gcell_of $grid_y $y] $iterm]
+    set far_x [expr {max($far_x, abs($x - $x0))}]
+    set far_y [expr {max($far_y, abs($y - $y0))}]
+  }
   # the box of gcells [ca, cb] x [ra, rb], clipped to the grid
   set span {{ca cb ra rb} {
     upvar grid_x grid_x grid_y grid_y die die
@@ -124,17 +223,91 @@ proc port_guides {block net} {
     set uy [expr {$rb + 1 < [llength $grid_y] ? [lindex $grid_y [expr {$rb + 1}]] : [$die yMax]}]
     odb::new_Rect [lindex $grid_x $ca] [lindex $grid_y $ra] $ux $uy
   }}
-  $net clearGuides
-  set m6 [$tech findLayer M6]
-  set m7 [$tech findLayer M7]
-  if {abs($y1 - $y0) >= abs($x1 - $x0)} {
-    odb::dbGuide_create $net $m7 $m7 [apply $span [expr {$c0 - 3}] [expr {$c0 + 3}] $r0 $r1] 0
-    odb::dbGuide_create $net $m6 $m6 [apply $span $c0 $c1 [expr {$r1 - 1}] [expr {$r1 + 1}]] 0
+  # the long run's layer, its cells across (columns of M7, rows of M6) and along, and its extent
+  if {$far_y >= $far_x} {
+    set long M7
+    set short M6
+    set cells $grid_x
+    set along_cells $grid_y
+    set start $c0
+    set run_low $r0
+    set run_high $r0
+    foreach load $loads {
+      set run_low [expr {min($run_low, [lindex $load 1])}]
+      set run_high [expr {max($run_high, [lindex $load 1])}]
+    }
   } else {
-    odb::dbGuide_create $net $m6 $m6 [apply $span $c0 $c1 [expr {$r0 - 1}] [expr {$r0 + 1}]] 0
-    odb::dbGuide_create $net $m7 $m7 [apply $span [expr {$c1 - 3}] [expr {$c1 + 3}] $r0 $r1] 0
+    set long M6
+    set short M7
+    set cells $grid_y
+    set along_cells $grid_x
+    set start $r0
+    set run_low $c0
+    set run_high $c0
+    foreach load $loads {
+      set run_low [expr {min($run_low, [lindex $load 0])}]
+      set run_high [expr {max($run_high, [lindex $load 0])}]
+    }
   }
-  foreach {c r first} [list $c0 $r0 $port_layer $c1 $r1 M1] {
+  set low [lindex $along_cells $run_low]
+  set high [expr {$run_high + 1 < [llength $along_cells] ? [lindex $along_cells [expr {$run_high + 1}]] :
+    ($long eq "M7" ? [$die yMax] : [$die xMax])}]
+  # the nearest free column (or row), searched outwards from the port's, within 40 gcells
+  set found ""
+  for {set step 0} {$step <= 80 && $found eq ""} {incr step} {
+    set index [expr {$start + ($step % 2 ? ($step + 1) / 2 : -$step / 2)}]
+    if {$index < 1 || $index > [llength $cells] - 2} {
+      continue
+    }
+    set free 1
+    foreach i [list [expr {$index - 1}] $index [expr {$index + 1}]] {
+      if {![dict exists $occupied $long,$i]} {
+        continue
+      }
+      foreach run [dict get $occupied $long,$i] {
+        if {[lindex $run 0] < $high && [lindex $run 1] > $low} {
+          set free 0
+          break
+        }
+      }
+      if {!$free} {
+        break
+      }
+    }
+    if {$free} {
+      set found $index
+    }
+  }
+  if {$found eq ""} {
+    utl::error FLW 963 "[$net getName]: no free $long [expr {$long eq {M7} ? {column} : {row}}] within 40\
+      gcells of its port"
+  }
+  dict lappend occupied $long,$found [list $low $high]
+
+  $net clearGuides
+  set m_long [$tech findLayer $long]
+  set m_short [$tech findLayer $short]
+  if {$long eq "M7"} {
+    odb::dbGuide_create $net $m_long $m_long [apply $span $found $found $run_low $run_high] 0
+    odb::dbGuide_create $net $m_short $m_short [apply $span $c0 $found [expr {$r0 - 1}] [expr {$r0 + 1}]] 0
+    foreach load $loads {
+      lassign $load c r
+      odb::dbGuide_create $net $m_short $m_short [apply $span $found $c [expr {$r - 1}] [expr {$r + 1}]] 0
+    }
+  } else {
+    odb::dbGuide_create $net $m_long $m_long [apply $span $run_low $run_high $found $found] 0
+    odb::dbGuide_create $net $m_short $m_short [apply $span [expr {$c0 - 1}] [expr {$c0 + 1}] $r0 $found] 0
+    foreach load $loads {
+      lassign $load c r
+      odb::dbGuide_create $net $m_short $m_short [apply $span [expr {$c - 1}] [expr {$c + 1}] $found $r] 0
+    }
+  }
+  set ends [list [list $c0 $r0 $port_layer]]
+  foreach load $loads {
+    lappend ends [list [lindex $load 0] [lindex $load 1] M1]
+  }
+  foreach end $ends {
+    lassign $end c r first
     set rect [apply $span [expr {$c - 1}] [expr {$c + 1}] [expr {$r - 1}] [expr {$r + 1}]]
     set level [[$tech findLayer $first] getRoutingLevel]
     for {} {$level <= 7} {incr level} {
@@ -146,9 +319,13 @@ proc port_guides {block net} {
       }
     }
   }
-  utl::info FLW 960 "[$net getName]: guides on M7 and M6 from the port on $port_layer at\
-    ([format %.1f [expr {$x0 / double([$block getDbUnitsPerMicron])}]], [format %.1f [expr {$y0 / double([$block getDbUnitsPerMicron])}]])\
-    to [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set at [expr {[lindex $cells $found] / double($dbu)}]
+  set axis [expr {$long eq "M7" ? "x" : "y"}]
+  utl::info FLW 960 "[$net getName]: long run on $long at $axis [format %.2f $at] um\
+    ([expr {$found - $start}] gcells from the port's), from the port on $port_layer at\
+    ([format %.1f [expr {$x0 / double($dbu)}]], [format %.1f [expr {$y0 / double($dbu)}]])\
+    to [llength $loads] load(s)"
+  return $occupied
 }
 
 # The detailed router routes only the nets that the ECO changed. Its own ECO mode, with every routed
