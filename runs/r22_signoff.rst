@@ -69,4 +69,90 @@ so the branches for several loads were not exercised on a routed layout.
 Result
 ------
 
-The run had not ended when this record was first committed; its results follow in a later commit.
+The run reached its verdict at both levels, with the lock compared. ``make signoff`` itself exited
+non-zero, because three own checks miss their targets, as before (below). The machine that ran it
+was replaced before the next session: ``/work/r22`` and its build folder, with every report and log,
+did not survive. The figures below were read from the run's reports (``build/signoff/*/report.json``
+and the reports beside it, the ECO's log, ``build/checks``) before then. The ``--record`` runs wrote
+their figures into the clone's ``runs/signoff.csv``, which was lost before it was copied, so main's
+``runs/signoff.csv`` keeps r18's rows.
+
+The top's closing ECO (``build/upp_top/eco``, 2,141 s) listed the same six port nets as the trial
+and routed them again in the same columns: ``evt_valid``, ``evt_data[49]``, ``evt_data[80]``,
+``scan_in[14]``, ``scan_in[15]`` and ``scan_in[10]``, with their long runs at x = 191.52, 209.19,
+189.24, 811.11, 814.53 and 604.77 um, 143.7 to 148.4 um of M7 each, 0 router violations. It also
+sized three port-net buffers down (``wire11065``, ``wire11063`` and ``wire11069``, BUFx16f to
+BUFx5), added four clock buffers beside register clock pins over the clock slew limit, and made 139
+threshold-voltage swaps. The partition's ECO made its one swap again.
+
+Verdicts:
+
+* ``signoff run signoff/upp_shard.toml -D layout=eco -j 4 --record``: **SIGNOFF PASS upp_shard: 28
+  passed; not applicable: frozen, antenna, rebuilt, levels, faults, record**. Setup +12.2 ps and
+  hold +28.5 ps at SS, hold +5.5 ps at FF, shift setup +3,493.6 ps; worst slew 271.5 ps; 0 router
+  violations on 32,785 nets, DRC 0 on 60 of 300 windows, LVS passes; IR drop VDD 0.221%, VSS 0.224%;
+  67.48 mW; clock-pin slew 44.5 ps, port skew 22.9 ps; cell area 4,566.98 um2, 325,077 um of wire.
+  These equal the figures of r20's partition.
+* ``signoff run signoff/upp_top.toml -D layout=eco -j 12 --record``: **SIGNOFF PASS upp_top: 29
+  passed; not applicable: frozen, antenna, rebuilt, faults, record**. Its ``drc`` item took
+  6,192 s.
+
+The two items that failed before the mend, before and after (each column a sign-off run of the top,
+except the first, whose figures are the ECO's slow session on r21's routed top):
+
+=================================== =================== ======================= =======================
+item                                r21 routed, no ECO  r21, 3bce59b's ECO      r22, 8aaff75's ECO
+=================================== =================== ======================= =======================
+``electrical``                      3 pins over 320 ps  passed, 13 of 13        passed, 13 of 13
+worst input-port pin slew, SS       345.9 ps            not read                310.2 ps
+                                    (``hold27390/A``)                           (``hold28705/A``,
+                                                                                ``evt_data[93]``)
+``slack``                           not run             failed                  passed
+func setup, SS                      not run             -16.2 ps                0.0 ps (lock-up
+                                                        (``evt_data[47]``)      latches); worst
+                                                                                register +10.2 ps
+                                                                                (``evt_data[103]``)
+func setup, TT / FF                 not run             not read                0.0 / +48.0 ps
+func hold, SS / TT / FF             not run             +19.3 / not read /      +19.3 / +13.8 / +8.1 ps
+                                                        +8.1 ps
+shift setup, SS / TT / FF           not run             not read                +271.8 / +478.0 /
+                                                                                +597.1 ps
+shift hold, SS / FF                 not run             not read                +19.3 / +8.1 ps
+=================================== =================== ======================= =======================
+
+The 756eea4 sign-off from a clean checkout that first showed the slew miss read the same three pins
+over 320 ps (345.9 and 332.3 ps the worst), in func and shift mode at SS.
+
+Hold on the six rerouted paths: the trial read +18.05 to +69.09 ps at FF on them (above). r22's
+sign-off reads hold at +19.3 ps at SS and +8.1 ps at FF over every endpoint, so each of the six
+paths holds at least that much; their own endpoint figures in r22's sign-off reports were not read
+before the reports were lost.
+
+Own checks (``make own-checks`` as part of the run): the floorplan's partition utilization (56.1%
+placed, 58.5% final, against 56 +- 2%), clock skew (partition 83.2 ps at SS and 47.6 ps at FF, top
+108.5 ps and 73.4 ps, against 30 ps) and flat func setup at SS (-6.9 ps, TNS -127.9 ps, on
+``evt_data[103]`` and other event inputs) fail, each a row of ``signoff/pending``. The rest pass:
+port budgets (lookup inputs at most 404.0 of 480 ps, ``u_shard1``; outputs 619.2 of 690 ps,
+``u_shard7``), the shards' insertion window (+6.6 to +27.9 ps after the top's mean at SS, +13.4 to
++29.1 ps at FF, within 30 ps; r18's layouts had missed it), flat timing at FF (+42.2 / +5.5 ps) and
+in shift mode (SS +271.8 / +19.3 ps, FF +597.1 / +5.5 ps), SLVT shares (partition 6.9%, top 11.3%),
+the four-state reset check, the sensor keep-out (0 cells, 0 shapes, 39,477 nets) and the top's
+floorplan checks. Scan shift simulation of the final netlists: SCAN PASS for the partition's 2
+chains (5,471 flops) and the top's 17 chains (49,790 flops).
+
+``make handoff`` on the same build folder wrote its 28 views and the flat timing summary, manifest
+PASS, commit 8aaff75 (it noted a modified tree, the ``runs/signoff.csv`` that ``--record`` wrote).
+
+Weaknesses
+----------
+
+* The build folder began as r21's, so this run re-ran only the ECOs, views, sign-off and own checks;
+  the stages up to the top's final stage are r21's, made by 756eea4's flow, whose stage inputs equal
+  8aaff75's. A run from an empty folder takes about 8 hours (r20: the top's route ended 5 h 17 min
+  after the start), longer than a session.
+* The reports and logs are lost; the figures above are those read before, and the six rerouted
+  paths' own hold figures were not read.
+* No input port net of the top has more than one load, so the ECO's branches for several loads ran
+  on no layout.
+* The flat timing reference register at SS was not read on r22's layouts, so how much of the
+  17.1 ps between flat and sign-off setup on the event inputs it explains is not known.
