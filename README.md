@@ -22,40 +22,39 @@ falls, the edge at which the reset clears the logic behind them; and a
 retry walk after a delete stops after 4 moves, so that the event link keeps
 one event every 16 cycles near full load.
 
-Its layouts give SIGNOFF PASS at both levels, each run with the lock
-compared (runs/r18_signoff.rst; figures in runs/signoff.csv):
+r22 (runs/r22_signoff.rst), one `make signoff` in a clean checkout of
+8aaff75, gives SIGNOFF PASS at both levels, each run with the lock compared:
 
 - Partition: **SIGNOFF PASS upp_shard, 28 passed** (`signoff run
-  signoff/upp_shard.toml -D layout=eco -j 4 --record`, 43 min,
-  `/var/cache/so_r19_shard`): setup +3.9 ps and hold +1.3 ps at SS,
-  67.4 mW.
+  signoff/upp_shard.toml -D layout=eco -j 4 --record`): setup +12.2 ps and
+  hold +28.5 ps at SS, hold +5.5 ps at FF, 67.5 mW.
 - Top: **SIGNOFF PASS upp_top, 29 passed** (`signoff run
-  signoff/upp_top.toml -D layout=eco -j 14 --record`, 1 h 34 min,
-  `/var/cache/so_r19b_top`): setup 0.0 ps at SS on a lock-up latch, hold
-  +5.1 ps at FF, 554.3 mW, DRC, LVS and routing clean.
+  signoff/upp_top.toml -D layout=eco -j 12 --record`): func setup 0.0 ps at
+  SS on lock-up latches (worst register +10.2 ps), hold +19.3 ps at SS and
+  +8.1 ps at FF, worst slew 310.2 ps against 320, 554.9 mW, DRC, LVS and
+  routing clean.
 
-The layouts are r17's (runs/r17_signoff.rst), built from an empty build
-folder by the stages of commit e3a91de and routed with 0 violations at both
-levels, closed by the ECOs of commits 63ed677 to 7e3a5f8 (r18): six
-threshold-voltage swaps in the partition; at the top 92 swaps, one hold
-buffer, two port-net buffers sized down and two clock buffers, with the
-changed nets routed and every other net held.
+r22's build folder began as a copy of r21's, whose stages 756eea4's flow had
+built. Since the stages' inputs had not changed, every stage up to the top's
+final stage kept r21's database; the partition's closing ECO and views, the
+top's closing ECO, both sign-off runs, the own checks and the scan
+simulation ran again on 8aaff75's flow. The top's closing ECO routes the
+port nets near the slew limit again, each long run in an M7 column that no
+other wire runs along. That folder and its reports did not outlast the
+machine that ran it; the figures were read from them before then, and
+`runs/signoff.csv` keeps r18's rows, since r22's `--record` wrote its
+figures into the lost clone.
 
 The design is nevertheless not signed off in the requirements' sense:
 
-- The r18 layouts were made target by target on r17's build folder, not by
-  one `make signoff` from a clean checkout, and the partition's flow has
-  changed since (f5a8f8b: 30 ps more hold on its inputs, a 35% slew margin),
-  so a clean checkout does not rebuild them. r20 (runs/r20_signoff.rst), one
-  `make signoff` from a clean checkout of bbcb6d0's flow, gives **SIGNOFF
-  PASS upp_shard, 28 passed** for its partition (setup +12.2 ps, hold
-  +28.5 ps at SS, +5.5 ps at FF); its top routed with 0 violations, and its
-  final stage, closing ECO and sign-off had not run when this was written.
-- The own checks on these layouts (`make own-checks`,
-  `/var/cache/upp_run17/checks_r19`) miss four targets: clock skew, the
-  shards' insertion window, flat timing at SS and the partition's
-  utilization (table below).
+- The own checks on r22's layouts miss three targets: clock skew, flat
+  timing at SS and the partition's final utilization (table below; rows of
+  `signoff/pending`).
 - The capacity misses the requirement.
+- r23 (runs/r23_signoff.rst), one `make signoff` of the same flow from a
+  clean checkout into an empty build folder, was started on 2026-12-31 to
+  rebuild both levels from nothing; it takes longer than a session, and it
+  had not ended when this was written.
 
 The flow carries the fixes of release 1.0's ECOs at their causes: the
 partition is built to its sign-off budgets with the leaf split, a levelled
@@ -67,19 +66,17 @@ the supply straps (runs/top_r15_pins.rst). The top builds on the
 partition's early views, written from its global-route database once its
 tree is built and levelled, so that it runs beside the partition's detailed
 route. Release 1.0 (below) is the earlier signed-off layout, of the RTL
-before the three repairs. The chapter Integration notes gives r18's figures
+before the three repairs. The chapter Integration notes gives r22's figures
 for chip integration. The runs that led here are in runs/README.rst and its
 records.
 
 ## Targets and measured results
 
-Bench, mutant, coverage, partition and top figures are from r18's sign-off
-runs (runs/r18_signoff.rst: the partition's `/var/cache/so_r19_shard`, the
-top's `/var/cache/so_r19b_top`), on r17's layouts with the closing ECOs of
-commits 63ed677 to 7e3a5f8. The own checks are `make own-checks` on the same
-layouts (`/var/cache/upp_run17/checks_r19`, run from commit 419933b's
-scripts), the scan shift simulation `make scan-sim-top` on them. Figures on
-SRAM paths rest on the typical-only SRAM view and are estimates.
+Partition and top figures are from r22's sign-off runs, and the own checks
+and the scan shift simulation from the same `make signoff`, on r22's layouts
+(runs/r22_signoff.rst). Bench, mutant and coverage figures are from r18's
+sign-off runs (runs/r18_signoff.rst), on the same RTL. Figures on SRAM paths
+rest on the typical-only SRAM view and are estimates.
 
 | target (requirement) | limit | measured | run |
 |---|---|---|---|
@@ -87,38 +84,39 @@ SRAM paths rest on the typical-only SRAM view and are estimates.
 | event interval, cycles | at most 16 | 16.000, worst of three fills at 14,900 keys (91%), two lookups a cycle, deletes and creates in turn | bench, churn, r18 |
 | dispatch stall cycles | none planned | 0 | bench, workload |
 | latency, header to result, cycles | at most 13 | 10 | bench, latency |
-| capacity, keys | 16,384 | 15,682 at the first rejected insert | bench, fill, seed 1 |
+| capacity, keys | 16,384 | **15,682** at the first rejected insert | bench, fill, seed 1 |
 | present key always found, no duplicates | always | no miss in twelve runs, and the Murphi shard model passes | bench, `make model` |
 | event and dispatch credits | no loss, no deadlock | Murphi models pass | `make model` |
 | 64-bit counter read through the 32-bit port | one value | proved, k-induction depth 2 | `formal-counters` |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 / 19 (survivor 98), partition 30 / 19 (survivor 91); both survivors proved unable to change an output (specification, "Surviving mutants") | r18, `formal-survivors` |
-| RTL coverage, lines and branches | 90% | partition 99.3% / 98.6%, top 99.7% / 99.0% | r18 |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 / 19 (survivor 98), partition 30 / 19 (survivor 91); both survivors proved unable to change an output (specification, "Surviving mutants") | r18 (partition also r20), `formal-survivors` |
+| RTL coverage, lines and branches | 90% | partition 99.3% / 98.6%, top 99.7% / 99.0% | r18 (partition also r20) |
 | partition cells | about 24,000 | 23,927 at synthesis | r18 |
 | top cells | about 16,000 | 30,688 at synthesis (reorder buffers) | r18 |
-| partition outline, utilization | 56% | 196.56 x 140.40 um; 56.0% of the 196.56 x 138.24 um core placed, **58.2% in the final layout**, against 56 +- 2% in the own check | own check, `check-floorplan` on r17's placement and `own-check-floorplan` on r18 |
+| partition outline, utilization | 56% | 196.56 x 140.40 um; 56.1% of the 196.56 x 138.24 um core placed, **58.5% in the final layout**, against 56 +- 2% in the own check | own checks on r22 |
 | top outline | about 2:1 | 817.56 x 403.38 um (2.03:1), channels 9.70 to 9.74 um | r18, own check |
-| partition setup / hold, func | 0 | +3.9 / +1.3 ps at SS (hold +2.4 ps at FF), TNS 0 | r18 |
-| partition setup / hold, shift | 0 | +3,499.6 / +1.3 ps | r18 |
-| partition transition, capacitance | cells' limits | 0 over, worst 303.6 ps at SS | r18 |
-| partition routing, DRC, LVS | clean | 0 router violations on 31,820 nets, DRC 0 on 60 of 300 windows, LVS passes | r18 |
-| partition static IR drop | 0.5% | VDD 0.22%, VSS 0.23% | r18 |
-| partition power | none given | 67.4 mW, TT, workload | r18 |
-| partition clocks | slew 60 ps, port skew 50 ps | 45.7 ps, 25.7 ps | r18 |
-| top setup / hold | 0 | func setup 0.0 ps at SS at a lock-up latch (+29.0 ps at TT), hold +5.1 ps at FF, shift setup +294.9 ps, TNS 0 | r18 |
-| top transition, capacitance | slew 320 ps | 0 over, worst 315.8 ps at SS | r18 |
-| top clocks | slew 60 ps, port skew 50 ps | 56.1 ps, 26.6 ps | r18 |
-| top power | none given | 554.3 mW, TT, workload | r18 |
-| top global routing overflow | 0 | 0 | r17 (kept by the ECO) |
-| top detailed routing | 0 violations | 0, with 0 opens and 0 shorts on 39,239 nets | r18 |
-| SLVT share | at most 35% | partition 7.5%, top 11.2% | own check on r18's layouts |
-| scan | every flop on a chain | 17 chains, 49,790 flops, shift simulation of both final netlists 0 wrong (SCAN PASS) | `scan-sim-top` on r18's layouts |
-| four-state simulation after reset | no unknown control output | passes: no control output unknown after three resets | own check, r18's RTL |
-| clock skew, own check | 30 ps | **missed**: partition 61.5 ps SS, 51.2 ps FF; top 98.8 ps SS, 73.7 ps FF; the registers of shards 0 to 3 (west) 43.8 to 48.0 ps after the top's mean at SS against 30 allowed, those of shards 4 to 7 18.9 to 28.3 ps after it | own checks on r18 |
-| shard port budgets at each placement | specification, "Port budgets" | all 32 groups pass in both modes; the lookup inputs of shards 6 and 7 use 373.5 and 374.1 ps of 480, the outputs of shard 7 632.1 of 690 | own checks on r18 |
-| flat timing, both levels, both modes | met | **missed** in func at SS: setup -19.9 ps, TNS -851.9 ps, on the event inputs (`evt_data[74]` to `u_event.arrival_data[74]`), which sign-off on the shard views passes: their outside delay counts from the register nearest the mean clock arrival, and flat timing takes that mean over the shards' registers too (a reference at 716.7 ps at SS, against sign-off's mean of 640.9 ps); hold +22.4 ps; passes at FF (+45.7 / +6.4 ps) and in shift mode (SS +294.9 / +22.4 ps, FF +608.6 / +6.4 ps), every net annotated | own checks on r18 |
-| sensor keep-out | no cell, no shape below M7 | 0 cells, 0 shapes | own check on r18 |
-| top static IR drop | 1.5% per rail | VDD 0.74%, VSS 1.23%, VDD_SNS 0.76% | r18 |
-| top DRC, LVS, sign-off verdict | clean, SIGNOFF PASS | DRC 0 on 673 of 3,362 windows, LVS passes, **SIGNOFF PASS upp_top, 29 passed** (partition: SIGNOFF PASS upp_shard, 28 passed) | r18 |
+| partition setup / hold, func | 0 | +12.2 / +28.5 ps at SS (hold +5.5 ps at FF), TNS 0 | r22 |
+| partition setup / hold, shift | 0 | +3,493.6 / +28.5 ps at SS | r22 |
+| partition transition, capacitance | cells' limits | 0 over, worst 271.5 ps at SS | r22 |
+| partition routing, DRC, LVS | clean | 0 router violations on 32,785 nets, DRC 0 on 60 of 300 windows, LVS passes | r22 |
+| partition static IR drop | 0.5% | VDD 0.22%, VSS 0.22% | r22 |
+| partition power | none given | 67.5 mW, TT, workload | r22 |
+| partition clocks | slew 60 ps, port skew 50 ps | 44.5 ps, 22.9 ps | r22 |
+| top setup / hold | 0 | func setup 0.0 ps at SS at lock-up latches (worst register +10.2 ps, `evt_data[103]`), hold +19.3 ps at SS and +8.1 ps at FF, shift setup +271.8 ps at SS | r22 |
+| top transition, capacitance | slew 320 ps | 0 over, worst 310.2 ps at SS (`evt_data[93]`) | r22 |
+| top clocks | slew 60 ps, port skew 50 ps | 53.9 ps, 42.5 ps | r22 |
+| top power | none given | 554.9 mW, TT, workload | r22 |
+| top global routing overflow | 0 | 0 | r21's global route, kept by r22 |
+| top detailed routing | 0 violations | 0; the routing item passes | r22 |
+| SLVT share | at most 35% | partition 6.9%, top 11.3% | own checks on r22 |
+| scan | every flop on a chain | 17 chains, 49,790 flops, shift simulation of both final netlists 0 wrong (SCAN PASS) | `scan-sim-top` in r22 |
+| four-state simulation after reset | no unknown control output | passes: no control output unknown after three resets | own check in r22 |
+| clock skew, own check | 30 ps | **missed**: partition 83.2 ps at SS, 47.6 ps at FF; top 108.5 ps at SS, 73.4 ps at FF | own checks on r22 |
+| shards' insertion window, own check | 30 ps | met: the shards' registers 6.6 to 27.9 ps after the top's mean at SS, 13.4 to 29.1 ps at FF | own checks on r22 |
+| shard port budgets at each placement | specification, "Port budgets" | all groups pass in both modes; the lookup inputs of shards 1 and 0 use 404.0 and 403.4 ps of 480, the outputs of shard 7 619.2 of 690 | own checks on r22 |
+| flat timing, both levels, both modes | met | **missed** in func at SS: setup -6.9 ps, TNS -127.9 ps, on the event inputs (`evt_data[103]` to `u_event.arrival_data[103]`), which sign-off on the shard views passes: their outside delay counts from the register nearest the mean clock arrival, and flat timing takes that mean over the shards' registers too; hold +19.3 ps; passes at FF (+42.2 / +5.5 ps) and in shift mode (SS +271.8 / +19.3 ps, FF +597.1 / +5.5 ps), every net annotated | own checks on r22 |
+| sensor keep-out | no cell, no shape below M7 | 0 cells, 0 shapes on 39,477 nets | own check on r22 |
+| top static IR drop | 1.5% per rail | VDD 0.74%, VSS 1.23%, VDD_SNS 0.76% | r22 |
+| top DRC, LVS, sign-off verdict | clean, SIGNOFF PASS | DRC and LVS pass, **SIGNOFF PASS upp_top, 29 passed** (partition: SIGNOFF PASS upp_shard, 28 passed) | r22 |
 
 Every figure with its path and corner is in the run records and the own
 checks' logs, the flat timing and the block's port figures in the chapter
@@ -126,63 +124,41 @@ Integration notes.
 
 ## Open items
 
-- The top's `electrical` check failed on 756eea4 from a clean checkout:
-  three event-input pins over 320 ps at SS, worst `hold27390/A` 345.9 ps.
-  The closing ECO now routes such two-pin port nets again on M7. In r21's
-  trial the six listed pins read 94.8 to 172.4 ps afterwards, and r21's
-  top sign-off passed `electrical`. Its `slack` check missed setup by
-  16.2 ps at SS on `evt_data[47]`. The run did not reach a verdict
-  (runs/r21_signoff.rst).
 - The five rows of `signoff/pending`: the capacity, the sensor's assumed
   conversion time, the own clock-skew limit, flat timing and the
   partition's final utilization.
-- `make signoff` from a clean checkout has not been run to SIGNOFF PASS at
-  the top. r20 signed off its partition and routed its top with 0
-  violations; the top's final stage, ECO and sign-off did not run within the
-  session. r20's top is the first with the tree stage aimed at the
-  partition's mean register insertion (bbcb6d0); whether it meets the own
-  insertion window is unknown until it is extracted, and the early views
-  still put that mean about 19 ps before the routed partition's (r17).
-  The signed-off layouts of r18 are r17's routed layouts (stages of commit
-  e3a91de) with the closing ECOs of commits 63ed677 to 7e3a5f8, run target by
-  target on r17's build folder (runs/r18_signoff.rst). A clean run rebuilds
-  the partition with f5a8f8b's flow changes, which no signed-off layout has
-  run, and does not fit in one session: the top reaches its detailed route
-  about 1 h 30 min after the start, the route takes about 3 h 15 min on
-  thirteen threads, and the final stage (22 min), the closing ECO (about
-  25 min) and the top's sign-off (1 h 34 min at `-j 14`) follow. The
-  router's time goes to the top's 970 mm of wire and the fixed shapes of its
-  rails and bump grid, not to cell density (runs/top_r15_route.rst).
-- Own checks that r18's layouts miss (`/var/cache/upp_run17/checks_r19`):
-  - clock skew: partition 61.5 ps at SS and 51.2 ps at FF, whose latest
-    sinks are the engine's image-word registers (`g_image[1].word[285]` at
-    414.6 ps at SS, against 353.1 ps at the ingress queue); top 98.8 ps at SS
-    and 73.7 ps at FF, against the own limit of 30 ps;
-  - the shards' insertion window: the registers of shards 0 to 3, fed by
-    the trunk's west branch (clock pins at 335.0 to 339.1 ps at SS, those of
-    shards 4 to 7 at 310.0 to 319.4 ps), stand 43.8 to 48.0 ps after the
-    top's mean at SS and 38.1 to 40.6 ps at FF, against 30 ps;
-  - flat timing: setup -19.9 ps at SS (TNS -851.9 ps) on the event inputs,
+- Own checks that r22's layouts miss (runs/r22_signoff.rst):
+  - clock skew: partition 83.2 ps at SS and 47.6 ps at FF
+    (`u_engine.g_image[1].word[318]` against `u_engine.write_word[93]`), top
+    108.5 ps at SS and 73.4 ps at FF (`scan_lockup_11` against
+    `u_merge.station_op_code[18]`), against the own limit of 30 ps;
+  - flat timing: setup -6.9 ps at SS (TNS -127.9 ps) on the event inputs,
     whose outside delay counts from the register nearest the mean arrival;
     flat timing takes that mean over the shards' registers too, which the
-    views hide from sign-off (its reference at 716.7 ps at SS, against a
-    mean of 640.9 ps in sign-off's report);
-  - the partition's utilization, 56.0% placed, is 58.2% in the final layout,
+    views hide from sign-off;
+  - the partition's utilization, 56.1% placed, is 58.5% in the final layout,
     against 56 +- 2% (hold buffers and the clock tree).
-- The partition's hold margin at SS is 1.3 ps; the sign-off command's notes
-  on closing read hold inside a block 4 to 6 ps worse in flat timing than
-  alone on another design, and flat timing here reads +22.4 ps at SS and
-  +6.4 ps at FF.
-- The top ECO's two clock buffers stand outside the tree that the flow
-  built and balanced.
-- Causes behind r18's top ECO, for the flow: the north port nets run 144 um
-  from their pins to a buffer at the spine, and the ports' driving cell into
-  that load gives 305 to 325 ps at SS against 320 ps; a tree net under the
-  clock delay buffers (`clknet_3_2__leaf_clock_delay_0_9_out`) was routed on
-  M2 and M3 though clock nets are given M4 to M7; and the shards' input pins
-  see up to 577 ps of transition at TT, which no check judges, since the
-  partition's views carry no transition limit (runs/r18_signoff.rst,
-  "Weaknesses"). None is fixed in the flow yet.
+- `make signoff` into an empty build folder does not fit in one session. In
+  r20 the top's detailed route ended 5 h 17 min after the start, and the
+  final stage, the closing ECO (36 min in r22) and the top's sign-off (its
+  `drc` item 1 h 43 min in r22) follow, about 8 hours in all. The router's
+  time goes to the top's 970 mm of wire and the fixed shapes of its rails
+  and bump grid, not to cell density (runs/top_r15_route.rst). r22 reached
+  its verdict only because its folder kept r21's stages.
+- The top's closing ECO adds four clock buffers beside register clock pins
+  over the clock slew limit. They stand outside the tree that the flow
+  built and balanced, and the late end of the top's skew is one of them.
+- The flow's global route puts the long run of most north port nets on M5
+  (204 of 244 on r21's top), where a port net with one load at the spine
+  reads up to 345.9 ps at SS; the closing ECO, not the flow, routes those
+  near the limit again on M7. No input port net of the top has more than
+  one load, so the ECO's branches for several loads have run on no layout.
+- On r18's layouts, a tree net under the clock delay buffers
+  (`clknet_3_2__leaf_clock_delay_0_9_out`) was routed on M2 and M3 though
+  clock nets are given M4 to M7, and the shards' input pins saw up to
+  577 ps of transition at TT, which no check judges, since the partition's
+  views carry no transition limit (runs/r18_signoff.rst, "Weaknesses").
+  Neither was read again on r22's layouts, and neither is fixed in the flow.
 - The 4-move retry walk after a delete trades capacity under churn for the
   event rate: on the churn run's fill 17 (14,900 keys) the fullest shard's
   stash filled and 10 creates were rejected as table full in the
@@ -191,12 +167,14 @@ Integration notes.
   gave 16.17 cycles an event on 1 of 6 seeds, so the rate is shown up to
   14,900 keys only. The fill run's first rejected insert (creates alone) is
   unchanged.
-- The hand-off views of r18's layouts (`make handoff`, from commit
-  0ecdcff: 28 views, its own view, SDC and GDS checks pass) write the top's
-  timing views in the flow's mode, with `scan_en` free; the chapter
-  Integration notes gives their figures.
+- The hand-off views of r22's layouts (`make handoff` on 8aaff75: 28 views,
+  manifest PASS) write the top's timing views in the flow's mode, with
+  `scan_en` free; the chapter Integration notes gives their figures. They
+  were lost with r22's build folder, and `make handoff` writes them again
+  from a build of the layouts.
 - The weaknesses found on the way, each with its figure, are listed in
-  doc/release-1.0.rst ("Open") and runs/r18_signoff.rst ("Weaknesses").
+  doc/release-1.0.rst ("Open"), runs/r18_signoff.rst and
+  runs/r22_signoff.rst ("Weaknesses").
 
 ## Use
 
