@@ -16,7 +16,9 @@ previous such run, r21, because its inputs had not changed, and the
 partition's ECO and views, the top's closing ECO, both sign-off runs and the
 own checks ran again. r22 ran on commit 8aaff75's flow (runs/r22_signoff.rst).
 Its build folder did not outlast the machine that it ran on; the figures here
-were read from its reports before then. Top figures are from r22's top sign-off
+were read from its reports before then. r23, one ``make signoff`` of the same
+flow into an empty build folder, rebuilt the same layouts and gave the same
+sign-off and own-check figures (runs/r23_signoff.rst). Top figures are from r22's top sign-off
 run, ``signoff
 run signoff/upp_top.toml -D layout=eco`` (SIGNOFF PASS, 29 passed), and
 partition figures from r22's partition sign-off run, ``signoff run

@@ -81,6 +81,8 @@ r20_signoff (top)        detailed route                                         
 r21_signoff (top)        sign-off (gg)  -16.2      -16.2    +8.1
 r22_signoff (partition)  sign-off (hh)  +12.2      0        +5.5                0          58.5%
 r22_signoff (top)        sign-off (ii)  0.0        0        +8.1                0
+r23_signoff (partition)  sign-off (jj)  +12.2      0        +5.5                0          58.5%      31,774
+r23_signoff (top)        sign-off (jj)  0.0        0        +8.1      0         0          69.7%      38,946
 ======================== ============== ========== ======== ========= ========= ========== ========== ======
 
 (a) before hold repair, which follows the clock tree. (b) the global placer's weighted routing
@@ -130,7 +132,7 @@ placement (the ECO had set the shards from LOCKED to PLACED); every timing, elec
 LVS and routing item passed. Its layout is ``top_r18_eco.png``. (ee) the same edits again with the ECO that
 restores each held cell's status (7e3a5f8), signed off with ``-j 14`` in 1 h 34 min
 (``/var/cache/so_r19b_top``): **SIGNOFF PASS upp_top, 29 passed**, lock compared; the same timing,
-slew, clock, drop and routing figures as (dd), placement now passes. (ff) r20, one ``make signoff`` from a clean checkout (runs/r20_signoff.rst): SIGNOFF PASS upp_shard, 28 passed, its ECO one scripted swap. (gg) r21, one ``make signoff`` from a clean checkout of 756eea4, its top closed by 3bce59b's ECO, which routed two-pin port nets near the slew limit again on M7 (runs/r21_signoff.rst): the top's sign-off passed ``electrical`` and failed ``slack``, func setup -16.2 ps at SS on ``evt_data[47]``, 1 of 14,170 endpoints, from the coupling of a rerouted net on the next M7 track. (hh) r22, one ``make signoff`` in a clean checkout of 8aaff75, its build folder begun as r21's (runs/r22_signoff.rst): SIGNOFF PASS upp_shard, 28 passed, the figures of r20's partition. (ii) r22's top, closed by 8aaff75's ECO, which puts each rerouted port net's long run in an M7 column free of other wires: **SIGNOFF PASS upp_top, 29 passed**, lock compared; func setup 0.0 ps at SS on lock-up latches, worst register +10.2 ps, hold +19.3 ps at SS, worst slew 310.2 ps. (e) global routing with 50 extra
+slew, clock, drop and routing figures as (dd), placement now passes. (ff) r20, one ``make signoff`` from a clean checkout (runs/r20_signoff.rst): SIGNOFF PASS upp_shard, 28 passed, its ECO one scripted swap. (gg) r21, one ``make signoff`` from a clean checkout of 756eea4, its top closed by 3bce59b's ECO, which routed two-pin port nets near the slew limit again on M7 (runs/r21_signoff.rst): the top's sign-off passed ``electrical`` and failed ``slack``, func setup -16.2 ps at SS on ``evt_data[47]``, 1 of 14,170 endpoints, from the coupling of a rerouted net on the next M7 track. (hh) r22, one ``make signoff`` in a clean checkout of 8aaff75, its build folder begun as r21's (runs/r22_signoff.rst): SIGNOFF PASS upp_shard, 28 passed, the figures of r20's partition. (ii) r22's top, closed by 8aaff75's ECO, which puts each rerouted port net's long run in an M7 column free of other wires: **SIGNOFF PASS upp_top, 29 passed**, lock compared; func setup 0.0 ps at SS on lock-up latches, worst register +10.2 ps, hold +19.3 ps at SS, worst slew 310.2 ps. (jj) r23, one ``make signoff`` of the same flow from a clean checkout into an empty build folder, 3 h 55 min (runs/r23_signoff.rst): **SIGNOFF PASS upp_shard, 28 passed** and **SIGNOFF PASS upp_top, 29 passed**, lock compared, with r22's figures; its top layout is ``top_r23_eco.png``. (e) global routing with 50 extra
 iterations, after which the incremental route of the repair stopped on congestion (GRT-0232).
 shard_r07_grid measured static drop rather than timing: 2.73% with M5 straps every 5.4 um, 0.55%
 with straps every 1.35 um, against the shard's 0.5%, all estimates at 0.2 activity; sign-off's

@@ -9,7 +9,7 @@ every 16 cycles. It is built in ASAP7 for 1.0 GHz at the SS corner (0.63 V,
 `upp_shard`, 64 SRAMs and a thermal and voltage sensor macro. The chip
 carries two of these blocks.
 
-![The top's sign-off layout (r18, `make upp_top-picture`): the eight shards by outline and name, the spine's wiring between the two rows (M2 purple, M3 gold, M4 teal), the channels, and the sensor at the spine centre; bump pads left out](runs/top_r18_eco.png)
+![The top's sign-off layout (r23, `make upp_top-picture`): the eight shards by outline and name, the spine's wiring between the two rows (M2 purple, M3 gold, M4 teal), the channels, and the sensor at the spine centre; bump pads left out](runs/top_r23_eco.png)
 
 ## Status
 
@@ -22,8 +22,9 @@ falls, the edge at which the reset clears the logic behind them; and a
 retry walk after a delete stops after 4 moves, so that the event link keeps
 one event every 16 cycles near full load.
 
-r22 (runs/r22_signoff.rst), one `make signoff` in a clean checkout of
-8aaff75, gives SIGNOFF PASS at both levels, each run with the lock compared:
+r23 (runs/r23_signoff.rst), one `make signoff` of 8aaff75's flow from a
+clean checkout into an empty build folder, 3 h 55 min on this machine,
+gives SIGNOFF PASS at both levels, each run with the lock compared:
 
 - Partition: **SIGNOFF PASS upp_shard, 28 passed** (`signoff run
   signoff/upp_shard.toml -D layout=eco -j 4 --record`): setup +12.2 ps and
@@ -34,27 +35,18 @@ r22 (runs/r22_signoff.rst), one `make signoff` in a clean checkout of
   +8.1 ps at FF, worst slew 310.2 ps against 320, 554.9 mW, DRC, LVS and
   routing clean.
 
-r22's build folder began as a copy of r21's, whose stages 756eea4's flow had
-built. Since the stages' inputs had not changed, every stage up to the top's
-final stage kept r21's database; the partition's closing ECO and views, the
-top's closing ECO, both sign-off runs, the own checks and the scan
-simulation ran again on 8aaff75's flow. The top's closing ECO routes the
-port nets near the slew limit again, each long run in an M7 column that no
-other wire runs along. That folder and its reports did not outlast the
-machine that ran it; the figures were read from them before then, and
-`runs/signoff.csv` keeps r18's rows, since r22's `--record` wrote its
-figures into the lost clone.
+Its layouts and figures repeat those of r22 (runs/r22_signoff.rst), the
+same flow's run on a build folder begun as r21's, whose reports did not
+outlast their machine. The top's closing ECO routes the port nets near the
+slew limit again, each long run in an M7 column that no other wire runs
+along; `runs/signoff.csv` holds r23's recorded figures.
 
 The design is nevertheless not signed off in the requirements' sense:
 
-- The own checks on r22's layouts miss three targets: clock skew, flat
+- The own checks on r23's layouts miss three targets: clock skew, flat
   timing at SS and the partition's final utilization (table below; rows of
   `signoff/pending`).
 - The capacity misses the requirement.
-- r23 (runs/r23_signoff.rst), one `make signoff` of the same flow from a
-  clean checkout into an empty build folder, was started on 2026-12-31 to
-  rebuild both levels from nothing; it takes longer than a session, and it
-  had not ended when this was written.
 
 The flow carries the fixes of release 1.0's ECOs at their causes: the
 partition is built to its sign-off budgets with the leaf split, a levelled
@@ -72,9 +64,9 @@ records.
 
 ## Targets and measured results
 
-Partition and top figures are from r22's sign-off runs, and the own checks
-and the scan shift simulation from the same `make signoff`, on r22's layouts
-(runs/r22_signoff.rst). Bench, mutant and coverage figures are from r18's
+Partition and top figures are from r23's sign-off runs, and the own checks
+and the scan shift simulation from the same `make signoff`, on r23's layouts
+(runs/r23_signoff.rst); r22's run gave the same figures. Bench, mutant and coverage figures are from r18's
 sign-off runs (runs/r18_signoff.rst), on the same RTL. Figures on SRAM paths
 rest on the typical-only SRAM view and are estimates.
 
@@ -92,31 +84,31 @@ rest on the typical-only SRAM view and are estimates.
 | RTL coverage, lines and branches | 90% | partition 99.3% / 98.6%, top 99.7% / 99.0% | r18 (partition also r20) |
 | partition cells | about 24,000 | 23,927 at synthesis | r18 |
 | top cells | about 16,000 | 30,688 at synthesis (reorder buffers) | r18 |
-| partition outline, utilization | 56% | 196.56 x 140.40 um; 56.1% of the 196.56 x 138.24 um core placed, **58.5% in the final layout**, against 56 +- 2% in the own check | own checks on r22 |
+| partition outline, utilization | 56% | 196.56 x 140.40 um; 56.1% of the 196.56 x 138.24 um core placed, **58.5% in the final layout**, against 56 +- 2% in the own check | own checks on r23 |
 | top outline | about 2:1 | 817.56 x 403.38 um (2.03:1), channels 9.70 to 9.74 um | r18, own check |
-| partition setup / hold, func | 0 | +12.2 / +28.5 ps at SS (hold +5.5 ps at FF), TNS 0 | r22 |
-| partition setup / hold, shift | 0 | +3,493.6 / +28.5 ps at SS | r22 |
-| partition transition, capacitance | cells' limits | 0 over, worst 271.5 ps at SS | r22 |
-| partition routing, DRC, LVS | clean | 0 router violations on 32,785 nets, DRC 0 on 60 of 300 windows, LVS passes | r22 |
-| partition static IR drop | 0.5% | VDD 0.22%, VSS 0.22% | r22 |
-| partition power | none given | 67.5 mW, TT, workload | r22 |
-| partition clocks | slew 60 ps, port skew 50 ps | 44.5 ps, 22.9 ps | r22 |
-| top setup / hold | 0 | func setup 0.0 ps at SS at lock-up latches (worst register +10.2 ps, `evt_data[103]`), hold +19.3 ps at SS and +8.1 ps at FF, shift setup +271.8 ps at SS | r22 |
-| top transition, capacitance | slew 320 ps | 0 over, worst 310.2 ps at SS (`evt_data[93]`) | r22 |
-| top clocks | slew 60 ps, port skew 50 ps | 53.9 ps, 42.5 ps | r22 |
-| top power | none given | 554.9 mW, TT, workload | r22 |
-| top global routing overflow | 0 | 0 | r21's global route, kept by r22 |
-| top detailed routing | 0 violations | 0; the routing item passes | r22 |
-| SLVT share | at most 35% | partition 6.9%, top 11.3% | own checks on r22 |
-| scan | every flop on a chain | 17 chains, 49,790 flops, shift simulation of both final netlists 0 wrong (SCAN PASS) | `scan-sim-top` in r22 |
-| four-state simulation after reset | no unknown control output | passes: no control output unknown after three resets | own check in r22 |
-| clock skew, own check | 30 ps | **missed**: partition 83.2 ps at SS, 47.6 ps at FF; top 108.5 ps at SS, 73.4 ps at FF | own checks on r22 |
-| shards' insertion window, own check | 30 ps | met: the shards' registers 6.6 to 27.9 ps after the top's mean at SS, 13.4 to 29.1 ps at FF | own checks on r22 |
-| shard port budgets at each placement | specification, "Port budgets" | all groups pass in both modes; the lookup inputs of shards 1 and 0 use 404.0 and 403.4 ps of 480, the outputs of shard 7 619.2 of 690 | own checks on r22 |
-| flat timing, both levels, both modes | met | **missed** in func at SS: setup -6.9 ps, TNS -127.9 ps, on the event inputs (`evt_data[103]` to `u_event.arrival_data[103]`), which sign-off on the shard views passes: their outside delay counts from the register nearest the mean clock arrival, and flat timing takes that mean over the shards' registers too; hold +19.3 ps; passes at FF (+42.2 / +5.5 ps) and in shift mode (SS +271.8 / +19.3 ps, FF +597.1 / +5.5 ps), every net annotated | own checks on r22 |
-| sensor keep-out | no cell, no shape below M7 | 0 cells, 0 shapes on 39,477 nets | own check on r22 |
-| top static IR drop | 1.5% per rail | VDD 0.74%, VSS 1.23%, VDD_SNS 0.76% | r22 |
-| top DRC, LVS, sign-off verdict | clean, SIGNOFF PASS | DRC and LVS pass, **SIGNOFF PASS upp_top, 29 passed** (partition: SIGNOFF PASS upp_shard, 28 passed) | r22 |
+| partition setup / hold, func | 0 | +12.2 / +28.5 ps at SS (hold +5.5 ps at FF), TNS 0 | r23 |
+| partition setup / hold, shift | 0 | +3,493.6 / +28.5 ps at SS | r23 |
+| partition transition, capacitance | cells' limits | 0 over, worst 271.5 ps at SS | r23 |
+| partition routing, DRC, LVS | clean | 0 router violations on 32,785 nets, DRC 0 on 60 of 300 windows, LVS passes | r23 |
+| partition static IR drop | 0.5% | VDD 0.22%, VSS 0.22% | r23 |
+| partition power | none given | 67.5 mW, TT, workload | r23 |
+| partition clocks | slew 60 ps, port skew 50 ps | 44.5 ps, 22.9 ps | r23 |
+| top setup / hold | 0 | func setup 0.0 ps at SS at lock-up latches (worst register +10.2 ps, `evt_data[103]`), hold +19.3 ps at SS and +8.1 ps at FF, shift setup +271.8 ps at SS | r23 |
+| top transition, capacitance | slew 320 ps | 0 over, worst 310.2 ps at SS (`evt_data[93]`) | r23 |
+| top clocks | slew 60 ps, port skew 50 ps | 53.9 ps, 42.5 ps | r23 |
+| top power | none given | 554.9 mW, TT, workload | r23 |
+| top global routing overflow | 0 | 0 | r23 |
+| top detailed routing | 0 violations | 0; the routing item passes | r23 |
+| SLVT share | at most 35% | partition 6.9%, top 11.3% | own checks on r23 |
+| scan | every flop on a chain | 17 chains, 49,790 flops, shift simulation of both final netlists 0 wrong (SCAN PASS) | `scan-sim-top` in r23 |
+| four-state simulation after reset | no unknown control output | passes: no control output unknown after three resets | own check in r23 |
+| clock skew, own check | 30 ps | **missed**: partition 83.2 ps at SS, 47.6 ps at FF; top 108.5 ps at SS, 73.4 ps at FF | own checks on r23 |
+| shards' insertion window, own check | 30 ps | met: the shards' registers 6.6 to 27.9 ps after the top's mean at SS, 13.4 to 29.1 ps at FF | own checks on r23 |
+| shard port budgets at each placement | specification, "Port budgets" | all groups pass in both modes; the lookup inputs of shards 1 and 0 use 404.0 and 403.4 ps of 480, the outputs of shard 7 619.2 of 690 | own checks on r23 |
+| flat timing, both levels, both modes | met | **missed** in func at SS: setup -6.9 ps, TNS -127.9 ps, on the event inputs (`evt_data[103]` to `u_event.arrival_data[103]`), which sign-off on the shard views passes: their outside delay counts from the register nearest the mean clock arrival, and flat timing takes that mean over the shards' registers too; hold +19.3 ps; passes at FF (+42.2 / +5.5 ps) and in shift mode (SS +271.8 / +19.3 ps, FF +597.1 / +5.5 ps), every net annotated | own checks on r23 |
+| sensor keep-out | no cell, no shape below M7 | 0 cells, 0 shapes on 39,477 nets | own check on r23 |
+| top static IR drop | 1.5% per rail | VDD 0.74%, VSS 1.23%, VDD_SNS 0.76% | r23 |
+| top DRC, LVS, sign-off verdict | clean, SIGNOFF PASS | DRC and LVS pass, **SIGNOFF PASS upp_top, 29 passed** (partition: SIGNOFF PASS upp_shard, 28 passed) | r23 |
 
 Every figure with its path and corner is in the run records and the own
 checks' logs, the flat timing and the block's port figures in the chapter
@@ -127,7 +119,7 @@ Integration notes.
 - The five rows of `signoff/pending`: the capacity, the sensor's assumed
   conversion time, the own clock-skew limit, flat timing and the
   partition's final utilization.
-- Own checks that r22's layouts miss (runs/r22_signoff.rst):
+- Own checks that r23's layouts miss (runs/r23_signoff.rst):
   - clock skew: partition 83.2 ps at SS and 47.6 ps at FF
     (`u_engine.g_image[1].word[318]` against `u_engine.write_word[93]`), top
     108.5 ps at SS and 73.4 ps at FF (`scan_lockup_11` against
@@ -138,13 +130,10 @@ Integration notes.
     views hide from sign-off;
   - the partition's utilization, 56.1% placed, is 58.5% in the final layout,
     against 56 +- 2% (hold buffers and the clock tree).
-- `make signoff` into an empty build folder does not fit in one session. In
-  r20 the top's detailed route ended 5 h 17 min after the start, and the
-  final stage, the closing ECO (36 min in r22) and the top's sign-off (its
-  `drc` item 1 h 43 min in r22) follow, about 8 hours in all. The router's
-  time goes to the top's 970 mm of wire and the fixed shapes of its rails
-  and bump grid, not to cell density (runs/top_r15_route.rst). r22 reached
-  its verdict only because its folder kept r21's stages.
+- `make signoff` into an empty build folder took 3 h 55 min on this machine
+  (r23), about half of r20's stage times on the machine before; the top's
+  detailed route (1 h 20 min) and sign-off (1 h, most of it `drc`) bound
+  it.
 - The top's closing ECO adds four clock buffers beside register clock pins
   over the clock slew limit. They stand outside the tree that the flow
   built and balanced, and the late end of the top's skew is one of them.
@@ -170,11 +159,11 @@ Integration notes.
 - The hand-off views of r22's layouts (`make handoff` on 8aaff75: 28 views,
   manifest PASS) write the top's timing views in the flow's mode, with
   `scan_en` free; the chapter Integration notes gives their figures. They
-  were lost with r22's build folder, and `make handoff` writes them again
-  from a build of the layouts.
+  were lost with r22's build folder; `make handoff` was not run on r23's
+  layouts, which repeat r22's.
 - The weaknesses found on the way, each with its figure, are listed in
-  doc/release-1.0.rst ("Open"), runs/r18_signoff.rst and
-  runs/r22_signoff.rst ("Weaknesses").
+  doc/release-1.0.rst ("Open"), runs/r18_signoff.rst,
+  runs/r22_signoff.rst ("Weaknesses") and runs/r23_signoff.rst ("Not done").
 
 ## Use
 
